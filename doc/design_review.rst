@@ -1,0 +1,64 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. The last column names the test or run that covers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The SRAM's met4 pins (0.38 um wide, 5.4 to 6.8 um apart) meet the 4.6 um grid of reserved met4 tracks at every x offset. At the best offset 6 of the 75 used pins of a macro touch a reserved track, and a met4 stub outside the macro would be a block wire on a reserved track.
+     - high
+     - The reserved-track obstruction stands only outside the macro footprints. Each macro is placed at the x offset with the fewest such pins and with via4 room on its supply stripes, and those pins are reached from met3 through a via inside the pin. A remaining met4 access on a reserved track is a listed miss with its count and length.
+     - floorplan check of the offsets and the touching pins, routing trial of one macro's edges, reserved-track report on every routed run
+   * - DR-2
+     - The macro obstructs met1 to met4 over its whole area, so over the ten footprints (40% of the core) the reserved tracks are never free for chip nets.
+     - high
+     - No layout fix exists with this macro. The block's own wires keep off every reserved track, the macro columns line up so that the free reserved tracks run straight through the gaps, and the report and hand-off notes give the free reserved-track length with and without the footprints.
+     - reserved-track report on every routed run, both figures
+   * - DR-3
+     - Three sums followed by a compare by the sign of their difference put two 14-bit carry chains in series in the lane loop, over 20 ns at the slow corner against about 10.4 ns available.
+     - medium
+     - The compare signs come from the cost differences by carry-save subtraction, beside the sums, so one carry chain stands before the select. One lane is synthesized and timed at ss_100C_1v60 before the floorplan.
+     - one-lane timing run, placed timing of the block within 5% of the period
+   * - DR-4
+     - Most of the macro's read address (``addr1[8:2]``, ``csb1``) sits near the port-0 edge, so after mirroring it lies at the write edge, under the row for bank A.
+     - low
+     - The read address is registered once per macro column and routed up the gap to its right.
+     - floorplan check of macro orientation and pin sides, congestion map at the row edge
+   * - DR-5
+     - Settings taken by a handshake at each frame start fail in four ways: a ring held in reset over a frame start completes the transfer mid-frame with defaults, a length change to or from a value below about 14 mis-frames the first line, an asynchronous reset during capture mixes old and default bits, and a short core reset can meet a stale acknowledge.
+     - high
+     - The ring pushes its registers into a pending copy in the core after every write and after each reset. The core copies pending to active at the frame start in the same cycle. Transfer registers have no reset and change only while no transfer is pending. After its own reset each side waits to see the other's handshake low. Lengths outside 1 to 960 are refused.
+     - testbench runs with the ring reset held across a frame start, a core reset in mid-traffic with a frame start right after release, length changes between 960 and 8, and a ring reset during a transfer
+   * - DR-6
+     - Reversing the pointer-store mapping at every line start lets a short line corrupt the complete line before it, whose traceback has not yet read the addresses that the third line writes.
+     - medium
+     - The mapping reverses only when a line is handed to the traceback. A dropped line does not reverse it. Of two tracebacks that would overlap, the later line is dropped.
+     - testbench run with a full line, a short line and a full line, every disparity of the first line checked
+   * - DR-7
+     - The census window of input row y is centred on row y-1, so the first and last rows of a frame, the place of ``disp_frame_start`` and the reference of the latency were undefined.
+     - medium
+     - One output line per input row y, window rows y-2 to y, rows above the frame repeat the first row, latency counted from the last pixel pair of the input line, the one-row offset stated for the renderer.
+     - testbench frame-edge run against the model, the workload's ``output_latency``
+   * - DR-8
+     - The settings handshake deadlocks when the ring leaves reset while the core is still in reset. The ring raises its request, the core after release waits to see the request low, and the ring holds it high until it is acknowledged. A core reset between request and acknowledge does the same.
+     - high
+     - The core drives a ready signal, low in reset and until it has seen the request low for 12 core cycles. While ready is low the ring holds its request low and marks a new push.
+     - testbench runs with the ring released before the core and with a core reset between request and acknowledge, each followed by a write that must take effect
+   * - DR-9
+     - A dropped line gives no output, and the output carried no row, so the renderer applied every later line of the frame one row too high. With row 0 dropped, ``disp_frame_start`` never appeared.
+     - high
+     - An output ``disp_row[10:0]`` carries the input row, dropped lines counted, and ``disp_frame_start`` marks the first output line of each frame. This adds a port to the plan's port table.
+     - testbench runs with a dropped line in mid-frame and a dropped row 0
+   * - DR-10
+     - A frame start after an ordinary line gap, while the previous line's traceback runs, changed the single active offset and length under it. A shorter new length also moved the reversed mapping onto addresses not yet read.
+     - medium
+     - Each line keeps its own copy of the offset and length to the end of its traceback, and the reversed address is always 959 minus the column, whatever the line length.
+     - testbench run with a frame start in the gap after a full line, with offset and length changes pending

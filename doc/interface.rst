@@ -1,0 +1,301 @@
+Kidwelly-SDE interface
+======================
+
+This is what is seen at the ports and registers of ``kidwelly_sde``. The function behind it is in the specification. Every output is registered, and every output other than a valid strobe is 0 in a cycle in which its valid strobe is low.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 81 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``vid_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - a pixel pair is present
+   * - ``vid_frame_start``
+     - in
+     - 1
+     - ``core_clk``
+     - first pair of a frame, read only with ``vid_valid``
+   * - ``vid_line_start``
+     - in
+     - 1
+     - ``core_clk``
+     - first pair of a line, read only with ``vid_valid``
+   * - ``vid_left``
+     - in
+     - 8
+     - ``core_clk``
+     - left luma
+   * - ``vid_right``
+     - in
+     - 8
+     - ``core_clk``
+     - right luma
+   * - ``disp_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - a disparity is present
+   * - ``disp_frame_start``
+     - out
+     - 1
+     - ``core_clk``
+     - first disparity of the first output line of a frame
+   * - ``disp_line_start``
+     - out
+     - 1
+     - ``core_clk``
+     - first disparity of a line (its last column)
+   * - ``disp_value``
+     - out
+     - 7
+     - ``core_clk``
+     - signed disparity, level - ``DISPARITY_LEVELS``/2 + offset
+   * - ``disp_occluded``
+     - out
+     - 1
+     - ``core_clk``
+     - the path entered this column from a neighbour level
+   * - ``disp_column``
+     - out
+     - 10
+     - ``core_clk``
+     - column index, descending within a line
+   * - ``disp_row``
+     - out
+     - 11
+     - ``core_clk``
+     - row of the line within its frame, counting dropped lines
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 25 MHz, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - a ring byte is present
+   * - ``ring_in_start``
+     - in
+     - 1
+     - ``ring_clk``
+     - the byte is a packet header
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - a ring byte is present
+   * - ``ring_out_start``
+     - out
+     - 1
+     - ``ring_clk``
+     - the byte is a packet header
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring byte
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in test modes, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static per mode
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``
+     - in
+     - 9
+     - per chain
+     - chain inputs, 0 to 7 on ``core_clk``, 8 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - per chain
+     - chain outputs, tied low in the RTL
+
+Video input
+-----------
+
+A pixel pair is sampled at every rising edge of ``core_clk`` with ``vid_valid`` high. There is no backpressure. A line is ``line_length`` consecutive or non-consecutive valid pairs from a line start, and the next line may start at the earliest ``FLUSH_CYCLES`` (48) cycles after the last pair of a complete line. The normal input gives 960 pairs in each 1,200-cycle line.
+
+Disparity output
+----------------
+
+A complete line gives ``line_length`` consecutive cycles with ``disp_valid`` high, columns ``line_length - 1`` down to 0. The first of them comes at most 48 cycles after the edge that sampled the line's last pixel pair. Output lines never overlap and keep the input order.
+
+Register ring
+-------------
+
+Packets
+~~~~~~~
+
+A packet is four bytes on four consecutive cycles with ``ring_in_valid`` high, and ``ring_in_start`` high with the first byte only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0, header
+     - bit 7 write, bit 6 response, bits 5:0 node
+   * - 1
+     - register address
+   * - 2
+     - data, bits 15:8
+   * - 3
+     - data, bits 7:0
+
+Every byte (with its valid and start bits) leaves on ``ring_out_*`` exactly 4 ring cycles after it arrived. A packet whose response bit is 0 and whose node is ``RING_NODE`` (6'h15) is a request to this node. It is answered in place: the header leaves with the response bit set and the same write bit and node, the address unchanged, and the two data bytes replaced by the register's value after the request (after the write, for a write). Every other packet, a response to any node, and any byte sequence that is not a well-formed packet leave unchanged.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Default
+     - Access
+   * - 0x00
+     - ``PENALTY_LEFT``
+     - 5:0
+     - 10
+     - read and write
+   * - 0x01
+     - ``PENALTY_RIGHT``
+     - 5:0
+     - 10
+     - read and write
+   * - 0x02
+     - ``DISPARITY_OFFSET``
+     - 5:0, signed
+     - 0
+     - read and write
+   * - 0x03
+     - ``LINE_LENGTH``
+     - 9:0
+     - 960
+     - read and write, 1 to 960
+   * - 0x04
+     - ``STATUS``
+     - 7:0
+     - 0
+     - read, write 1 to clear
+
+Unused data bits read 0 and are ignored on writes. An address above 0x04 reads 0, and a write to it changes nothing and is answered with 0. A write of ``LINE_LENGTH`` outside 1 to 960 is refused, sets ``length_refused`` and is answered with the unchanged value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STATUS`` bit
+     - Name
+     - Set when
+   * - 0
+     - ``short_line``
+     - a line start came before the line in progress was complete
+   * - 1
+     - ``long_line``
+     - a pixel pair came after a complete line with no line start
+   * - 2
+     - ``early_line``
+     - a line start came within ``FLUSH_CYCLES`` of the previous complete line's last pair
+   * - 3
+     - ``traceback_overrun``
+     - a line completed while the previous traceback would still run at its hand-over
+   * - 4
+     - ``flag_error``
+     - a frame start without a line start, or a flag without ``vid_valid``
+   * - 5
+     - ``unframed``
+     - a line start came before the first frame start after a core reset
+   * - 6
+     -
+     - reads 0
+   * - 7
+     - ``length_refused``
+     - a ring write of ``LINE_LENGTH`` was refused
+
+Bits 5:0 are set in the core and reach ``STATUS`` through two-flop synchronizers, so a read shows an event at most 3 ring cycles after it. Clearing them takes effect when the core captures the push that follows the write, and a read can show them for up to 20 ring cycles after the write.
+
+Settings path
+~~~~~~~~~~~~~
+
+An accepted write of ``PENALTY_LEFT``, ``PENALTY_RIGHT``, ``DISPARITY_OFFSET`` or ``LINE_LENGTH`` reaches the core's pending copy within 20 ring cycles, and becomes active at the next frame start, for the line that carries it.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - a push captured in the same core cycle as ``vid_frame_start``
+     - the frame takes the pending copy from before the capture, the new values wait for the next frame start
+   * - two ring writes before one push
+     - the push carries the register values at its start, a later write starts another push
+   * - a status event and a clear of the same bit in one core cycle
+     - the bit stays set
+   * - a line-buffer read and write
+     - never on one word in one cycle (the read is one word ahead)
+   * - a pointer-store read and write
+     - never on one address in one cycle (the writes trail the traceback)
+   * - a frame start during a running traceback
+     - the traceback finishes with its own line's offset, length and mapping
+   * - two tracebacks that would overlap
+     - the later line is dropped (``traceback_overrun``)
+   * - a line start during the flush of the previous line
+     - the new line is dropped (``early_line``)
+   * - ``vid_line_start`` on consecutive pairs
+     - every line but the last is dropped as short
+   * - a response packet addressed to this node
+     - forwarded unchanged
+
+Resets
+------
+
+A reset port is synchronized in its own domain. The logic stays in reset for the two rising edges after the port is released, so the first transfer that a port accepts is the one sampled at the third rising edge of its clock after the release. In test mode the ports act directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Ports during reset and after
+   * - ``core_rst_n``
+     - ``disp_valid`` is low and the other ``disp_*`` outputs are 0. Video pairs are ignored during the reset and after it until the first accepted frame start. The output resumes with the traceback of the first complete line after that. The ring continues, and its next push follows once the core is ready (within 40 ring cycles of the release).
+   * - ``ring_rst_n``
+     - ``ring_out_valid`` is low and ring bytes are ignored, packets in flight are lost. The registers return to their defaults. The video path runs on with its active settings. The defaults reach the core's pending copy after the release and become active at the next frame start.

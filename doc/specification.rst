@@ -1,0 +1,340 @@
+Kidwelly-SDE specification
+==========================
+
+Kidwelly-SDE is the scanline stereo disparity estimator of the stereo TV depth-adjust chip. It receives the left and right luma of a 960-column image, one pixel pair per cycle, computes a 3x3 census transform of each view, matches the two views along each scanline by dynamic programming over ``DISPARITY_LEVELS`` disparity levels, and traces the best path back to emit one signed disparity and one occlusion flag per column, in descending column order. The block is one flat level, ``kidwelly_sde``, on sky130hd, with ``core_clk`` at 81 MHz and ten 512x32 SRAM macros (``sky130_sram_2kbyte_1rw1r_32x512_8``).
+
+The ports and registers are tabulated in the interface description. This document describes the function as built, the pipeline, the memories, clocks and resets, and the floorplan.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``DISPARITY_LEVELS``
+     - 64
+     - number of lanes, one per disparity level, 48 to 64 accepted
+   * - ``MAX_COLUMNS``
+     - 960
+     - longest line, and the size of the pointer store
+   * - ``RING_NODE``
+     - 6'h15
+     - the block's node number on the register ring
+   * - ``FLUSH_CYCLES``
+     - 48
+     - cycles after the last pixel pair of a complete line before the next line may start
+   * - ``OUTSIDE_COST``
+     - 8
+     - Hamming cost of a lane whose right column lies outside the line
+
+The levels run from 0 to ``DISPARITY_LEVELS - 1``. Level ``d`` stands for the disparity ``d - DISPARITY_LEVELS/2``, so level 0 is the most negative disparity (-32 at 64 levels) and the last level the most positive (+31). At 48 levels the disparities run from -24 to +23 and the pointer store has six macros.
+
+Function
+--------
+
+Lines and frames
+~~~~~~~~~~~~~~~~
+
+A pixel pair is taken in every cycle in which ``vid_valid`` is high. ``vid_line_start`` marks the first pair of a line and ``vid_frame_start`` the first pair of a frame. Both flags are read only together with ``vid_valid``. A frame start is also a line start.
+
+Each line is counted in the frame. The line that carries ``vid_frame_start`` is row 0, and every later line start (kept or dropped) adds one, up to 2047, where the count stays. A line is complete when it has received ``line_length`` pixel pairs, where ``line_length`` is the line length of the active settings at its line start.
+
+A complete line is processed and traced back, and gives one output line of ``line_length`` disparities tagged with its row. A line that is dropped gives no output, but it keeps its row number, so the rows on ``disp_row`` show the renderer which lines are missing. ``disp_frame_start`` marks the first output line of each frame, whether or not that line is row 0.
+
+Census transform
+~~~~~~~~~~~~~~~~
+
+The census window of input row ``y`` covers rows ``y-2`` (top), ``y-1`` (centre) and ``y`` (bottom), and columns ``x-1`` to ``x+1``. Its centre pixel is row ``y-1``, column ``x``. Rows above the first row of a frame repeat the first row, and columns outside the line repeat the edge column: column -1 reads as column 0 and column ``line_length`` as column ``line_length - 1``.
+
+The census value is 8 bits. Bit ``i`` is 1 when neighbour ``i`` is strictly less than the centre pixel. The neighbours are numbered in raster order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Row
+     - y-2
+     - y-2
+     - y-2
+     - y-1
+     - y-1
+     - y
+     - y
+     - y
+   * - Column
+     - x-1
+     - x
+     - x+1
+     - x-1
+     - x+1
+     - x-1
+     - x
+     - x+1
+
+The output line that follows input row ``y`` carries the disparities of this window and counts as row ``y``. Its content is centred on the image row ``y-1``. The renderer must apply this one-row offset. Row 0 and row 1 of a frame are both centred on image row 0.
+
+Line buffer contents
+~~~~~~~~~~~~~~~~~~~~
+
+Each view's line buffer holds two stored rows per column, the older and the newer. Word ``k`` of the buffer holds columns ``2k`` and ``2k+1`` of both. When a line runs, word ``k`` is read before its columns arrive, and it is rewritten with the old newer row as the older row and the current line as the newer row. The rewrite happens when column ``2k+1`` arrives, or when column ``2k`` arrives and is the last column of a complete line. On row 0 of a frame the read data are not used, both window rows above the current line are taken from the current line, and both stored rows of each word are written with the current line.
+
+A line that is dropped as short rewrites only the words whose pair it completed. The next line then reads, for the columns that the short line did not reach, the older contents. Pixel pairs that are ignored (before the first frame start, after a line is complete, or in a line that started early) do not touch the buffer.
+
+Cost recursion
+~~~~~~~~~~~~~~
+
+For the left column ``x`` and level ``d``, the right column is ``r = x - (d - DISPARITY_LEVELS/2)``. The Hamming cost is
+
+``H[d](x) = popcount(census_left(x) XOR census_right(r))`` if ``0 <= r < line_length``, else ``OUTSIDE_COST``.
+
+The path cost is
+
+``C[d](0) = H[d](0)``
+
+``C[d](x) = H[d](x) + min(C[d](x-1), C[d-1](x-1) + P_left, C[d+1](x-1) + P_right)`` for ``x > 0``
+
+where the terms of the missing neighbour are left out at level 0 (no lower level) and at the last level (no upper level). ``P_left`` and ``P_right`` are the line's 6-bit penalties.
+
+The backpointer of level ``d`` at column ``x`` is 2 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - The minimum came from
+   * - 0
+     - match
+     - ``C[d](x-1)``
+   * - 1
+     - lower
+     - ``C[d-1](x-1) + P_left``
+   * - 2
+     - upper
+     - ``C[d+1](x-1) + P_right``
+
+On a tie, match wins over lower, and lower over upper. Code 3 is never written. At column 0 every backpointer is match.
+
+Path costs are kept modulo 2^14 and are compared by the sign of their 14-bit difference. Between neighbour levels the costs differ by at most ``8 + 63 = 71``, because each level can always take its neighbour's path with one penalty. The spread between any two levels of one column is therefore at most ``(DISPARITY_LEVELS - 1) x 71``, which is 4,473 at 64 levels and 3,337 at 48 levels. Both are below 2^13, and a compare term adds at most one penalty (63), so every difference that is compared lies within plus or minus 2^13 and its sign is exact.
+
+Traceback and output
+~~~~~~~~~~~~~~~~~~~~
+
+The traceback of a line starts at the last column ``x = line_length - 1``, at the level with the lowest path cost (the lowest level on a tie). At each column ``x`` it emits
+
+* ``disp_value = level - DISPARITY_LEVELS/2 + offset``, a signed 7-bit value, where ``offset`` is the line's signed 6-bit disparity offset,
+* ``disp_occluded = 1`` when the backpointer of the level at column ``x`` is lower or upper, else 0,
+* ``disp_column = x`` and ``disp_row``, the line's row,
+
+and then steps to column ``x-1`` at ``level - 1`` (lower), ``level + 1`` (upper) or ``level`` (match). The traceback emits one column per cycle, from ``line_length - 1`` down to 0, without a gap. ``disp_line_start`` is high with column ``line_length - 1`` and ``disp_frame_start`` with the same column of the first output line of a frame.
+
+Settings
+~~~~~~~~
+
+The settings are the two penalties, the disparity offset and the line length. The ring pushes them into a pending copy in the core (see Clocks and resets). At every frame start the core copies the pending settings to its active settings in the same cycle, so the frame's first line already uses them. Each line takes its own copy of the active settings at its line start and keeps it to the end of its traceback, so that a frame start during a running traceback changes nothing of that line.
+
+Input errors and dropped lines
+------------------------------
+
+Every condition below sets a sticky status bit, which stays set until the ring clears it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Outcome
+     - Status bit
+   * - A line start comes before the line in progress is complete
+     - the incomplete line is dropped, the new line starts normally
+     - ``short_line``
+   * - A pixel pair with no line start comes after the line is complete
+     - the pair is ignored, until the next line start
+     - ``long_line``
+   * - A line start comes fewer than ``FLUSH_CYCLES`` cycles after the last pixel pair of the previous complete line
+     - the new line is dropped, and its pixel pairs are ignored
+     - ``early_line``
+   * - A line completes while the traceback of the previous line would still run at its hand-over
+     - the new line is dropped, the running traceback ends normally
+     - ``traceback_overrun``
+   * - ``vid_frame_start`` without ``vid_line_start``, or either flag without ``vid_valid``
+     - a frame start alone is taken as a frame start, a flag without ``vid_valid`` is ignored
+     - ``flag_error``
+   * - A line start before the first frame start after a core reset
+     - the line and its pixel pairs are ignored
+     - ``unframed``
+   * - A ring write of a line length outside 1 to 960
+     - the write is refused and the register keeps its value
+     - ``length_refused``
+
+A line start in the same cycle as the last pixel pair of a line is impossible, because each cycle carries one pair. A dropped line does not reverse the pointer-store mapping. Of two tracebacks that would overlap, the later line's is dropped. The traceback overrun can only follow a frame start that shortens the line length.
+
+Pipeline and latency
+--------------------
+
+The column stream moves through the units below. Cycle 0 is the rising edge of ``core_clk`` at which a pixel pair is sampled from the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Cycles
+   * - input register at the notch corner
+     - ``video_input``
+     - 1
+   * - transport to the census
+     - ``video_input``
+     - 1
+   * - census window and transform
+     - ``census``
+     - 2
+   * - transport to the row's level-0 end
+     - ``census_align``
+     - 1
+   * - lookahead for the negative levels
+     - ``census_align``
+     - ``DISPARITY_LEVELS/2``
+   * - Hamming cost
+     - ``acs_lane``
+     - 1
+   * - recursion of the last column
+     - ``acs_lane``
+     - 1
+   * - argmin over the levels
+     - ``level_argmin``
+     - 3
+   * - transport to the traceback
+     - ``traceback``
+     - 1
+   * - traceback start and output register
+     - ``traceback``
+     - 2
+   * - Total at 64 levels
+     -
+     - 45
+
+A line's first disparity leaves at most 48 cycles after its last pixel pair enters. After the last pixel pair of a line, the census produces the last column one cycle later (its right neighbour is the repeated edge), and ``census_align`` then feeds ``DISPARITY_LEVELS/2`` pad steps into the row, so that the lanes of negative disparity can finish the last columns. The row advances only on such steps, and its clock gates are closed otherwise.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``video_input``
+     - input registers, line and row counting, flag and length checks, drop decisions, active settings, line descriptors
+   * - ``census`` (two)
+     - line buffer in one SRAM, 3x3 window, 8-bit census
+   * - ``census_align``
+     - transport of both census streams, delay of the left census by ``DISPARITY_LEVELS/2`` steps, pad steps after a complete line
+   * - ``acs_array``, ``acs_lane``
+     - one lane per level, right census shifting along the lanes, left census broadcast, clock gate per eight lanes
+   * - ``level_argmin``
+     - lowest path cost of the last column and the backpointer of that level
+   * - ``pointer_store``
+     - write staging, address mapping, the pointer SRAMs, read prefetch
+   * - ``traceback``
+     - one column per cycle from the last column down to column 0, output registers
+   * - ``register_ring``
+     - ring node and registers, settings handshake to the core, status crossing
+   * - wrappers
+     - ``sram_512x32``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+
+The cost loop
+~~~~~~~~~~~~~
+
+Each lane closes a one-cycle loop through its own cost and both neighbours' costs. To keep one carry chain in that loop, the lane registers ``H``, ``H + P_left`` and ``H + P_right`` a cycle ahead. In the loop cycle it forms the three candidate sums and, in parallel, the three compare signs from the cost differences (``C[d] - C[d-1] - P_left``, ``C[d] - C[d+1] - P_right`` and ``C[d-1] + P_left - C[d+1] - P_right``) by carry-save subtraction, so that each sign needs one carry chain. The signs then select the sum and the backpointer.
+
+Lane validity
+~~~~~~~~~~~~~
+
+Each right census travelling along the lanes carries a flag that it is a real column and the parity of its line. A lane takes ``OUTSIDE_COST`` unless the right census it holds is real and of the same line parity as the left census. This covers the columns before 0 and after the last column without a comparison of column numbers.
+
+Memories
+--------
+
+Every SRAM is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind the ``sram_512x32`` wrapper. Port 0 is used only for writes and port 1 only for reads. The macro registers its inputs on the rising edge and gives read data after the falling edge, so read data are taken on the next rising edge. The macro's Liberty is typical only, so every timing figure of a macro path at the slow corner is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Content
+     - Address
+   * - ``u_census_left.u_line_buffer``, ``u_census_right.u_line_buffer``
+     - two stored rows of one view, two columns per word, 8 bits per pixel
+     - word ``k`` holds columns ``2k`` and ``2k+1``, words 0 to 479
+   * - ``u_pointer_store.u_bank_a_0`` to ``_3``
+     - backpointers of columns at addresses 0 to 511
+     - macro ``j`` holds lanes ``16j`` to ``16j+15``, lane ``16j+i`` in bits ``2i+1:2i``
+   * - ``u_pointer_store.u_bank_b_0`` to ``_3``
+     - backpointers of columns at addresses 512 to 959
+     - as bank A, macro address = address - 512
+
+The pointer store holds one line. Its mapping is forward (column ``x`` at address ``x``) or reversed (column ``x`` at address ``959 - x``, whatever the line length). The mapping reverses each time a line is handed to the traceback, so the next line writes each address shortly after the traceback has read it. A dropped line does not reverse the mapping. The traceback reads with the mapping its line was written with.
+
+A read and a write never address the same word of a macro in the same cycle. In the line buffer the read of word ``k+1`` stands beside the write of word ``k``. In the pointer store the writes of a line start at least ``FLUSH_CYCLES`` cycles after the previous line's last pixel pair and so trail the traceback's reads. The ``sram_512x32`` wrapper carries an assertion of this rule, which every testbench run checks.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+   * - ``core_clk``
+     - 12.345 ns (81 MHz), 1,200 cycles per 1080p60 line
+     - 50 ns (20 MHz)
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``core_clk``
+     - 50 ns (20 MHz)
+
+Each domain has its own reset port, asserted asynchronously and released through a ``reset_synchronizer`` of two flip-flops. In test mode the synchronizers pass the port directly.
+
+Settings handshake
+~~~~~~~~~~~~~~~~~~
+
+The ring pushes its settings to the core with a four-phase handshake. The ring side holds a transfer register with the penalties, the offset, the line length and a status clear mask. It has no reset, and it is loaded only while the request is low and the synchronized acknowledge is low, one cycle before the request rises. The core captures the transfer register into its pending copy when it sees the synchronized request high, raises its acknowledge, and lowers it when the request has fallen.
+
+The core also drives a ready signal to the ring. Ready is low in core reset and stays low after it until the core has seen the synchronized request low for 12 consecutive core cycles, which is longer than three ring periods. The core accepts a request only while ready is high. While the synchronized ready is low, the ring holds its request low, abandons a push in progress and marks the settings for a new push. This removes the deadlock in which a request raised during a core reset is never seen low by the core.
+
+After its own reset the ring starts a push only once it has seen the synchronized acknowledge low for 4 consecutive ring cycles and the synchronized ready high. The ring pushes after every accepted register write and after every ring reset, and again after every core reset (once ready returns).
+
+Status bits are sticky in the core and cross to the ring through two-flop synchronizers, bit by bit. A ring write to the status register clears the core bits named in its data through the clear mask of the next push. The clear takes effect when the core captures that push. An event in the same cycle as the clear sets its bit again. The ``length_refused`` bit lives in the ring and is cleared by the write directly.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``core_rst_n`` alone
+     - the line in progress and its traceback are dropped, the output stops (``disp_valid`` low), the video input is ignored until the first frame start after release, the active and pending settings return to their defaults until the ring pushes again, the core status bits clear, the pointer-store mapping returns to forward
+   * - ``ring_rst_n`` alone
+     - the ring registers return to their defaults, packets in flight are dropped, ``ring_out_valid`` is low, the core keeps running with its active settings. The defaults reach the pending copy after the reset ends and become active at the next frame start
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Scan and clock gating
+---------------------
+
+Scan is full, with nine chains: eight on ``core_clk`` and one on ``ring_clk``, stitched by location after the first global placement, each of at most 700 flip-flops, and none ending on the first stage of a synchronizer. The scan ports stand in the RTL with the outputs tied low until the chains are stitched. In shift mode ``test_mode`` and ``scan_en`` are both 1.
+
+Every clock gate is a ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``. There is one gate for every group of eight lanes, one for each census stream, one for the pointer write staging, one for the traceback and one for the ring registers. Datapath registers have no reset, so that they map to ``sdfxtp`` and need no padding.
