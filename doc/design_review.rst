@@ -62,3 +62,13 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - medium
      - Each line keeps its own copy of the offset and length to the end of its traceback, and the reversed address is always 959 minus the column, whatever the line length.
      - testbench run with a frame start in the gap after a full line, with offset and length changes pending
+   * - DR-11
+     - One clock gate per group of eight lanes, opened by the row's step, cannot clock the recursion of a line's last column, which falls one cycle after the last pad step.
+     - low
+     - Each group has a second gate, opened by the step one cycle later, for its cost and pointer registers. The plan's count of one gate per group becomes two.
+     - every testbench run that checks a line's last column
+   * - DR-12
+     - Line parity alone cannot tell the current line from the line two back. After three consecutive short lines the upper half of the row still held census of an older line with the current parity, and the next complete line had 7,977 wrong cost or pointer entries in a row-level simulation.
+     - medium
+     - Lanes of the upper half carry a current flag with the right census, cleared as a line's first column passes.
+     - row-level simulation of consecutive short lines, testbench run with short lines followed by a full line

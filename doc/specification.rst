@@ -263,6 +263,10 @@ Lane validity
 
 Each right census travelling along the lanes carries a flag that it is a real column and the parity of its line. A lane takes ``OUTSIDE_COST`` unless the right census it holds is real and of the same line parity as the left census. This covers the columns before 0 and after the last column without a comparison of column numbers.
 
+Parity alone cannot tell the current line from the line two back, which the upper half of the row can still hold after consecutive short lines. Each lane of the upper half therefore also carries a current flag with its right census. The flag is cleared as the left census of a line's first column passes, and a census entering at lane 0 is always current.
+
+The penalties do not travel down the delay line. ``census_align`` keeps one pair of penalty registers for each line parity and hands the left column the pair of its own parity. Only a line dropped as short can share the delay line with a later line of the same parity, and its costs are never used.
+
 Memories
 --------
 
@@ -337,4 +341,4 @@ Scan and clock gating
 
 Scan is full, with nine chains: eight on ``core_clk`` and one on ``ring_clk``, stitched by location after the first global placement, each of at most 700 flip-flops, and none ending on the first stage of a synchronizer. The scan ports stand in the RTL with the outputs tied low until the chains are stitched. In shift mode ``test_mode`` and ``scan_en`` are both 1.
 
-Every clock gate is a ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``. There is one gate for every group of eight lanes, one for each census stream, one for the pointer write staging, one for the traceback and one for the ring registers. Datapath registers have no reset, so that they map to ``sdfxtp`` and need no padding.
+Every clock gate is a ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_1`` with its test enable on ``scan_en``. Each group of eight lanes has two gates: the shift and Hamming registers run on a gate opened by ``step``, and the cost and pointer registers on a gate opened by ``step`` one cycle later, because the recursion of a column follows its Hamming cost by one cycle and no step follows the last pad step. The left delay line of ``census_align`` has its own gate. There is one gate for each census stream, one for the pointer write staging, one for the traceback and one for the ring registers. A gate whose registers carry a reset is also opened during that reset, so that the reset acts even when it starts before the first clock edge. Datapath registers have no reset, so that they map to ``sdfxtp`` and need no padding.
