@@ -89,6 +89,8 @@ Line buffer contents
 
 Each view's line buffer holds two stored rows per column, the older and the newer. Word ``k`` of the buffer holds columns ``2k`` and ``2k+1`` of both. When a line runs, word ``k`` is read before its columns arrive, and it is rewritten with the old newer row as the older row and the current line as the newer row. The rewrite happens when column ``2k+1`` arrives, or when column ``2k`` arrives and is the last column of a complete line. On row 0 of a frame the read data are not used, both window rows above the current line are taken from the current line, and both stored rows of each word are written with the current line.
 
+The read of word ``k+1`` is issued when column ``2k`` arrives and the write of word ``k`` when column ``2k+1`` arrives, so the macro sees at most one access per cycle. Word 0 is read before a line's first column can be known, so it is also held in registers beside the macro, and the macro's copy of word 0 is never read. In a line of odd length the unused half of the last word takes the old newer row as older and the repeated edge pixel as newer, and no later window reads it before it is rewritten.
+
 A line that is dropped as short rewrites only the words whose pair it completed. The next line then reads, for the columns that the short line did not reach, the older contents. Pixel pairs that are ignored (before the first frame start, after a line is complete, or in a line that started early) do not touch the buffer.
 
 Cost recursion
@@ -142,7 +144,7 @@ and then steps to column ``x-1`` at ``level - 1`` (lower), ``level + 1`` (upper)
 Settings
 ~~~~~~~~
 
-The settings are the two penalties, the disparity offset and the line length. The ring pushes them into a pending copy in the core (see Clocks and resets). At every frame start the core copies the pending settings to its active settings in the same cycle, so the frame's first line already uses them. Each line takes its own copy of the active settings at its line start and keeps it to the end of its traceback, so that a frame start during a running traceback changes nothing of that line.
+The settings are the two penalties, the disparity offset and the line length. The ring pushes them into a pending copy in the core (see Clocks and resets). At every frame start the core copies the pending settings to its active settings in the same cycle, so the frame's first line already uses them. The copy takes the pending settings as they stand after the edge that samples the frame start. A frame start that comes early is dropped with its line, but it still copies the settings, restarts the row count and marks the frame. Each line takes its own copy of the active settings at its line start and keeps it to the end of its traceback, so that a frame start during a running traceback changes nothing of that line.
 
 Input errors and dropped lines
 ------------------------------
@@ -171,7 +173,7 @@ Every condition below sets a sticky status bit, which stays set until the ring c
      - a frame start alone is taken as a frame start, a flag without ``vid_valid`` is ignored
      - ``flag_error``
    * - A line start before the first frame start after a core reset
-     - the line and its pixel pairs are ignored
+     - the line and its pixel pairs are ignored (pairs without a line start there are ignored without a status bit)
      - ``unframed``
    * - A ring write of a line length outside 1 to 960
      - the write is refused and the register keeps its value
@@ -182,49 +184,56 @@ A line start in the same cycle as the last pixel pair of a line is impossible, b
 Pipeline and latency
 --------------------
 
-The column stream moves through the units below. Cycle 0 is the rising edge of ``core_clk`` at which a pixel pair is sampled from the ports.
+The column stream moves through the units below. Edge 0 is the rising edge of ``core_clk`` that samples a line's last pixel pair from the ports, and each row gives the edge at which the step's register takes that column.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Edge
+     - Step
      - Unit
-     - Cycles
-   * - input register at the notch corner
+   * - 0
+     - input register at the notch corner
      - ``video_input``
-     - 1
-   * - transport to the census
+   * - 1
+     - transport register, keep or drop decided, line descriptor handed to the traceback
      - ``video_input``
-     - 1
-   * - census window and transform
+   * - 2 to 3
+     - window columns, the last one with the repeated edge column
      - ``census``
-     - 2
-   * - transport to the row's level-0 end
+   * - 4
+     - census of the last column
+     - ``census``
+   * - 5
+     - transport to the row's level-0 end
      - ``census_align``
-     - 1
-   * - lookahead for the negative levels
-     - ``census_align``
-     - ``DISPARITY_LEVELS/2``
-   * - Hamming cost
-     - ``acs_lane``
-     - 1
-   * - recursion of the last column
-     - ``acs_lane``
-     - 1
-   * - argmin over the levels
+   * - 6 to 5 + ``DISPARITY_LEVELS/2``
+     - lookahead, one pad step per edge, the last step in a copy for each lane group
+     - ``census_align``, ``acs_array``
+   * - 38
+     - Hamming cost
+     - ``acs_array``
+   * - 39
+     - recursion of the last column, its backpointers out
+     - ``acs_array``
+   * - 40 to 42
+     - argmin over the levels
      - ``level_argmin``
-     - 3
-   * - transport to the traceback
+   * - 43
+     - transport to the traceback
      - ``traceback``
-     - 1
-   * - traceback start and output register
+   * - 44
+     - traceback loop holds the last column
      - ``traceback``
-     - 2
-   * - Total at 64 levels
-     -
-     - 45
+   * - 45
+     - output register, first disparity on the ports
+     - ``traceback``
 
-A line's first disparity leaves at most 48 cycles after its last pixel pair enters. After the last pixel pair of a line, the census produces the last column one cycle later (its right neighbour is the repeated edge), and ``census_align`` then feeds ``DISPARITY_LEVELS/2`` pad steps into the row, so that the lanes of negative disparity can finish the last columns. The row advances only on such steps, and its clock gates are closed otherwise.
+The edges after 5 are given for 64 levels, and the total is ``13 + DISPARITY_LEVELS/2`` edges. The first disparity is on the ports after edge 45 and is sampled by the renderer at edge 46, which is the figure ``output_latency`` that the testbench measures against the limit of 48. After the last pixel pair, the census produces the last column with its repeated right neighbour, and ``census_align`` then feeds ``DISPARITY_LEVELS/2`` pad steps into the row, so that the lanes of negative disparity can finish the last columns. The row advances only on such steps, and its clock gates are closed otherwise.
+
+The last column's backpointers are staged at edge 40 and written at edge 41. The read of the second-to-last column is issued at edge 41, where the pointer-store mapping flips, and its word is registered at edge 44, in time for the traceback's second step. The traceback takes the argmin result when ``best_valid`` follows the last column by exactly three cycles, which an assertion checks.
+
+A line that completes is dropped as a traceback overrun when its last pixel pair comes fewer than ``line_length`` cycles (the running line's length) after the running line's last pair. At exactly that distance it is kept, and its output follows the running line's without a gap.
 
 Units
 -----
@@ -239,9 +248,9 @@ Units
    * - ``census`` (two)
      - line buffer in one SRAM, 3x3 window, 8-bit census
    * - ``census_align``
-     - transport of both census streams, delay of the left census by ``DISPARITY_LEVELS/2`` steps, pad steps after a complete line
+     - transport of both census streams, delay of the left census by ``DISPARITY_LEVELS/2 - 1`` steps, pad steps after a complete line
    * - ``acs_array``, ``acs_lane``
-     - one lane per level, right census shifting along the lanes, left census broadcast, clock gate per eight lanes
+     - one lane per level, right census shifting along the lanes, the last left delay step copied in each group of eight lanes and broadcast to its lanes, two clock gates per group
    * - ``level_argmin``
      - lowest path cost of the last column and the backpointer of that level
    * - ``pointer_store``

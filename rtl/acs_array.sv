@@ -26,6 +26,26 @@ module acs_array
 
   localparam int GROUPS = (LEVELS + 7) / 8;
 
+  // column flags beside the group copies of the left census
+  logic stage_real;
+  logic stage_first;
+  logic stage_last;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      stage_real <= 1'b0;
+    end else if (step) begin
+      stage_real <= left_real;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (step) begin
+      stage_first <= left_first;
+      stage_last <= left_last;
+    end
+  end
+
   // column flags beside the hamming costs
   logic cost_step;
   logic column_real;
@@ -39,15 +59,15 @@ module acs_array
     end else begin
       cost_step <= step;
       if (step) begin
-        column_real <= left_real;
+        column_real <= stage_real;
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (step) begin
-      column_first <= left_first;
-      column_last <= left_last;
+      column_first <= stage_first;
+      column_last <= stage_last;
     end
   end
 
@@ -69,6 +89,11 @@ module acs_array
   // so each group has a second gate opened by the step of the cycle before
   logic [GROUPS-1:0] shift_clock;
   logic [GROUPS-1:0] cost_clock;
+  logic [GROUPS-1:0][7:0] stage_census;
+  logic [GROUPS-1:0] stage_parity;
+  logic [GROUPS-1:0] stage_group_first;
+  logic [GROUPS-1:0][5:0] stage_penalty_left;
+  logic [GROUPS-1:0][5:0] stage_penalty_right;
   logic [GROUPS-1:0] group_first;
   logic [GROUPS-1:0][5:0] group_penalty_left;
   logic [GROUPS-1:0][5:0] group_penalty_right;
@@ -89,11 +114,20 @@ module acs_array
       .gated_clock(cost_clock[group])
     );
 
+    // last left delay step, one copy per group
     always_ff @(posedge shift_clock[group]) begin
-      group_first[group] <= left_first;
-      group_penalty_left[group] <= left_penalty_left;
-      group_penalty_right[group] <= left_penalty_right;
-      group_penalty_difference[group] <= 7'(left_penalty_right) - 7'(left_penalty_left);
+      stage_census[group] <= left_census;
+      stage_parity[group] <= left_parity;
+      stage_group_first[group] <= left_first;
+      stage_penalty_left[group] <= left_penalty_left;
+      stage_penalty_right[group] <= left_penalty_right;
+    end
+
+    always_ff @(posedge shift_clock[group]) begin
+      group_first[group] <= stage_group_first[group];
+      group_penalty_left[group] <= stage_penalty_left[group];
+      group_penalty_right[group] <= stage_penalty_right[group];
+      group_penalty_difference[group] <= 7'(stage_penalty_right[group]) - 7'(stage_penalty_left[group]);
     end
   end
 
@@ -140,11 +174,11 @@ module acs_array
     ) u_lane (
       .shift_clock(shift_clock[level/8]),
       .cost_clock(cost_clock[level/8]),
-      .left_census(left_census),
-      .left_parity(left_parity),
-      .left_first(left_first),
-      .penalty_left(left_penalty_left),
-      .penalty_right(left_penalty_right),
+      .left_census(stage_census[level/8]),
+      .left_parity(stage_parity[level/8]),
+      .left_first(stage_group_first[level/8]),
+      .penalty_left(stage_penalty_left[level/8]),
+      .penalty_right(stage_penalty_right[level/8]),
       .right_census_in(census_in),
       .right_real_in(real_in),
       .right_parity_in(parity_in),

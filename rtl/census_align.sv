@@ -27,8 +27,11 @@ module census_align
   output logic [5:0] left_penalty_right
 );
 
-  localparam int DELAY = LEVELS / 2;
-  localparam int PAD_BITS = $clog2(DELAY + 1);
+  // the last of the LEVELS/2 delay steps is a copy per lane group in the row, so that the broadcast
+  // along the row starts from a register of its own group
+  localparam int DELAY = LEVELS / 2 - 1;
+  localparam int PADS = LEVELS / 2;
+  localparam int PAD_BITS = $clog2(PADS + 1);
 
   // pad steps after a complete line
   logic [PAD_BITS-1:0] pads_left;
@@ -37,7 +40,7 @@ module census_align
     if (!core_reset_n) begin
       pads_left <= '0;
     end else if (column_valid && column_last) begin
-      pads_left <= PAD_BITS'(DELAY);
+      pads_left <= PAD_BITS'(PADS);
     end else if (pads_left != '0) begin
       pads_left <= pads_left - 1'b1;
     end
