@@ -1,0 +1,68 @@
+# project checks of the targets that sign-off does not measure
+
+BUILD ?= build/kidwelly_sde
+CHECKS_DIR := build/checks
+CHECKS_LOGS := $(CHECKS_DIR)/logs
+CHECKS_OPENROAD := openroad -threads 4 -python -exit
+CHECK_START_DEF ?= $(firstword $(wildcard $(BUILD)/3_global.def $(BUILD)/2_floorplan.def) $(BUILD)/3_global.def)
+CHECK_FINAL_DEF ?= $(BUILD)/6_final.def
+CHECK_SPEF ?= $(wildcard $(BUILD)/6_final.spef)
+CHECKS_VERDICTS := $(CHECKS_DIR)/verdicts.txt
+
+.PHONY: checks checks-cases
+
+# a check passes on exit status 0 only, so a crash or a missing input counts as failed
+define run_check
+	@$(2) > $(CHECKS_LOGS)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|MISS|CHECK) ' $(CHECKS_LOGS)/$(1).log; \
+	  if [ $$status -eq 0 ]; then echo "$(1) PASS" >> $(CHECKS_VERDICTS); else echo "$(1) FAIL" >> $(CHECKS_VERDICTS); fi
+endef
+
+checks:
+	@rm -rf $(CHECKS_LOGS) $(CHECKS_VERDICTS) && mkdir -p $(CHECKS_LOGS) $(BUILD)/reports
+	@python3 scripts/manufacturability_report.py --start $(CHECK_START_DEF) --final $(CHECK_FINAL_DEF) \
+	  --output $(BUILD)/reports/manufacturability.rst --logs $(CHECKS_LOGS) --verdicts $(CHECKS_VERDICTS) \
+	  > $(CHECKS_LOGS)/manufacturability_report.log 2>&1; status=$$?; \
+	  cat $(CHECKS_LOGS)/manufacturability_report.log; \
+	  if [ $$status -eq 0 ]; then echo "manufacturability_report PASS" >> $(CHECKS_VERDICTS); \
+	  else echo "manufacturability_report FAIL" >> $(CHECKS_VERDICTS); fi
+	$(call run_check,clock_tree,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CHECK_FINAL_DEF) "$(CHECK_SPEF)")
+	$(call run_check,scan_netlist,$(CHECKS_OPENROAD) scripts/check_netlist.py $(CHECK_FINAL_DEF) $(CHECKS_DIR)/final.v)
+	$(call run_check,scan_shift,python3 scripts/check_scan_shift.py $(CHECKS_DIR)/final.v --work $(CHECKS_DIR)/scan)
+	@cat $(CHECKS_VERDICTS)
+	@passed=$$(grep -c ' PASS$$' $(CHECKS_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CHECKS_VERDICTS)); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# each check once on a bad input of its own, which it must fail, and on a good one where there is one
+CASES := tests/cases
+CASES_DIR := $(CHECKS_DIR)/cases
+CASES_VERDICTS := $(CASES_DIR)/verdicts.txt
+
+define run_case
+	@$(3) > $(CASES_DIR)/$(1).log 2>&1; status=$$?; \
+	  if { [ $(2) = pass ] && [ $$status -eq 0 ]; } || { [ $(2) = fail ] && [ $$status -eq 1 ]; }; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$(1): expected $(2), exit $$status, $$(grep -E '^CHECK ' $(CASES_DIR)/$(1).log | tail -1)"; \
+	  echo "$(1) $$verdict" >> $(CASES_VERDICTS)
+endef
+
+checks-cases:
+	@rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR)
+	$(call run_case,utilization_low,fail,$(CHECKS_OPENROAD) scripts/check_utilization.py start $(CASES)/utilization_low.def)
+	$(call run_case,utilization_good,pass,$(CHECKS_OPENROAD) scripts/check_utilization.py start $(CASES)/utilization_good.def)
+	$(call run_case,reserved_track_wire,fail,$(CHECKS_OPENROAD) scripts/check_reserved_tracks.py $(CASES)/reserved_track_wire.def)
+	$(call run_case,reserved_track_clear,pass,$(CHECKS_OPENROAD) scripts/check_reserved_tracks.py $(CASES)/reserved_track_clear.def)
+	$(call run_case,clock_trunk_met2,fail,$(CHECKS_OPENROAD) scripts/check_clock_layers.py $(CASES)/clock_trunk_met2.def)
+	$(call run_case,clock_trunk_met4,pass,$(CHECKS_OPENROAD) scripts/check_clock_layers.py $(CASES)/clock_trunk_met4.def)
+	$(call run_case,padding_missing,fail,$(CHECKS_OPENROAD) scripts/check_padding.py $(CASES)/padding_missing.def)
+	$(call run_case,padding_kept,pass,$(CHECKS_OPENROAD) scripts/check_padding.py $(CASES)/padding_kept.def)
+	$(call run_case,clock_tree_short,fail,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_short.def "" $(CASES)/clock_tree.sdc)
+	$(call run_case,clock_tree_delayed,pass,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_delayed.def "" $(CASES)/clock_tree.sdc)
+	$(call run_case,scan_chain_enable_low,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_enable_low.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_enable_low)
+	$(call run_case,scan_chain_wrong_clock,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_wrong_clock.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_wrong_clock)
+	$(call run_case,scan_chain_good,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_good.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_good)
+	$(call run_case,manufacturability_unrouted,fail,python3 scripts/manufacturability_report.py --start $(CASES)/utilization_good.def \
+	  --final $(CASES)/padding_kept.def --output $(CASES_DIR)/manufacturability.rst --logs $(CASES_DIR)/report --verdicts $(CASES_DIR)/report_verdicts.txt)
+	@passed=$$(grep -c ' PASS$$' $(CASES_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CASES_VERDICTS)); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+comma := ,

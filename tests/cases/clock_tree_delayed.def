@@ -1,0 +1,59 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN clock_tree_delayed ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 0 80000 ) ( 50000 80000 ) ( 50000 40000 ) ( 100000 40000 ) ( 100000 0 ) ;
+ROW ROW_0 unithd 10120 10880 N DO 173 BY 1 STEP 460 0 ;
+ROW ROW_1 unithd 10120 13600 FS DO 173 BY 1 STEP 460 0 ;
+ROW ROW_2 unithd 10120 16320 N DO 173 BY 1 STEP 460 0 ;
+ROW ROW_3 unithd 10120 19040 FS DO 173 BY 1 STEP 460 0 ;
+ROW ROW_4 unithd 10120 21760 N DO 173 BY 1 STEP 460 0 ;
+ROW ROW_5 unithd 10120 24480 FS DO 173 BY 1 STEP 460 0 ;
+ROW ROW_6 unithd 10120 27200 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_7 unithd 10120 29920 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_8 unithd 10120 32640 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_9 unithd 10120 35360 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_10 unithd 10120 38080 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_11 unithd 10120 40800 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_12 unithd 10120 43520 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_13 unithd 10120 46240 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_14 unithd 10120 48960 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_15 unithd 10120 51680 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_16 unithd 10120 54400 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_17 unithd 10120 57120 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_18 unithd 10120 59840 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_19 unithd 10120 62560 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_20 unithd 10120 65280 N DO 64 BY 1 STEP 460 0 ;
+COMPONENTS 9 ;
+    - u_root sky130_fd_sc_hd__clkbuf_4 + PLACED ( 20240 19040 ) FS ;
+    - u_delay_0 sky130_fd_sc_hd__clkdlybuf4s50_1 + PLACED ( 10120 13600 ) FS ;
+    - u_delay_1 sky130_fd_sc_hd__clkdlybuf4s50_1 + PLACED ( 14720 13600 ) FS ;
+    - u_delay_2 sky130_fd_sc_hd__clkdlybuf4s50_1 + PLACED ( 19320 13600 ) FS ;
+    - u_delay_3 sky130_fd_sc_hd__clkdlybuf4s50_1 + PLACED ( 23920 13600 ) FS ;
+    - u_delay_4 sky130_fd_sc_hd__clkbuf_2 + PLACED ( 28520 13600 ) FS ;
+    - u_flop_0 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 30360 19040 ) FS ;
+    - u_flop_1 sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 30360 21760 ) N ;
+    - u_ring_flop sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 30360 24480 ) FS ;
+END COMPONENTS
+PINS 2 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER met2 ( -140 -140 ) ( 140 140 )
+        + PLACED ( 2000 140 ) N ;
+    - ring_clk + NET ring_clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER met2 ( -140 -140 ) ( 140 140 )
+        + PLACED ( 5000 140 ) N ;
+END PINS
+NETS 8 ;
+    - core_clk ( PIN core_clk ) ( u_delay_0 A ) ;
+    - delay_0 ( u_delay_0 X ) ( u_delay_1 A ) ;
+    - delay_1 ( u_delay_1 X ) ( u_delay_2 A ) ;
+    - delay_2 ( u_delay_2 X ) ( u_delay_3 A ) ;
+    - delay_3 ( u_delay_3 X ) ( u_delay_4 A ) ;
+    - delay_4 ( u_delay_4 X ) ( u_root A ) ;
+    - core_leaf ( u_root X ) ( u_flop_0 CLK ) ( u_flop_1 CLK ) ;
+    - ring_clk ( PIN ring_clk ) ( u_ring_flop CLK ) ;
+END NETS
+END DESIGN

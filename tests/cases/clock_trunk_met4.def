@@ -1,0 +1,53 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN clock_trunk_met4 ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 0 80000 ) ( 50000 80000 ) ( 50000 40000 ) ( 100000 40000 ) ( 100000 0 ) ;
+ROW ROW_0 unithd 10120 10880 N DO 173 BY 1 STEP 460 0 ;
+ROW ROW_1 unithd 10120 13600 FS DO 173 BY 1 STEP 460 0 ;
+ROW ROW_2 unithd 10120 16320 N DO 173 BY 1 STEP 460 0 ;
+ROW ROW_3 unithd 10120 19040 FS DO 173 BY 1 STEP 460 0 ;
+ROW ROW_4 unithd 10120 21760 N DO 173 BY 1 STEP 460 0 ;
+ROW ROW_5 unithd 10120 24480 FS DO 173 BY 1 STEP 460 0 ;
+ROW ROW_6 unithd 10120 27200 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_7 unithd 10120 29920 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_8 unithd 10120 32640 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_9 unithd 10120 35360 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_10 unithd 10120 38080 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_11 unithd 10120 40800 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_12 unithd 10120 43520 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_13 unithd 10120 46240 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_14 unithd 10120 48960 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_15 unithd 10120 51680 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_16 unithd 10120 54400 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_17 unithd 10120 57120 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_18 unithd 10120 59840 N DO 64 BY 1 STEP 460 0 ;
+ROW ROW_19 unithd 10120 62560 FS DO 64 BY 1 STEP 460 0 ;
+ROW ROW_20 unithd 10120 65280 N DO 64 BY 1 STEP 460 0 ;
+COMPONENTS 3 ;
+    - u_root sky130_fd_sc_hd__clkbuf_4 + PLACED ( 20240 19040 ) FS ;
+    - u_core_flop sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 30360 19040 ) FS ;
+    - u_ring_flop sky130_fd_sc_hd__sdfxtp_1 + PLACED ( 30360 21760 ) N ;
+END COMPONENTS
+PINS 2 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER met2 ( -140 -140 ) ( 140 140 )
+        + PLACED ( 2000 140 ) N ;
+    - ring_clk + NET ring_clk + DIRECTION INPUT + USE CLOCK
+      + PORT
+        + LAYER met2 ( -140 -140 ) ( 140 140 )
+        + PLACED ( 5000 140 ) N ;
+END PINS
+NETS 3 ;
+    - core_clk ( PIN core_clk ) ( u_root A )
+      + ROUTED met1 ( 2000 140 ) ( * 1000 )
+      NEW met4 ( 2000 1000 ) ( * 19000 )
+      NEW met3 ( 2000 19000 ) ( 20700 * ) ;
+    - core_leaf ( u_root X ) ( u_core_flop CLK )
+      + ROUTED met1 ( 23000 19000 ) ( 30500 * ) ;
+    - ring_clk ( PIN ring_clk ) ( u_ring_flop CLK )
+      + ROUTED met2 ( 5000 140 ) ( * 22000 ) ;
+END NETS
+END DESIGN
