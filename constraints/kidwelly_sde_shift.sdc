@@ -1,0 +1,2 @@
+set constraint_mode shift
+source constraints/kidwelly_sde_timing.sdc

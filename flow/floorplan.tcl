@@ -1,0 +1,150 @@
+source flow/setup.tcl
+set units [$block getDbUnitsPerMicron]
+set site_width 0.46
+set row_step 2.72
+
+# cell area as placed, with every flop already in its scan form
+set macros [lsort [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]]
+set macro_master [[$block findInst [lindex $macros 0]] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($units)}]
+set macro_height [expr {[$macro_master getHeight] / double($units)}]
+set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set scan_master [[ord::get_db] findMaster [regsub {__(e?)d(f[a-z]+_\d+)$} [$master getName] {__s\1d\2}]]
+    if {[regexp {__e?df[a-z]+_\d+$} [$master getName]] && $scan_master ne "NULL"} { set master $scan_master }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+}
+
+# outline: an L whose notch at the top right holds the video downscaler
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set box_area [expr {$core_area / (1.0 - $notch_share)}]
+set core_width [expr {$site_width * round(sqrt($box_area * $aspect_ratio) / $site_width)}]
+set core_height [expr {$row_step * round($core_width / $aspect_ratio / $row_step)}]
+set strip_height [expr {$row_step * ceil(($output_channel + 2 * $macro_height + $middle_channel + $row_height) / $row_step)}]
+set notch_height [expr {$core_height - $strip_height}]
+set notch_width [expr {$site_width * round($notch_share * $core_width * $core_height / $notch_height / $site_width)}]
+set margin_x $core_margin
+set margin_y [expr {4 * $row_step}]
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+set notch_left [expr {$core_right - $notch_width}]
+set strip_top [expr {$core_bottom + $strip_height}]
+set die_right [expr {$core_right + $margin_x}]
+set die_top [expr {$core_top + $margin_y}]
+puts "outline: core $core_width x $core_height um, notch $notch_width x $notch_height um, cells $cell_area um2, macros $macro_area um2"
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_right 0 $die_right [expr {$strip_top + $margin_y}] [expr {$notch_left + $margin_x}] [expr {$strip_top + $margin_y}] [expr {$notch_left + $margin_x}] $die_top 0 $die_top] \
+    -core_area [list $core_left $core_bottom $core_right $core_bottom $core_right $strip_top $notch_left $strip_top $notch_left $core_top $core_left $core_top]
+source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# pointer banks: B at the bottom, A above it, four columns under the row, read data facing down
+set columns [llength [lsearch -all -glob $macros u_pointer_store*u_bank_a*]]
+set column_pitch [expr {$core_width / $columns}]
+set bank_b_y [expr {$core_bottom + $row_step * round($output_channel / $row_step)}]
+set bank_a_y [expr {$core_bottom + $row_step * ceil(($bank_b_y + $macro_height + $middle_channel - $core_bottom) / $row_step)}]
+foreach {bank y} [list b $bank_b_y a $bank_a_y] {
+    for {set column 0} {$column < $columns} {incr column} {
+        set inst [$block findInst [lsearch -inline -glob $macros "u_pointer_store*u_bank_${bank}_$column.*"]]
+        set wanted [expr {$core_left + ($column + 0.5) * $column_pitch - $macro_width / 2}]
+        if {$bank eq "b"} { lassign [macro_x $inst $wanted] x touched } else { set x [dict get $column_x $column] }
+        dict set column_x $column $x
+        set x [format %.3f $x]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX -exact
+        $inst setPlacementStatus FIRM
+        puts "macro [$inst getName] at $x $y MX, used met4 pins on reserved tracks: [lindex [macro_x $inst $x] 1]"
+    }
+}
+
+# line buffers: lower left of the top-left region, beside the row's level-0 end
+set buffer_y [expr {$strip_top + $row_step * round($census_channel / $row_step)}]
+set wanted [expr {$core_left + $left_channel}]
+foreach view {left right} {
+    set inst [$block findInst [lsearch -inline -glob $macros "u_census_$view*"]]
+    lassign [macro_x $inst $wanted] x touched
+    set x [format %.3f $x]
+    place_macro -macro_name [$inst getName] -location [list $x $buffer_y] -orientation MX -exact
+    $inst setPlacementStatus FIRM
+    puts "macro [$inst getName] at $x $buffer_y MX, used met4 pins on reserved tracks: $touched"
+    set wanted [expr {$x + $macro_width + $left_channel}]
+}
+
+source flow/scan_insert.tcl
+
+# the ACS row: one region per lane along the bottom of the row band, in lane order from level 0 at the left,
+# and the level argmin in one region above them along the whole row
+set unit_of {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_acs_array\.g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> level]} { dict set unit_of [$inst getName] lane_$level }
+    if {[string match "u_level_argmin.*" [$inst getName]]} { dict set unit_of [$inst getName] argmin }
+}
+set levels [llength [lsearch -all -glob [lsort -unique [dict values $unit_of]] lane_*]]
+
+# gates carry no names, so each joins the row unit that most of its named neighbours belong to, if it has no neighbour
+# in another unit; the loop's compare logic reads two lanes and goes with the one it reads most
+set neighbour_limit 12
+for {set round 0} {$round < 8} {incr round} {
+    set joined {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $unit_of $name] || [[$inst getMaster] isBlock] || [string match "u_*" $name]} continue
+        set seen {}
+        set other 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $neighbour_limit} continue
+            foreach neighbour [$net getITerms] {
+                set neighbour_name [[$neighbour getInst] getName]
+                if {[dict exists $unit_of $neighbour_name]} {
+                    dict incr seen [dict get $unit_of $neighbour_name]
+                } elseif {[string match "u_*" $neighbour_name]} {
+                    set other 1
+                }
+            }
+        }
+        if {[dict size $seen] && !$other} {
+            lappend joined $name [lindex [lsort -stride 2 -index 1 -integer -decreasing $seen] 0]
+        }
+    }
+    if {![llength $joined]} break
+    foreach {name unit} $joined { dict set unit_of $name $unit }
+}
+puts "row cells: [dict size $unit_of] after $round rounds"
+
+set row_bottom [expr {$bank_a_y + $macro_height + $row_channel}]
+set lane_top [expr {$row_bottom + $lane_height}]
+set boxes [dict create argmin [list $core_left $lane_top $core_right $strip_top]]
+for {set level 0} {$level < $levels} {incr level} {
+    dict set boxes lane_$level [list [expr {$core_left + $level * $core_width / $levels}] $row_bottom [expr {$core_left + ($level + 1) * $core_width / $levels}] $lane_top]
+}
+set members {}
+dict for {name unit} $unit_of { dict lappend members $unit [$block findInst $name] }
+dict for {unit box} $boxes {
+    lassign $box left bottom right top
+    set region [odb::dbRegion_create $block $unit]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $units)}] [expr {round($bottom * $units)}] [expr {round($right * $units)}] [expr {round($top * $units)}]
+    set group [odb::dbGroup_create $region $unit]
+    foreach inst [dict get $members $unit] { $group addInst $inst }
+}
+puts "row regions: $levels lanes and the argmin"
+
+# rows around the macros, taps, and the reserved tracks
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+set obstructions [reserve_tracks $block $reserved_layer $reserved_origin $reserved_pitch $reserved_width $reserved_macro_gap]
+puts "reserved met4 tracks: $obstructions obstructions"
+
+source flow/pdn.tcl
+source flow/pins.tcl
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def

@@ -1,0 +1,47 @@
+# pin order: each list runs from the first pin outward
+set pin_pitch 5.52
+
+# video input and core clock at the notch's inner corner
+set corner_x [expr {$notch_left + $margin_x}]
+set corner_y [expr {$strip_top + $margin_y}]
+set notch_bottom_pins [concat core_clk core_rst_n [lmap bit {0 1 2 3 4 5 6 7} { string cat vid_right\[$bit\] }]]
+set notch_side_pins [concat vid_valid vid_line_start vid_frame_start [lmap bit {0 1 2 3 4 5 6 7} { string cat vid_left\[$bit\] }]]
+set x [expr {$corner_x + 4 * $pin_pitch}]
+foreach pin $notch_bottom_pins {
+    place_pin -pin_name $pin -layer met2 -location [list $x $corner_y]
+    set x [expr {$x + $pin_pitch}]
+}
+set y [expr {$corner_y + 4 * $pin_pitch}]
+foreach pin $notch_side_pins {
+    place_pin -pin_name $pin -layer met3 -location [list $corner_x $y]
+    set y [expr {$y + $pin_pitch}]
+}
+
+# disparity output on the bottom edge, centred on the traceback
+set disparity_pins [concat disp_valid disp_line_start disp_frame_start disp_occluded \
+    [lmap bit {6 5 4 3 2 1 0} { string cat disp_value\[$bit\] }] \
+    [lmap bit {9 8 7 6 5 4 3 2 1 0} { string cat disp_column\[$bit\] }] \
+    [lmap bit {10 9 8 7 6 5 4 3 2 1 0} { string cat disp_row\[$bit\] }]]
+set x [expr {($core_left + $core_right) / 2 - ([llength $disparity_pins] - 1) * $pin_pitch / 2}]
+foreach pin $disparity_pins {
+    place_pin -pin_name $pin -layer met2 -location [list $x 0]
+    set x [expr {$x + $pin_pitch}]
+}
+
+# register ring on the left edge beside the ring logic, above the line buffers
+set ring_pins [concat ring_clk ring_rst_n ring_in_valid ring_in_start [lmap bit {0 1 2 3 4 5 6 7} { string cat ring_in_data\[$bit\] }] \
+    ring_out_valid ring_out_start [lmap bit {0 1 2 3 4 5 6 7} { string cat ring_out_data\[$bit\] }]]
+set y [expr {$buffer_y + $macro_height + $census_channel}]
+foreach pin $ring_pins {
+    place_pin -pin_name $pin -layer met3 -location [list 0 $y]
+    set y [expr {$y + $pin_pitch}]
+}
+
+# test ports on the left edge of the bottom strip, each chain's input beside its output
+set test_pins {test_mode scan_en}
+foreach chain {0 1 2 3 4 5 6 7 8} { lappend test_pins scan_in\[$chain\] scan_out\[$chain\] }
+set y [expr {$bank_a_y + $macro_height / 2}]
+foreach pin $test_pins {
+    place_pin -pin_name $pin -layer met3 -location [list 0 $y]
+    set y [expr {$y + $pin_pitch}]
+}
