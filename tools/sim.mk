@@ -1,0 +1,84 @@
+TB_BUILD ?= build/tb
+TB_THREADS ?= 4
+TB_PERIOD_NS ?= 12.345
+PDK_ROOT ?= /opt/pdk
+
+# a run is TEST or TEST-SEED
+TB_RUNS ?= workload ring settings video resets review handshake random random-2 random-3 random-4
+
+SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+RTL_FILES := $(shell cat rtl/files.f)
+TB_FILES := model/kidwelly_sde_model.sv tb/kidwelly_sde_tb.sv
+KIT_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL)
+
+TB_BINARY := $(TB_BUILD)/verilator/kidwelly_sde_tb
+
+.PHONY: tb-build tb-run tb-poppy four-state four-state-selftest
+
+$(TB_BINARY): $(RTL_FILES) $(TB_FILES) rtl/files.f
+	mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j $(TB_THREADS) --top-module kidwelly_sde_tb \
+	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $(KIT_MODELS) \
+	  $(RTL_FILES) $(TB_FILES) --Mdir $(TB_BUILD)/verilator -o kidwelly_sde_tb > $(TB_BUILD)/verilator.log 2>&1 \
+	  || { tail -20 $(TB_BUILD)/verilator.log; exit 1; }
+
+tb-build: $(TB_BINARY)
+
+# each run passes when its last bench line is BENCH PASS
+tb-run: $(TB_BINARY)
+	mkdir -p $(TB_BUILD)/runs
+	@status=0; total_start=$$(date +%s.%N); \
+	for run in $(TB_RUNS); do \
+	  case $$run in *-*) args="+test=$${run%%-*} +seed=$${run#*-}";; *) args="+test=$$run";; esac; \
+	  start=$$(date +%s.%N); \
+	  $(TB_BINARY) $$args +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/runs/$$run.log 2>&1; \
+	  code=$$?; end=$$(date +%s.%N); \
+	  verdict=$$(grep -a "^BENCH " $(TB_BUILD)/runs/$$run.log | tail -1); \
+	  grep -a "^FIGURE\|^ERROR" $(TB_BUILD)/runs/$$run.log | head -5; \
+	  printf "%-12s %-12s exit %s %6.2f s\n" $$run "$$verdict" $$code $$(awk "BEGIN { print $$end - $$start }"); \
+	  if [ "$$verdict" != "BENCH PASS" ] || [ $$code -ne 0 ] || grep -aq "^BENCH FAIL" $(TB_BUILD)/runs/$$run.log; then status=1; fi; \
+	done; \
+	printf "all runs %6.2f s\n" $$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }"); \
+	exit $$status
+
+$(TB_BUILD)/poppy/rtl.f: rtl/files.f
+	mkdir -p $(TB_BUILD)/poppy
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "-v $(CELL_MODELS)/primitives.v" \
+	  "-v $(CELL_MODELS)/sky130_fd_sc_hd.v" "-v $(SRAM_MODEL)" > $@
+	cat rtl/files.f >> $@
+
+$(TB_BUILD)/poppy/bench.f: $(TB_BUILD)/poppy/rtl.f
+	cp $< $@
+	printf '%s\n' $(TB_FILES) >> $@
+
+# the same runs in four states; the simulator exits 1 on $$error or a failed assertion
+tb-poppy: $(TB_BUILD)/poppy/bench.f
+	@status=0; \
+	for run in $(TB_RUNS); do \
+	  case $$run in *-*) test=$${run%%-*}; seed=$${run#*-};; *) test=$$run; seed=1;; esac; \
+	  poppy sim -f $(TB_BUILD)/poppy/bench.f --top kidwelly_sde_tb --seed $$seed \
+	    +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/poppy/$$run.log 2>&1; \
+	  code=$$?; verdict=$$(grep -a "^BENCH " $(TB_BUILD)/poppy/$$run.log | tail -1); \
+	  printf "%-12s %-12s exit %s\n" $$run "$$verdict" $$code; \
+	  if [ "$$verdict" != "BENCH PASS" ] || [ $$code -ne 0 ]; then status=1; fi; \
+	done; exit $$status
+
+# no control output unknown after reset, in four states
+four-state: $(TB_BUILD)/poppy/rtl.f
+	poppy sim -f $(TB_BUILD)/poppy/rtl.f tb/four_state_tb.sv --top four_state_tb --seed 1 \
+	  +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/poppy/four_state.log 2>&1; \
+	  code=$$?; grep -a "FOUR STATE\|ERROR\|Error" $(TB_BUILD)/poppy/four_state.log | head -20; \
+	  grep -aq "^FOUR STATE PASS" $(TB_BUILD)/poppy/four_state.log && [ $$code -eq 0 ]
+
+# the four-state check must fail on a copy whose ring_out_valid is never driven
+four-state-selftest: $(TB_BUILD)/poppy/rtl.f
+	rm -rf $(TB_BUILD)/poppy/undriven && mkdir -p $(TB_BUILD)/poppy/undriven/rtl
+	cp rtl/*.sv $(TB_BUILD)/poppy/undriven/rtl/
+	sed -i 's/^\(\s*\)\.ring_out_valid(ring_out_valid)/\1.ring_out_valid()/' $(TB_BUILD)/poppy/undriven/rtl/kidwelly_sde.sv
+	! cmp -s rtl/kidwelly_sde.sv $(TB_BUILD)/poppy/undriven/rtl/kidwelly_sde.sv
+	sed 's|^rtl/|$(TB_BUILD)/poppy/undriven/rtl/|' $(TB_BUILD)/poppy/rtl.f > $(TB_BUILD)/poppy/undriven/rtl.f
+	poppy sim -f $(TB_BUILD)/poppy/undriven/rtl.f tb/four_state_tb.sv --top four_state_tb --seed 1 \
+	  +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/poppy/undriven/four_state.log 2>&1; \
+	  code=$$?; grep -a "FOUR STATE" $(TB_BUILD)/poppy/undriven/four_state.log; \
+	  grep -aq "^FOUR STATE FAIL" $(TB_BUILD)/poppy/undriven/four_state.log && [ $$code -ne 0 ]
