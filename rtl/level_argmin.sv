@@ -24,19 +24,28 @@ module level_argmin
     return difference[COST_BITS-1];
   endfunction
 
-  // winner among the first count of four candidates, each lower index ahead of the higher
+  // winner among the first count of four candidates, each lower index ahead of the higher; all six
+  // compares run side by side so that only one carry chain stands before the select
   function automatic logic [1:0] best_of_four(input logic [3:0][COST_BITS-1:0] cost, input int count);
-    logic low_pick;
-    logic high_pick;
-    logic [COST_BITS-1:0] low_cost;
-    logic [COST_BITS-1:0] high_cost;
-    logic upper_pair;
-    low_pick = (count > 1) && below(cost[1], cost[0]);
-    high_pick = (count > 3) && below(cost[3], cost[2]);
-    low_cost = low_pick ? cost[1] : cost[0];
-    high_cost = high_pick ? cost[3] : cost[2];
-    upper_pair = (count > 2) && below(high_cost, low_cost);
-    return upper_pair ? {1'b1, high_pick} : {1'b0, low_pick};
+    logic below_1_0;
+    logic below_2_0;
+    logic below_3_0;
+    logic below_2_1;
+    logic below_3_1;
+    logic below_3_2;
+    logic win_1;
+    logic win_2;
+    logic win_3;
+    below_1_0 = (count > 1) && below(cost[1], cost[0]);
+    below_2_0 = (count > 2) && below(cost[2], cost[0]);
+    below_3_0 = (count > 3) && below(cost[3], cost[0]);
+    below_2_1 = (count > 2) && below(cost[2], cost[1]);
+    below_3_1 = (count > 3) && below(cost[3], cost[1]);
+    below_3_2 = (count > 3) && below(cost[3], cost[2]);
+    win_1 = below_1_0 && !below_2_1 && !below_3_1;
+    win_2 = below_2_0 && below_2_1 && !below_3_2;
+    win_3 = below_3_0 && below_3_1 && below_3_2;
+    return {win_2 || win_3, win_1 || win_3};
   endfunction
 
   // valid
