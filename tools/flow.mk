@@ -13,7 +13,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlclkp*
 SYNTH_PARAMETERS ?=
-SYNTH_GOAL ?= speed
+SYNTH_GOAL ?= balanced
+SYNTH_PERIOD ?= 10.0
 PNR_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(FLOW_SDC)
 LOGS := $(BUILD)/logs
 
@@ -34,12 +35,12 @@ $(KIT_LEF): $(SRAM_VIEWS)/lef/$(SRAM).lef
 
 # synthesis
 $(BUILD)/synth.stamp: $(KIT_LIB) $(KIT_LEF) FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib,$(SYNTH_GOAL) $(SYNTH_PARAMETERS) $(DONT_USE_CELLS) $(shell $(SYNTH) --version))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib,$(SYNTH_GOAL) $(SYNTH_PERIOD) $(SYNTH_PARAMETERS) $(DONT_USE_CELLS) $(shell $(SYNTH) --version))
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp $(KIT_LIB) $(KIT_LEF)
 	@mkdir -p $(LOGS)
 	printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl_files.txt
 	rm -rf $(BUILD)/stages
-	THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_GOAL=$(SYNTH_GOAL) \
+	THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_PERIOD="$(SYNTH_PERIOD)" \
 	  $(SYNTH) tools/synth.tcl $(DESIGN) $(BUILD)/rtl_files.txt $(FLOW_SDC) $(BUILD) > $(LOGS)/1_synth.log 2>&1 \
 	  || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-042' $(LOGS)/1_synth.log || true

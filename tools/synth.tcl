@@ -19,7 +19,12 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -goal $::env(SYNTH_GOAL) -stages $out_dir/stages
+# a period below the clock's leaves room for the wires of the row and its broadcast
+if {$::env(SYNTH_PERIOD) ne ""} {
+    synthesize -goal $::env(SYNTH_GOAL) -period $::env(SYNTH_PERIOD) -stages $out_dir/stages
+} else {
+    synthesize -goal $::env(SYNTH_GOAL) -stages $out_dir/stages
+}
 report_results
 report_checks -path_count 5
 report_cell_usage
