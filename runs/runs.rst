@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV and 0.4 ns setup uncertainty, hold at the same corner unless a fast corner is named. Placed runs use ideal clocks. Area is the design area of cells and macros from the timing report. Figures rest on the typical-only SRAM view and are estimates on every macro path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane, carry-save, built at 9 ns
+     - f5d63c8
+     - one lane, synthesis
+     - +3.98
+     - 0
+     -
+     -
+     -
+     - 4,911
+     - ACS lane timing
+   * - speed synthesis
+     - bab435a
+     - placement
+     - +0.979
+     - 0
+     - +0.177
+     - 0
+     -
+     -
+     - Synthesis goal
+   * - balanced synthesis at 12.345 ns
+     - bab435a
+     - placement
+     - -0.786
+     -
+     -
+     -
+     -
+     -
+     - Synthesis goal
+   * - balanced synthesis at 9 ns
+     - d09b2a9
+     - placement
+     - -0.118
+     - -0.118
+     - +0.186
+     - 0
+     -
+     - 3,253,330
+     - Synthesis goal
+   * - balanced synthesis at 10 ns
+     - d09b2a9
+     - placement
+     - +0.387
+     - 0
+     - +0.178
+     - 0
+     -
+     - 3,250,238
+     - Synthesis goal
