@@ -351,3 +351,79 @@ Scan and clock gating
 Scan is full, with nine chains: eight on ``core_clk`` and one on ``ring_clk``, stitched by location after the first global placement, each of at most 700 flip-flops, and none ending on the first stage of a synchronizer. The scan ports stand in the RTL with the outputs tied low until the chains are stitched. In shift mode ``test_mode`` and ``scan_en`` are both 1.
 
 Every clock gate is a ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_1`` with its test enable on ``scan_en``. Each group of eight lanes has two gates: the shift and Hamming registers run on a gate opened by ``step``, and the cost and pointer registers on a gate opened by ``step`` one cycle later, because the recursion of a column follows its Hamming cost by one cycle and no step follows the last pad step. The left delay line of ``census_align`` has its own gate. There is one gate for each census stream, one for the pointer write staging, one for the traceback and one for the ring registers. A gate whose registers carry a reset is also opened during that reset, so that the reset acts even when it starts before the first clock edge. Datapath registers have no reset, so that they map to ``sdfxtp`` and need no padding.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box has an aspect ratio of 1.6, and the notch at the top right, where the video downscaler sits, takes a quarter of the box. The notch has no rows, cells, power or wires. The utilization is the area of the standard cells and macros over the L-shaped core with the notch left out, and the core is sized for 45% at the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - cell area
+     - synthesized netlist with every flop in its scan form
+     - 308,448 um2
+   * - macro area
+     - 10 x 683.1 x 416.54 um
+     - 2,845,385 um2
+   * - core area
+     - (cells + macros) / 0.45
+     - 7,008,500 um2
+   * - bounding box
+     - core / 0.75, at 1.6:1, on the site and row grid
+     - 3,866.8 x 2,418.1 um
+   * - bottom strip
+     - output channel 100 + two macros 833.1 + middle channel 110 + row 250, on the row grid
+     - 1,294.7 um high
+   * - notch
+     - the box above the strip, a quarter of the box wide
+     - 2,081.0 x 1,123.4 um
+   * - core margin
+     - to the die edge, for pins and the supply straps
+     - 10.12 um left and right, four rows above and below
+
+The figures above come from the floorplan of the netlist built for area against 10 ns. The outline follows the netlist: the flow derives it again from the cell area whenever the netlist changes.
+
+The bottom strip holds, from the bottom edge up, the output channel with the traceback and the ``disp_*`` pins, pointer bank B, the middle channel, pointer bank A and the ACS row. Both banks are mirrored about the x axis, so bank B's read data faces down into the output channel and bank A's write port faces up to the row. The four macro columns stand one per quarter of the strip width and line up across both banks, so the vertical gaps between them carry bank B's write data and bank A's read data. The 64 lanes are held in lane order by one placement region each along the top of the strip, level 0 at the left, 16 lanes above each macro column, and the argmin in a band above them. A 30 um channel separates bank A's pin edge from the lanes. The two line-buffer macros stand at the lower left of the top-left region, 60 um above the strip, next to the row's level-0 end, with the census logic below them. The ring logic and its pins are at the left edge above them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``core_clk``, ``core_rst_n``, ``vid_right``
+     - notch bottom edge, from the inner corner
+     - met2
+   * - ``vid_valid``, ``vid_line_start``, ``vid_frame_start``, ``vid_left``
+     - notch side edge, from the inner corner
+     - met3
+   * - ``disp_*``
+     - bottom edge, centred
+     - met2
+   * - ``ring_*``
+     - left edge, above the line buffers
+     - met3
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - left edge, beside bank A
+     - met3
+
+Pins stand 5.52 um apart. The order is written in the pin script and listed in the integration notes.
+
+Power grid
+~~~~~~~~~~
+
+The cells take their supply from met1 rails. Straps of 1.6 um on met4 stand midway between two reserved tracks, one pair of VDD and VSS every six reserved pitches (27.6 um), and straps of 1.6 um on met5 run every 27.2 um across the whole core except the notch. The met5 straps are the block's supply pins. The SRAMs take vccd1 and vssd1 from their met4 supply stripes, which the met5 straps cross.
+
+Reserved tracks
+~~~~~~~~~~~~~~~
+
+The reserved met4 tracks are every fifth met4 track of the block, counted from the first met4 track of the die at x = 0.46 um from its left edge, so they stand at x = 0.46 + 4.6 k um. Outside the macro footprints each is a 0.3 um routing obstruction on met4 from the setup script onward, so no wire, strap or pin of the block can lie on it. Over the footprints the macros obstruct met1 to met4 themselves. Each macro is placed at the x offset, on the site grid, with the fewest used met4 pins on reserved tracks that still leaves via4 room on both of its met4 supply stripes. Nine of the 75 used met4 pins of each macro remain on reserved tracks. The obstruction stops 1.0 um short of a macro's pin edges, because the macro's met3 obstruction leaves no room for a via inside the pin, and the router reaches those pins at their end. The met4 that this leaves on reserved tracks outside the footprints is a listed miss.
+
+Clock layers and padding
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock nets above the leaf level are routed on met3 and met4 only, and leaf nets may use every signal layer. Every cell with six or more signal pins keeps one free site on each side at every placement and legalization. The tie cell keeps one free site on each side as well.

@@ -66,3 +66,33 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      -
      - 3,250,238
      - Synthesis goal
+   * - balanced at 10 ns, argmin compares side by side
+     - a419a25
+     - placement
+     - -0.071
+     - -0.071
+     - +0.189
+     - 0
+     -
+     -
+     - Synthesis goal
+   * - balanced at 9 ns, argmin compares side by side
+     - a419a25
+     - placement
+     - -0.406
+     - -0.746
+     - +0.195
+     -
+     -
+     -
+     - Synthesis goal
+   * - balanced at 8.5 ns, argmin compares side by side
+     - a419a25
+     - placement
+     - +0.655
+     - 0
+     - +0.182
+     -
+     -
+     -
+     - Synthesis goal

@@ -31,3 +31,5 @@ The flow now builds for area against 10 ns, and the argmin compares all six pair
                                     11.463   data required time
                                    -11.581   data arrival time
                                     -0.118   slack (VIOLATED)
+
+With the argmin's compares side by side, builds at 8.5, 9 and 10 ns placed at +0.655, -0.406 and -0.071 ns, with 29,213, 29,168 and 28,002 cells. Every one of them ended on the argmin's first stage, and the spread of about 1 ns follows the way synthesis maps those compares rather than the period it aims at. All three lie within 5% of the period (-0.62 ns), so the flow keeps 10 ns and leaves the last tenths to timing repair after the clock tree, where the compare cells can be sized with the real wires.
