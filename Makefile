@@ -6,17 +6,19 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: synth floorplan global place timing ci-flow equiv early floorplan-check picture macro-edge-trial FORCE
+.PHONY: ci synth floorplan global place timing cts ci-flow equiv early floorplan-check picture macro-edge-trial FORCE
 FORCE:
 
 include tools/flow.mk
 -include tools/sim.mk
+include scripts/checks.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global: $(BUILD)/3_global.odb
 place: $(BUILD)/4_place.odb
 timing: $(BUILD)/reports/placed_timing.rpt
+cts: $(BUILD)/5_cts.odb
 
 # the flow through global placement with its checks, then the proof of its netlist
 ci-flow: global equiv floorplan-check
@@ -37,3 +39,19 @@ picture: $(BUILD)/4_place.odb
 equiv: $(BUILD)/equiv.stamp
 
 macro-edge-trial: $(FLOW_BUILD)/macro_edge_trial/result.txt
+
+# the landing test: function and sign-off's early checks, the flow through placement with its proof and checks
+CI_OUT := build/signoff/ci
+ci:
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT); : > $(CI_OUT)/verdicts.txt; \
+	step() { name=$$1; shift; echo "== $$name"; if "$$@" > $(CI_OUT)/$$name.log 2>&1; then echo "$$name PASS" >> $(CI_OUT)/verdicts.txt; \
+	  else echo "$$name FAIL" >> $(CI_OUT)/verdicts.txt; fi; tail -25 $(CI_OUT)/$$name.log; }; \
+	step function signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function; \
+	step four_state $(MAKE) --no-print-directory four-state; \
+	step check_cases $(MAKE) --no-print-directory checks-cases; \
+	step flow $(MAKE) --no-print-directory ci-flow; \
+	step early signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(CI_OUT)/early; \
+	step placed_checks $(MAKE) --no-print-directory checks-placed; \
+	cat $(CI_OUT)/verdicts.txt; \
+	passed=$$(grep -c ' PASS$$' $(CI_OUT)/verdicts.txt); failed=$$(grep -c ' FAIL$$' $(CI_OUT)/verdicts.txt); \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -9,7 +9,7 @@ CHECK_FINAL_DEF ?= $(BUILD)/6_final.def
 CHECK_SPEF ?= $(wildcard $(BUILD)/6_final.spef)
 CHECKS_VERDICTS := $(CHECKS_DIR)/verdicts.txt
 
-.PHONY: checks checks-cases
+.PHONY: checks checks-cases checks-placed
 
 # a check passes on exit status 0 only, so a crash or a missing input counts as failed
 define run_check
@@ -66,3 +66,16 @@ checks-cases:
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 comma := ,
+
+# the placed design in CI: utilization, reserved tracks, padding and the chains
+CHECK_PLACED_DEF ?= $(BUILD)/placed.def
+checks-placed:
+	@rm -rf $(CHECKS_LOGS) $(CHECKS_VERDICTS) && mkdir -p $(CHECKS_LOGS)
+	$(call run_check,utilization_start,$(CHECKS_OPENROAD) scripts/check_utilization.py start $(CHECK_START_DEF))
+	$(call run_check,reserved_tracks,$(CHECKS_OPENROAD) scripts/check_reserved_tracks.py $(CHECK_PLACED_DEF))
+	$(call run_check,padding,$(CHECKS_OPENROAD) scripts/check_padding.py $(CHECK_PLACED_DEF))
+	$(call run_check,scan_netlist,$(CHECKS_OPENROAD) scripts/check_netlist.py $(CHECK_PLACED_DEF) $(CHECKS_DIR)/placed.v)
+	$(call run_check,scan_shift,python3 scripts/check_scan_shift.py $(CHECKS_DIR)/placed.v --work $(CHECKS_DIR)/scan)
+	@cat $(CHECKS_VERDICTS)
+	@passed=$$(grep -c ' PASS$$' $(CHECKS_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CHECKS_VERDICTS)); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
