@@ -369,18 +369,21 @@ The outline is an L. Its bounding box has an aspect ratio of 1.6, and the notch 
    * - macro area
      - 10 x 683.1 x 416.54 um
      - 2,845,385 um2
+   * - tap share
+     - one 0.46 um tap per 28 um of every row
+     - 1.64% of the row area
    * - core area
-     - (cells + macros) / 0.45
-     - 7,008,500 um2
+     - (cells + macros + taps) / 0.45, with the taps over the core less the macros
+     - 7,162,765 um2
    * - bounding box
      - core / 0.75, at 1.6:1, on the site and row grid
-     - 3,866.8 x 2,418.1 um
+     - 3,910.0 x 2,442.6 um
    * - bottom strip
      - output channel 100 + two macros 833.1 + middle channel 110 + row 250, on the row grid
      - 1,294.7 um high
    * - notch
      - the box above the strip, a quarter of the box wide
-     - 2,081.0 x 1,123.4 um
+     - 2,080.1 x 1,147.8 um
    * - core margin
      - to the die edge, for pins and the supply straps
      - 10.12 um left and right, four rows above and below

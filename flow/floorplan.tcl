@@ -19,7 +19,9 @@ foreach inst [$block getInsts] {
 }
 
 # outline: an L whose notch at the top right holds the video downscaler
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# taps count as cells: one tap cell in every second row every tap distance, over the rows beside the macros
+set tap_share [expr {$site_width / (2.0 * $tap_distance)}]
+set core_area [expr {($cell_area + (1.0 - $tap_share) * $macro_area) / ($utilization - $tap_share)}]
 set box_area [expr {$core_area / (1.0 - $notch_share)}]
 set core_width [expr {$site_width * round(sqrt($box_area * $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_step * round($core_width / $aspect_ratio / $row_step)}]
