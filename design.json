@@ -55,11 +55,15 @@
       "+test=workload",
       "+test=ring",
       "+test=settings",
+      "+test=levels",
       "+test=video",
       "+test=resets",
       "+test=review",
       "+test=handshake",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -132,6 +132,8 @@ package kidwelly_sde_model;
     int match_ties = 0;
     int side_ties = 0;
     int end_ties = 0;
+    int lower_steps[LEVELS] = '{default: 0};
+    int upper_steps[LEVELS] = '{default: 0};
   endclass
 
   function automatic line_result trace_line(int left_census[], int right_census[], settings_t s);
@@ -206,6 +208,10 @@ package kidwelly_sde_model;
         result.side_ties++;
       result.value[x] = level - HALF_LEVELS + s.offset;
       result.occluded[x] = (code != 0);
+      if (code == 1)
+        result.lower_steps[level]++;
+      else if (code == 2)
+        result.upper_steps[level]++;
       if (code == 1)
         level--;
       else if (code == 2)

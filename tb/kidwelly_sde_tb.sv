@@ -28,13 +28,16 @@ package kidwelly_sde_tb_support;
     endfunction
   endclass
 
-  typedef enum int {TEXTURE, FLAT, STRIPES, NOISE} scene_kind_t;
+  typedef enum int {TEXTURE, FLAT, STRIPES, NOISE, STEP} scene_kind_t;
 
   // left and right luma of a test image, the right view a shifted and noisy copy of the left
   class scene;
     scene_kind_t kind;
     int unsigned seed;
     int region_disparity[8];
+    int near_disparity = 0;
+    int far_disparity = 0;
+    int step_column = 0;
 
     function new(int unsigned seed, scene_kind_t kind);
       this.seed = seed;
@@ -60,12 +63,21 @@ package kidwelly_sde_tb_support;
     endfunction
 
     function int disparity(int image_row, int column);
+      if (kind == STEP)
+        return (column < step_column) ? near_disparity : far_disparity;
       return region_disparity[((column + 4096) / 128 + image_row / 16) % 8];
+    endfunction
+
+    // one disparity left of the step column and another from it on
+    function void set_step(int near, int far, int column);
+      near_disparity = near;
+      far_disparity = far;
+      step_column = column;
     endfunction
 
     function int left(int image_row, int column);
       case (kind)
-        TEXTURE: return texture(image_row, column);
+        TEXTURE, STEP: return texture(image_row, column);
         FLAT: return 128;
         STRIPES: return ((column / 3) % 2 == 1) ? 200 : 60;
         default: return int'(mix(seed + 5, image_row, column) & 8'hff);
@@ -75,7 +87,7 @@ package kidwelly_sde_tb_support;
     function int right(int image_row, int column);
       int value;
       case (kind)
-        TEXTURE: begin
+        TEXTURE, STEP: begin
           value = texture(image_row, column + disparity(image_row, column));
           if (mix(seed + 2, image_row, column) % 8 == 0)
             value += int'(mix(seed + 3, image_row, column) % 7) - 3;
@@ -225,6 +237,9 @@ module kidwelly_sde_tb;
   int path_match_ties = 0;
   int path_side_ties = 0;
   int end_ties = 0;
+  int end_levels[LEVELS] = '{default: 0};
+  int path_lower_steps[LEVELS] = '{default: 0};
+  int path_upper_steps[LEVELS] = '{default: 0};
 
   function automatic void error(string text);
     errors++;
@@ -409,6 +424,11 @@ module kidwelly_sde_tb;
         path_match_ties += line.result.match_ties;
         path_side_ties += line.result.side_ties;
         end_ties += (line.result.end_ties != 0);
+        end_levels[line.result.end_level]++;
+        foreach (path_lower_steps[d]) begin
+          path_lower_steps[d] += line.result.lower_steps[d];
+          path_upper_steps[d] += line.result.upper_steps[d];
+        end
       end else
         unchecked_lines++;
       output_line = null;
@@ -804,6 +824,26 @@ module kidwelly_sde_tb;
     ring_read(ADDRESS_STATUS);
     ring_wait();
 
+    // pushes at varied clock phases keep a set bit and clear a named one
+    for (int i = 0; i < 16; i++) begin
+      video_idle(stimulus_random.range(0, 7));
+      video_raw(0, 0, 1, 0, 0);
+      video_wait();
+      ring_idle(4);
+      if (i % 2 == 0)
+        ring_write(ADDRESS_PENALTY_LEFT, i);
+      else
+        ring_write(ADDRESS_STATUS, 16'h002f);
+      ring_idle(22);
+      ring_read(ADDRESS_STATUS);
+      ring_write(ADDRESS_STATUS, 16'h0010);
+      ring_idle(22);
+      ring_read(ADDRESS_STATUS);
+      ring_wait();
+      repeat (stimulus_random.range(0, 5))
+        @(posedge core_clk);
+    end
+
     // random packets
     for (int i = 0; i < 150; i++) begin
       int kind = stimulus_random.range(0, 9);
@@ -828,6 +868,8 @@ module kidwelly_sde_tb;
   // frames through the settings just written, checked against the model
   task automatic settings_frame(int penalty_left, int penalty_right, int offset, int length, int lines,
                                 int gap = NORMAL_GAP);
+    ring_read(ADDRESS_STATUS, 0);
+    ring_read(ADDRESS_LINE_LENGTH, 0);
     ring_settings(penalty_left, penalty_right, offset, length);
     wait_settled();
     video_frame(lines, length, gap);
@@ -891,6 +933,18 @@ module kidwelly_sde_tb;
     settings_frame(30, 30, 30, 65, 2);
     intent(video.frame_starts == 16 && video.kept_lines == 38, "every settings frame kept");
 
+    // settings written during a frame wait for the next frame start
+    settings_frame(9, 9, 2, SHORT_LENGTH, 1);
+    ring_settings(40, 50, -20, 32);
+    wait_settled();
+    video_line(SHORT_LENGTH, 0);
+    video_line(SHORT_LENGTH, 0);
+    video_wait();
+    intent(video.active.penalty_right == 9 && video.active.length == SHORT_LENGTH, "frame keeps its settings");
+    video_frame(2, 32);
+    video_wait();
+    intent(video.active.penalty_right == 50 && video.active.length == 32, "next frame takes the new settings");
+
     // tie order: match over lower over upper, lowest level at the end
     tie_scene(NOISE, 0, 0, SHORT_LENGTH);
     settings_frame(0, 0, 0, SHORT_LENGTH, 1);
@@ -900,7 +954,66 @@ module kidwelly_sde_tb;
     settings_frame(3, 0, 0, 96, 1);
     drain();
     intent(path_side_ties >= 3 && path_match_ties > 0 && end_ties > 0, "ties on traced paths");
-    finish(3300);
+    finish(3600);
+  endtask
+
+  // every end level, and paths that step down and up through every lane; rows from 2 on have
+  // a full census window, so each frame has three rows
+  task automatic test_levels();
+    int line_length = 80;
+    int levels_seen = 0;
+    int lower_seen = 0;
+    int upper_seen = 0;
+
+    ring_settings(63, 63, 0, line_length);
+    wait_settled();
+    for (int level = 0; level < LEVELS; level++) begin
+      image = new(seed + level, STEP);
+      image.set_step(level - HALF_LEVELS, level - HALF_LEVELS, 0);
+      video_frame(3, line_length, FLUSH_CYCLES - 1);
+    end
+    video_wait();
+
+    // a free lower step brings the path down across the step column, a free upper step up
+    for (int direction = 0; direction < 2; direction++) begin
+      if (direction == 0)
+        ring_settings(0, 8, 0, line_length);
+      else
+        ring_settings(8, 0, 0, line_length);
+      wait_settled();
+      for (int level = 0; level < LEVELS; level += 2) begin
+        int far = level - HALF_LEVELS + (level / 2) % 2;
+        int near = (direction == 0) ? far - 8 : far + 8;
+        if (near + HALF_LEVELS < 0 || near + HALF_LEVELS >= LEVELS)
+          continue;
+        image = new(seed + 100 * (direction + 1) + level, STEP);
+        image.set_step(near, far, line_length / 2);
+        video_frame(3, line_length, FLUSH_CYCLES - 1);
+      end
+      video_wait();
+    end
+
+    ring_settings(9, 4, -3, line_length);
+    wait_settled();
+    for (int i = 0; i < 6; i++) begin
+      int near = stimulus_random.range(-HALF_LEVELS, HALF_LEVELS - 1);
+      int far = stimulus_random.range(-HALF_LEVELS, HALF_LEVELS - 1);
+      int column = stimulus_random.range(20, 60);
+      image = new(seed + 300 + i, STEP);
+      image.set_step(near, far, column);
+      video_frame(3, line_length);
+    end
+    drain();
+
+    foreach (end_levels[d]) begin
+      levels_seen += (end_levels[d] != 0);
+      lower_seen += (path_lower_steps[d] != 0);
+      upper_seen += (path_upper_steps[d] != 0);
+    end
+    intent(levels_seen == LEVELS, $sformatf("end levels: %0d of %0d seen", levels_seen, LEVELS));
+    intent(lower_seen >= LEVELS - 4 && upper_seen >= LEVELS - 8,
+           $sformatf("lower steps at %0d levels, upper steps at %0d", lower_seen, upper_seen));
+    finish(300 * line_length);
   endtask
 
   task automatic test_video();
@@ -1001,9 +1114,16 @@ module kidwelly_sde_tb;
     intent(status.current(SHORT_LINE) == 1 && status.current(LONG_LINE) == 1 &&
            status.current(EARLY_LINE) == 1 && status.current(FLAG_ERROR) == 1 &&
            status.current(UNFRAMED) == 1 && status.current(TRACEBACK_OVERRUN) == 0, "status bits set");
-    ring_write(ADDRESS_STATUS, 16'h003f);
+    ring_write(ADDRESS_PENALTY_LEFT, 11);
     ring_idle(24);
     ring_read(ADDRESS_STATUS);
+    for (int b = 0; b < 6; b++) begin
+      ring_write(ADDRESS_STATUS, 1 << b);
+      ring_idle(24);
+      ring_read(ADDRESS_STATUS);
+    end
+    ring_wait();
+    intent(status.current(SHORT_LINE) == 0 && status.current(UNFRAMED) == 0, "status bits cleared one by one");
 
     // traceback overrun: a frame start shortens the line from 960 to 8 while the traceback runs
     ring_write(ADDRESS_LINE_LENGTH, 960);
@@ -1028,6 +1148,11 @@ module kidwelly_sde_tb;
     video_wait();
     intent(dropped(TRACEBACK_OVERRUN) == 3, "traceback overrun");
     drain();
+    ring_write(ADDRESS_PENALTY_RIGHT, 12);
+    ring_idle(24);
+    ring_read(ADDRESS_STATUS);
+    ring_write(ADDRESS_STATUS, 1 << TRACEBACK_OVERRUN);
+    ring_idle(24);
     ring_read(ADDRESS_STATUS);
     ring_write(ADDRESS_STATUS, 16'h003f);
     ring_idle(24);
@@ -1381,6 +1506,7 @@ module kidwelly_sde_tb;
       "workload": test_workload();
       "ring": test_ring();
       "settings": test_settings();
+      "levels": test_levels();
       "video": test_video();
       "resets": test_resets();
       "review": test_review();

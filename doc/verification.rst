@@ -1,0 +1,79 @@
+Kidwelly-SDE verification
+=========================
+
+The RTL is checked by a self-checking testbench against a reference model, both written from the specification and the interface description, and by the sign-off command's function checks (bench, coverage, mutants, gate simulation). The layout is checked by the sign-off command and by the project's own scripts for the targets that the command does not measure.
+
+Testbench
+---------
+
+The testbench drives the video and ring ports as the interface description states, compares every output in every cycle with the model, including the zero value of every output whose valid strobe is low, and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. Each run has a watchdog. The runs below are the plusargs entries of the design description, and all of them together take a few seconds in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - full 960-column lines at 1,200 cycles per line after a frame start, every disparity checked, the figures ``cycles_per_column`` and ``output_latency``, the activity for power
+   * - ``ring``
+     - reads and writes of every register, refused lengths, status clear, unknown addresses, other nodes' packets and responses, malformed packets, the four-cycle latency
+   * - ``settings``
+     - penalty and offset extremes, line-length changes between 960 and 8 and back, line length 1
+   * - ``levels``
+     - images whose best paths run through every level, ties and both ends of the row
+   * - ``video``
+     - short, long and early lines, traceback overrun, missing and repeated flags, flags without valid, lines before the first frame start
+   * - ``resets``
+     - each reset alone in mid-traffic, and an access in the first accepted cycle after each reset ends
+   * - ``review``
+     - the design review cases DR-5 to DR-7 and DR-9 to DR-10
+   * - ``handshake``
+     - the ring released before the core, a core reset between request and acknowledge, a ring reset during a transfer (DR-8)
+   * - ``random``
+     - random traffic, settings and resets
+
+The four-state simulation runs the RTL from unknown state and checks that no control output (``disp_valid``, ``disp_frame_start``, ``disp_line_start``, ``ring_out_valid``, ``ring_out_start``) is unknown after reset. It was seen to fail on a copy whose ``ring_out_valid`` was left undriven.
+
+Own checks
+----------
+
+Each check prints its figures, exits non-zero when its target is missed or its input cannot be read, and was seen to fail on a bad input of its own (``tests/cases``), as ``make checks-cases`` repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Bad input that it fails
+   * - starting utilization
+     - 45% within one point, on the floorplan
+     - an almost empty L-shaped core
+   * - block shapes on reserved met4 tracks
+     - none
+     - a met4 wire on a reserved track
+   * - clock trunk on met3 and met4
+     - at least 95%
+     - a trunk routed on met2
+   * - padding
+     - no cell with six or more signal pins without a free site on each side
+     - a mux4 abutting its neighbour
+   * - core_clk insertion delay and skew
+     - mean 3.5 ns within 0.1 ns, skew at most 0.6 ns
+     - a clock driven by one buffer
+   * - scan shift
+     - every chain shifts a pattern through in exactly its length
+     - a flop with its scan enable tied low, a flop on the wrong clock
+   * - manufacturability report
+     - every figure measured
+     - an unrouted design
+   * - floorplan check
+     - utilization, pin sides, macro orientation and offsets, chains, layers
+     - a macro flipped to R0
+   * - flow checks at global placement
+     - no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply
+     - a constraint that matches nothing, an unconstrained endpoint, an overlapping macro, a cell without VPWR
+
+Equivalence
+-----------
+
+The netlist of the last placed stage is proved equal to the RTL with ``scan_en`` held at 0 and the scan outputs left out.
