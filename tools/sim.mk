@@ -4,7 +4,7 @@ TB_PERIOD_NS ?= 12.345
 PDK_ROOT ?= /opt/pdk
 
 # a run is TEST or TEST-SEED
-TB_RUNS ?= workload ring settings video resets review handshake random random-2 random-3 random-4
+TB_RUNS ?= workload ring settings levels video resets review handshake random random-2 random-3 random-4
 
 SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
