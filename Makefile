@@ -6,7 +6,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing cts ci-flow equiv early floorplan-check picture macro-edge-trial FORCE
+.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture macro-edge-trial FORCE
 FORCE:
 
 include tools/flow.mk
@@ -19,6 +19,10 @@ global: $(BUILD)/3_global.odb
 place: $(BUILD)/4_place.odb
 timing: $(BUILD)/reports/placed_timing.rpt
 cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_1_route.odb
+eco: $(BUILD)/6_2_eco.odb
+gds: $(BUILD)/6_final.gds
+handoff: $(BUILD)/6_final.gds $(foreach corner,$(MODEL_CORNERS),$(BUILD)/6_final_$(corner).lib)
 
 # the flow through global placement with its checks, then the proof of its netlist
 ci-flow: global equiv floorplan-check
@@ -55,3 +59,9 @@ ci:
 	cat $(CI_OUT)/verdicts.txt; \
 	passed=$$(grep -c ' PASS$$' $(CI_OUT)/verdicts.txt); failed=$$(grep -c ' FAIL$$' $(CI_OUT)/verdicts.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# the whole flow from the RTL to the GDS and the hand-off views, ECO included, then sign-off and the own checks
+SIGNOFF_OUT := build/signoff/full
+signoff: handoff
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) --no-print-directory checks || status=1; exit $$status

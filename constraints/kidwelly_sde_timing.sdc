@@ -25,8 +25,10 @@ if {$constraint_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
-# drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# drivers and loads; the block's timing views leave the input drivers to the chip top
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports disp_*]
 

@@ -5,8 +5,18 @@ set_thread_count $::env(THREADS)
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $slow_lib
-read_liberty $sram_lib
+# the slow corner up to placement; from the clock tree on, the fast one as well for hold
+if {[info exists timing_corners]} {
+    set fast_lib $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner slow $sram_lib
+    read_liberty -corner fast $fast_lib
+    read_liberty -corner fast $sram_lib
+} else {
+    read_liberty $slow_lib
+    read_liberty $sram_lib
+}
 
 # design: the netlist of synthesis at the floorplan, the last stage's database after it
 set design_input $::env(STAGE_INPUT)
@@ -165,4 +175,26 @@ proc macro_x {inst wanted} {
     set shift [lindex $shifts [expr {[llength $shifts] / 2}]]
     set base [expr {$reserved_origin - $shift}]
     return [list [expr {$base + $reserved_pitch * round(($wanted - $base) / $reserved_pitch)}] $fewest]
+}
+
+# root delay of core_clk: every choice of masters for the cells of the chain is timed, and the one that brings the
+# mean arrival at the registers nearest the target is kept; the caller brings the parasitics up to date first
+proc tune_root_delay {chain target cells} {
+    set closest inf
+    set choices [list {}]
+    foreach inst $chain {
+        set longer {}
+        foreach choice $choices { foreach cell $cells { lappend longer [concat $choice [list $cell]] } }
+        set choices $longer
+    }
+    foreach choice $choices {
+        foreach inst $chain cell $choice { $inst swapMaster [[ord::get_db] findMaster $cell] }
+        set error [expr {abs([mean_clock_arrival core_clk slow] - $target)}]
+        if {$error < $closest} {
+            set closest $error
+            set best $choice
+        }
+    }
+    foreach inst $chain cell $best { $inst swapMaster [[ord::get_db] findMaster $cell] }
+    return [mean_clock_arrival core_clk slow]
 }

@@ -1,0 +1,114 @@
+set timing_corners {slow fast}
+set clock_tree_built 1
+source flow/setup.tcl
+set reports [file dirname $::env(STAGE_OUTPUT)]/reports
+file mkdir $reports
+
+# parasitics of the routed layout: max RC at the slow corner, min RC at the fast one, as sign-off reads them
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+proc extract_corners {rules stem} {
+    define_process_corner -ext_model_index 0 X
+    foreach {corner rc} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules.$rc.calibre
+        write_spef $stem.$corner.spef
+    }
+    foreach corner {slow fast} { read_spef -corner $corner $stem.$corner.spef }
+}
+
+proc report_state {title} {
+    puts "eco $title: core_clk mean arrival [format %.3f [mean_clock_arrival core_clk slow]] ns"
+    report_worst_slack -max -digits 3
+    report_tns -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -min -digits 3
+    foreach corner {slow fast} { report_check_types -scenes $corner -max_delay -min_delay -digits 3 }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# each instance's master and place, and each net's pins, to find the nets that the edits touch
+proc layout_state {block} {
+    set state {}
+    foreach inst [$block getInsts] { dict set state inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]] }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set state net:[$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+    }
+    return $state
+}
+
+extract_corners $rules $reports/7_eco_before
+read_sdc $::env(FLOW_SDC)
+report_state before
+set before [layout_state $block]
+
+# repair on the extracted parasitics; the root delay is set again to the registers' mean arrival
+set hold_margin 0.05
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+set chain [lmap inst [$block getInsts] { expr {[string match core_clk_delay_* [$inst getName]] ? $inst : [continue]} }]
+if {[llength $chain] && abs([mean_clock_arrival core_clk slow] - 3.5) > 0.03} {
+    foreach inst $chain { $inst setDoNotTouch 0 }
+    set root_delay_cells [lmap cell {
+        clkdlybuf4s50_1 clkdlybuf4s50_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s18_1 clkdlybuf4s18_2
+        clkdlybuf4s15_1 clkdlybuf4s15_2 clkbuf_1 clkbuf_2 clkbuf_4
+    } { string cat sky130_fd_sc_hd__ $cell }]
+    puts "root delay set again: mean arrival [format %.3f [tune_root_delay $chain 3.5 $root_delay_cells]] ns"
+    foreach inst $chain { $inst setDoNotTouch 1 }
+}
+
+# only new and changed cells move: the others are locked while the rows are legalized
+set moved {}
+dict for {key value} [layout_state $block] {
+    if {[string match inst:* $key] && (![dict exists $before $key] || [lindex [dict get $before $key] 0] ne [lindex $value 0])} {
+        lappend moved [string range $key 5 end]
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "cells joining lane regions: [join_regions $block]"
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# nets whose pins changed or moved lose their wires and are routed again
+set after [layout_state $block]
+set touched {}
+dict for {key value} $after {
+    if {[dict exists $before $key] && [dict get $before $key] eq $value} continue
+    if {[string match net:* $key]} {
+        dict set touched [string range $key 4 end] 1
+    } else {
+        foreach iterm [[$block findInst [string range $key 5 end]] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+        }
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $moved] new or changed cells, [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+set antenna_violations [check_antennas -report_file $reports/7_eco_antenna.rpt]
+
+filler_placement [lmap size {1 2 4 8} { string cat sky130_fd_sc_hd__fill_ $size }]
+global_connect
+check_placement -verbose
+
+extract_corners $rules $reports/7_eco_after
+report_state after
+report_design_area
+puts "antenna violations: $antenna_violations"
+
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def

@@ -1,0 +1,14 @@
+source flow/settings.tcl
+set_thread_count $::env(THREADS)
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_liberty $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$::env(CORNER).lib
+read_liberty $sram_lib
+read_db $::env(STAGE_INPUT)
+read_spef $::env(SPEF)
+
+# the chip top times the drivers of the inputs itself, so the model's constraints set none
+set clock_tree_built 1
+read_sdc constraints/kidwelly_sde_model.sdc
+write_timing_model -library_name kidwelly_sde_$::env(CORNER) -cell_name kidwelly_sde $::env(MODEL)
