@@ -72,6 +72,55 @@ $(BUILD)/4_place.odb: $(BUILD)/detail.stamp
 	  || { tail -30 $(LOGS)/4_place.log; exit 1; }
 	cp $(BUILD)/4_place.def $(BUILD)/placed.def
 
+# clock trees with the root delay of core_clk, then repair at the slow and fast corners
+CTS_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/flow_checks.tcl
+$(BUILD)/cts.stamp: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$(BUILD)/4_place.odb $(CTS_SCRIPTS) $(SDC_FILES),$(shell $(PNR) -version))
+$(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
+	$(PNR_ENV) STAGE_INPUT=$(BUILD)/4_place.odb STAGE_OUTPUT=$@ $(PNR) -exit flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 \
+	  || { tail -30 $(LOGS)/5_cts.log; exit 1; }
+	grep -E '^(core_clk|ring_clk|root delay)|^worst|^tns' $(LOGS)/5_cts.log
+
+# global route, repair on its routes, antennas, detailed route and filler cells
+ROUTE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/route.tcl
+$(BUILD)/route.stamp: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,$(BUILD)/5_cts.odb $(ROUTE_SCRIPTS) $(SDC_FILES),$(shell $(PNR) -version))
+$(BUILD)/6_1_route.odb: $(BUILD)/route.stamp
+	$(PNR_ENV) STAGE_INPUT=$(BUILD)/5_cts.odb STAGE_OUTPUT=$@ $(PNR) -exit flow/route.tcl > $(LOGS)/6_1_route.log 2>&1 \
+	  || { tail -30 $(LOGS)/6_1_route.log; exit 1; }
+	grep -E 'GRT-9011|GRT-9041|DRT-0199|DRT-9910|^antenna|^worst' $(LOGS)/6_1_route.log | tail -8
+
+# ECO on the routed layout: repair on extracted parasitics at both corners, root delay set again
+ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/eco.tcl
+$(BUILD)/eco.stamp: $(BUILD)/6_1_route.odb FORCE
+	$(call stamp,$(BUILD)/6_1_route.odb $(ECO_SCRIPTS) $(SDC_FILES),$(shell $(PNR) -version))
+$(BUILD)/6_2_eco.odb: $(BUILD)/eco.stamp
+	$(PNR_ENV) STAGE_INPUT=$(BUILD)/6_1_route.odb STAGE_OUTPUT=$@ $(PNR) -exit flow/eco.tcl > $(LOGS)/6_2_eco.log 2>&1 \
+	  || { tail -30 $(LOGS)/6_2_eco.log; exit 1; }
+	grep -E '^eco|^root delay|^worst|^tns|DRT-0199|DRT-9910|^antenna' $(LOGS)/6_2_eco.log | tail -14
+
+# final layout and hand-off views: database, DEF, netlist, parasitics at three RC corners, functional SDC, abstract
+FINAL := $(BUILD)/6_final
+$(FINAL).odb: $(BUILD)/6_2_eco.odb flow/final.tcl
+	$(PNR_ENV) FLOW_SDC=constraints/$(DESIGN)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) -exit flow/final.tcl \
+	  > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }
+
+# one timing view per corner, each in a session of its own
+MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+$(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl constraints/$(DESIGN)_model.sdc constraints/$(DESIGN)_timing.sdc
+	THREADS=$(THREADS) CORNER=$* STAGE_INPUT=$< MODEL=$@ \
+	  SPEF=$(FINAL)$(if $(filter ss_%,$*),,$(if $(filter tt_%,$*),.nom,.min)).spef \
+	  $(PNR) -exit flow/timing_model.tcl > $(LOGS)/6_final_$*.log 2>&1 || { tail -30 $(LOGS)/6_final_$*.log; exit 1; }
+
+# the GDS: KLayout puts the kit's cell layouts and the macro's in place of their abstracts
+CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
+$(FINAL).gds: $(FINAL).odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL).def -rd out=$@ \
+	  -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT_LEF)" \
+	  -rd cells="$(CELL_GDS)" > $(LOGS)/6_final_gds.log 2>&1 || { tail -30 $(LOGS)/6_final_gds.log; exit 1; }
+	tail -1 $(LOGS)/6_final_gds.log
+
 # placed timing at the slow corner, ideal clocks, in each mode
 $(BUILD)/timing.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$(BUILD)/4_place.odb flow/settings.tcl flow/setup.tcl flow/report_timing.tcl flow/report_congestion.tcl $(SDC_FILES),$(shell $(PNR) -version))
