@@ -430,3 +430,8 @@ Clock layers and padding
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Clock nets above the leaf level are routed on met3 and met4 only, and leaf nets may use every signal layer. Every cell with six or more signal pins keeps one free site on each side at every placement and legalization. The tie cell keeps one free site on each side as well.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a419a25 with ``DISPARITY_LEVELS`` at 64. At that size synthesis gives about 28,000 cells, below the planned 35,000 at every accepted level count, so 64 is the value nearest the plan. The outline that 45% starting utilization gives for this netlist is a bounding box of 3,910.0 x 2,442.6 um with a notch of 2,080.1 x 1,147.8 um, a core of 7,162,765 um2 and a die of 9,685,369 um2 (Floorplan). Later changes are made as ECOs on the frozen design.

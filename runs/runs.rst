@@ -96,3 +96,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      -
      -
      - Synthesis goal
+   * - first routed layout, first full sign-off
+     - daf6fd0
+     - GDS, sign-off
+     - +1.227
+     - 0
+     - +0.106 (ff)
+     - 0
+     - 0
+     - 3,210,255
+     - First full sign-off
