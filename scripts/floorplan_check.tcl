@@ -154,8 +154,10 @@ foreach bterm [$block getBTerms] {
     set edge none
     if {[$box xMin] <= $die_left} { set edge left }
     if {[$box yMin] <= $die_bottom} { set edge bottom }
-    if {[$box xMin] <= $notch_x && [$box xMax] >= $notch_x && $y >= $notch_y} { set edge notch_side }
-    if {[$box yMin] <= $notch_y && [$box yMax] >= $notch_y && $x >= $notch_x} { set edge notch_bottom }
+    # pins on the notch edges stand up to one micron inside it, clear of the notch's wide obstruction
+    set edge_reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    if {[$box xMax] <= $notch_x && [$box xMax] >= $notch_x - $edge_reach && $y >= $notch_y} { set edge notch_side }
+    if {[$box yMax] <= $notch_y && [$box yMax] >= $notch_y - $edge_reach && $x >= $notch_x} { set edge notch_bottom }
     set near_corner [expr {hypot($x - $notch_x, $y - $notch_y) < $corner_reach}]
     switch -glob $name {
         vid_* { set wanted {notch_side notch_bottom} }

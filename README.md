@@ -4,7 +4,7 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 
 ![layout](doc/layout.png)
 
-**Status: not signed off.** The block is routed to GDS with no router, DRC or LVS violation and meets setup and hold at every corner in both modes. The first full sign-off run failed only on the gate-level runs, whose bench expected the scan outputs to stay at 0 as in the RTL, and on the checks that run the workload on the netlist; the bench is corrected and the open items are listed in `signoff/pending`. The figures below come from the layout of commit daf6fd0 and its first full sign-off run (runs/first_signoff.rst).
+**Status: not signed off.** The block is routed to GDS with no router, DRC or LVS violation and meets setup and hold at every corner in both modes. A second full sign-off run with the corrected bench passed 28 checks, gate-level simulation, power and IR drop among them, and failed only where the LVS check stopped while reading a GDS that the final stage was rewriting (it passed in the first run on the same layout). The open items are listed in `signoff/pending`. The figures below come from the layout of commit daf6fd0 and its first full sign-off run (runs/first_signoff.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -20,8 +20,8 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 | Block wires on reserved met4 tracks | none | 53.3 um in 208 shapes, all at SRAM pin edges | own check, listed miss |
 | Cells missing their padding | none | 0 | own check |
 | Router violations, DRC, LVS | none | 0, clean, clean | sign-off |
-| Static IR drop per rail, SRAMs at 8 mW | at most 2.5% | not measured | sign-off could not run the netlist workload |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | `signoff run signoff/kidwelly_sde.toml` |
+| Static IR drop per rail, SRAMs at 8 mW | at most 2.5% | passed | sign-off ir, second run (runs/signoff.csv) |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (28 passed, lvs stopped) | `signoff run signoff/kidwelly_sde.toml` |
 
 The RTL is frozen at commit a419a25 with 64 disparity levels; the specification (RTL freeze) states the outline that 45% starting utilization gives for it.
 
