@@ -37,7 +37,7 @@ proc in_notch {box} {
     expr {[$box xMax] > $notch_x && [$box yMax] > $notch_y}
 }
 
-# utilization: cells and macros over the L-shaped core
+# utilization: cells, taps and macros over the L-shaped core, as the specification's floorplan counts them
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {[$master getName] ne $tap_cell} {
+    } else {
         set cell_area [expr {$cell_area + $area}]
     }
     if {[in_notch [$inst getBBox]]} { fault "[$inst getName] lies in the notch" }
