@@ -106,3 +106,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 3,210,255
      - First full sign-off
+   * - reserved-track obstruction up to the macro edge, one-macro trial
+     - af57f63
+     - routing trial
+     -
+     -
+     -
+     -
+     - 19
+     -
+     - Reserved-track gap at the SRAM pin edges
