@@ -73,6 +73,8 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply
      - a constraint that matches nothing, an unconstrained endpoint, an overlapping macro, a cell without VPWR
 
+The floorplan check's bad input is made from the built floorplan by ``make floorplan-check``, which requires the check to fail on it. The flow checks have no input in ``tests/cases``, because they run inside the flow's stages. They were seen to fail once each on the placed database of commit af57f63 with one line buffer moved onto the other, one cell's ``VPWR`` disconnected and ``ring_clk`` deleted, and the global placement stage's log scan matched the warnings of a false path to a pin that does not exist.
+
 Equivalence
 -----------
 
