@@ -6,7 +6,8 @@ CHECKS_LOGS := $(CHECKS_DIR)/logs
 CHECKS_OPENROAD := openroad -threads 4 -python -exit
 CHECK_START_DEF ?= $(BUILD)/2_floorplan.def
 CHECK_FINAL_DEF ?= $(BUILD)/6_final.def
-CHECK_SPEF ?= $(wildcard $(BUILD)/6_final.spef)
+# the clock tree is judged on sign-off's extraction at the slow corner, which a full sign-off run writes first
+CHECK_SPEF ?= build/signoff/full/parasitics/ss_100C_1v60.spef
 CHECKS_VERDICTS := $(CHECKS_DIR)/verdicts.txt
 
 .PHONY: checks checks-cases checks-placed
