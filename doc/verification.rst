@@ -28,9 +28,11 @@ The testbench drives the video and ring ports as the interface description state
    * - ``review``
      - the design review cases DR-5 to DR-7 and DR-9 to DR-10
    * - ``handshake``
-     - the ring released before the core, a core reset between request and acknowledge, a ring reset during a transfer (DR-8)
+     - the ring released before the core, a core reset between request and acknowledge, a ring reset during a transfer (DR-8), a frame start on the 21st edge after a core reset
    * - ``random``
      - random traffic, settings and resets
+
+The push that follows a core reset cannot reach the pending copy early. Ready rises at the earliest on the 14th rising edge after the release (two edges in reset and 12 with the request low). The ring then needs three of its edges to see ready and raise its request, and the core two edges to see the request, so no capture comes before 14 core periods and two ring periods after the first edge that follows the release. A frame start sampled on the 21st edge after the release therefore takes the defaults, which the ``handshake`` run checks at twelve phases of the ring clock against ring registers that differ from the defaults. The bound takes every synchronizer of the handshake as two flops, like those of the status bits.
 
 The four-state simulation runs the RTL from unknown state and checks that no control output (``disp_valid``, ``disp_frame_start``, ``disp_line_start``, ``ring_out_valid``, ``ring_out_start``) is unknown after reset. It was seen to fail on a copy whose ``ring_out_valid`` was left undriven.
 

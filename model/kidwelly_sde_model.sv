@@ -396,8 +396,11 @@ package kidwelly_sde_model;
       add(time_ns, time_ns, default_settings());
     endfunction
 
-    function void core_reset_release(real time_ns);
-      real start_ns = time_ns + (READY_CYCLES + 2) * core_period_ns;
+    // the earliest capture after a core reset: ready after the 14th edge from the release (two in reset,
+    // 12 with the request low), then three ring edges to a request and two core edges to see it, with
+    // every handshake synchronizer taken as two flops
+    function void core_reset_release(real time_ns, real first_edge_ns);
+      real start_ns = first_edge_ns + (READY_CYCLES + 2) * core_period_ns + 2 * RING_PERIOD_NS;
       real end_ns = time_ns + 40 * RING_PERIOD_NS;
       core_in_reset = 0;
       foreach (windows[i])

@@ -291,7 +291,7 @@ module kidwelly_sde_tb;
         link.core_reset_assert($realtime);
       end else if (item.reset == RELEASE) begin
         core_rst_n = 1;
-        link.core_reset_release($realtime);
+        link.core_reset_release($realtime, $realtime + 0.75 * core_period_ns);
       end
       vid_valid = item.valid;
       vid_frame_start = item.frame_start;
@@ -1370,6 +1370,23 @@ module kidwelly_sde_tb;
       video_wait();
       intent(video.active.offset == delay - 6, "write survives a core reset during its transfer");
     end
+
+    // a frame start on the 21st edge after a core reset, the last that the ready rule keeps on the defaults
+    drain();
+    ring_settings(3, 50, 13, 960);
+    wait_settled();
+    for (int delay = 0; delay < 12; delay++) begin
+      #(delay * 3.0);
+      video_core_reset(2);
+      video_idle(19);
+      video_line(960, 1);
+      video_wait();
+      intent(same_settings(video.active, default_settings()), "frame start before the push that follows a core reset");
+      drain();
+      wait_settled();
+    end
+    ring_settings(10, 10, 0, SHORT_LENGTH);
+    wait_settled();
 
     // dropped lines keep their rows
     video_line(SHORT_LENGTH, 1);
