@@ -1329,6 +1329,7 @@ module kidwelly_sde_tb;
   endtask
 
   task automatic test_handshake();
+    int last_default_edge;
     image = new(seed, TEXTURE);
     ring_settings(10, 10, 0, SHORT_LENGTH);
     wait_settled();
@@ -1371,14 +1372,16 @@ module kidwelly_sde_tb;
       intent(video.active.offset == delay - 6, "write survives a core reset during its transfer");
     end
 
-    // a frame start on the 21st edge after a core reset, the last that the ready rule keeps on the defaults
+    // a frame start on the last edge after a core reset that the ready rule keeps on the defaults,
+    // the 21st at the functional period
+    last_default_edge = READY_CYCLES + 3 + int'($floor(2 * RING_PERIOD_NS / core_period_ns));
     drain();
     ring_settings(3, 50, 13, 960);
     wait_settled();
     for (int delay = 0; delay < 12; delay++) begin
       #(delay * 3.0);
       video_core_reset(2);
-      video_idle(19);
+      video_idle(last_default_edge - 2);
       video_line(960, 1);
       video_wait();
       intent(same_settings(video.active, default_settings()), "frame start before the push that follows a core reset");
