@@ -63,7 +63,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4 +period_ns=14.2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -34,6 +34,8 @@ The testbench drives the video and ring ports as the interface description state
 
 The push that follows a core reset cannot reach the pending copy early. Ready rises at the earliest on the 14th rising edge after the release (two edges in reset and 12 with the request low). The ring then needs three of its edges to see ready and raise its request, and the core two edges to see the request, so no capture comes before 14 core periods and two ring periods after the first edge that follows the release. A frame start sampled on the 21st edge after the release therefore takes the defaults, which the ``handshake`` run checks at twelve phases of the ring clock against ring registers that differ from the defaults. The bound takes every synchronizer of the handshake as two flops, like those of the status bits.
 
+The fourth ``random`` run sets the core clock to 14.2 ns. The settings handshake does not depend on the ratio of the two clocks, but at the functional period the core always captures a push within one ring period of the request. Only a core period above a third of the ring period shows whether the transfer register holds still while the request is high.
+
 The four-state simulation runs the RTL from unknown state and checks that no control output (``disp_valid``, ``disp_frame_start``, ``disp_line_start``, ``ring_out_valid``, ``ring_out_start``) is unknown after reset. It was seen to fail on a copy whose ``ring_out_valid`` was left undriven.
 
 Own checks
