@@ -38,6 +38,8 @@ The fourth ``random`` run sets the core clock to 14.2 ns. The settings handshake
 
 The four-state simulation runs the RTL from unknown state and checks that no control output (``disp_valid``, ``disp_frame_start``, ``disp_line_start``, ``ring_out_valid``, ``ring_out_start``) is unknown after reset. It was seen to fail on a copy whose ``ring_out_valid`` was left undriven.
 
+Two mutants of the sign-off draw cannot be seen at the ports. A ``pointer_valid`` of ``acs_array`` without its reset keeps its value only up to the first clock edge inside the core reset, which loads 0 from flags that are themselves reset. In that time the pointer store's write strobe and the argmin's last flag are held low by their own resets, and the next line sets the write address and data again before its first write. A push started by a ring read carries the values that the last push already carried. It can only delay a later write by one handshake, as a write that follows another write is delayed, so the write still arrives within about 8 ring cycles, well inside the 20 that the interface allows.
+
 Own checks
 ----------
 
