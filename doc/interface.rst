@@ -264,8 +264,10 @@ Order where requests meet
 
    * - Meeting
      - Outcome
-   * - a push captured in the same core cycle as ``vid_frame_start``
-     - the frame takes the pending copy from before the capture, the new values wait for the next frame start
+   * - a push captured on the edge that samples ``vid_frame_start``
+     - the frame takes the pushed values, because the active copy is loaded from the pending copy as it stands after that edge
+   * - a push captured on a later edge
+     - the new values wait for the next frame start
    * - two ring writes before one push
      - the push carries the register values at its start, a later write starts another push
    * - a status event and a clear of the same bit in one core cycle
