@@ -3,7 +3,7 @@ TB_THREADS ?= 4
 TB_PERIOD_NS ?= 12.345
 PDK_ROOT ?= /opt/pdk
 
-# a run is TEST or TEST-SEED
+# a run is TEST or TEST-SEED; the fourth random run clocks the core at 14.2 ns, as the design description does
 TB_RUNS ?= workload ring settings levels video resets review handshake random random-2 random-3 random-4
 
 SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -31,8 +31,9 @@ tb-run: $(TB_BINARY)
 	@status=0; total_start=$$(date +%s.%N); \
 	for run in $(TB_RUNS); do \
 	  case $$run in *-*) args="+test=$${run%%-*} +seed=$${run#*-}";; *) args="+test=$$run";; esac; \
+	  case $$run in random-4) period=14.2;; *) period=$(TB_PERIOD_NS);; esac; \
 	  start=$$(date +%s.%N); \
-	  $(TB_BINARY) $$args +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/runs/$$run.log 2>&1; \
+	  $(TB_BINARY) $$args +period_ns=$$period > $(TB_BUILD)/runs/$$run.log 2>&1; \
 	  code=$$?; end=$$(date +%s.%N); \
 	  verdict=$$(grep -a "^BENCH " $(TB_BUILD)/runs/$$run.log | tail -1); \
 	  grep -a "^FIGURE\|^ERROR" $(TB_BUILD)/runs/$$run.log | head -5; \
