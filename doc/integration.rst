@@ -45,7 +45,7 @@ Clocks, resets and modes
    * - ``core_clk``
      - 12.345 ns
      - 50 ns
-     - insertion delay at the registers 3.5 ns at ss_100C_1v60, to match the neighbours
+     - insertion delay at the registers 3.5 ns at ss_100C_1v60, to match the neighbours (3.471 ns with 0.440 ns of skew as delivered, by sign-off's extraction)
    * - ``ring_clk``
      - 40 ns
      - 50 ns

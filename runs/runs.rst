@@ -116,3 +116,23 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 19
      -
      - Reserved-track gap at the SRAM pin edges
+   * - clean rebuild, full sign-off, LVS row removed
+     - cfa3dbf
+     - GDS, sign-off
+     - +1.227
+     - 0
+     - +0.106 (ff)
+     - 0
+     - 0
+     -
+     - Sign-off pass
+   * - root delay aimed by sign-off's clock reading, full sign-off
+     - 8a6e3c9
+     - GDS, sign-off
+     - +1.227
+     - 0
+     - +0.106 (ff)
+     - 0
+     - 0
+     -
+     - Sign-off pass

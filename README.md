@@ -4,7 +4,7 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 
 ![layout](doc/layout.png)
 
-**Status: not signed off.** The block is routed to GDS with no router, DRC or LVS violation and meets setup and hold at every corner in both modes. A second full sign-off run with the corrected bench passed 28 checks, gate-level simulation, power and IR drop among them, and failed only where the LVS check stopped while reading a GDS that the final stage was rewriting (it passed in the first run on the same layout). The open items are listed in `signoff/pending`. The figures below come from the layout of commit daf6fd0 and its first full sign-off run (runs/first_signoff.rst).
+**Status: SIGNOFF PASS, with one listed miss of the project's own checks.** The sign-off command gives `SIGNOFF PASS` (30 checks, both modes, every corner) on the layout of commit 8a6e3c9, built by `make signoff`. The project's own checks pass except the reserved-track check, which finds 53.3 um of block met4 on reserved tracks at the SRAM pin edges; it is a listed miss in `signoff/pending`, since no macro offset or obstruction avoids it (run record "Reserved-track gap at the SRAM pin edges"), and `make signoff` exits non-zero while it stands. The figures below come from that run (run record "Sign-off pass").
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -14,14 +14,17 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 | Hold, ff_n40C_1v95 | no negative slack | +0.106 ns | sign-off |
 | Starting utilization | 45% | 44.997% | own check, floorplan |
 | Cells after synthesis | about 35,000 (64 levels) | 27,992 | sign-off size |
-| core_clk insertion delay, ss | 3.5 ns within 0.1 ns | 3.539 ns | own check, extracted |
-| core_clk skew, ss | at most 0.6 ns | 0.368 ns | own check, extracted |
-| Clock trunk on met3 and met4 | at least 95% | 95.34% | own check |
+| core_clk insertion delay, ss | 3.5 ns within 0.1 ns | 3.471 ns | own check on sign-off's SPEF |
+| core_clk skew, ss | at most 0.6 ns | 0.440 ns | own check on sign-off's SPEF |
+| Clock trunk on met3 and met4 | at least 95% | 95.36% | own check |
 | Block wires on reserved met4 tracks | none | 53.3 um in 208 shapes, all at SRAM pin edges | own check, listed miss |
 | Cells missing their padding | none | 0 | own check |
 | Router violations, DRC, LVS | none | 0, clean, clean | sign-off |
-| Static IR drop per rail, SRAMs at 8 mW | at most 2.5% | passed | sign-off ir, second run (runs/signoff.csv) |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (28 passed, lvs stopped) | `signoff run signoff/kidwelly_sde.toml` |
+| Static IR drop per rail, SRAMs at 8 mW | at most 2.5% | 0.06% | sign-off ir |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/kidwelly_sde.toml` |
+
+With 64 disparity levels, the most the specification allows, synthesis gives 27,992 cells against the estimate of about 35,000.
 
 The RTL is frozen at commit a419a25 with 64 disparity levels; the specification (RTL freeze) states the outline that 45% starting utilization gives for it.
 
