@@ -322,7 +322,7 @@ Each domain has its own reset port, asserted asynchronously and released through
 Settings handshake
 ~~~~~~~~~~~~~~~~~~
 
-The ring pushes its settings to the core with a four-phase handshake. The ring side holds a transfer register with the penalties, the offset, the line length and a status clear mask. It has no reset, and it is loaded only while the request is low and the synchronized acknowledge is low, one cycle before the request rises. The core captures the transfer register into its pending copy when it sees the synchronized request high, raises its acknowledge, and lowers it when the request has fallen.
+The ring pushes its settings to the core with a four-phase handshake. The request, acknowledge and ready signals each cross through a ``synchronizer`` of two flip-flops. The ring side holds a transfer register with the penalties, the offset, the line length and a status clear mask. It has no reset, and it is loaded only while the request is low and the synchronized acknowledge is low, one cycle before the request rises. The core captures the transfer register into its pending copy when it sees the synchronized request high, raises its acknowledge, and lowers it when the request has fallen.
 
 The core also drives a ready signal to the ring. Ready is low in core reset and stays low after it until the core has seen the synchronized request low for 12 consecutive core cycles, which is longer than three ring periods. The core accepts a request only while ready is high. While the synchronized ready is low, the ring holds its request low, abandons a push in progress and marks the settings for a new push. This removes the deadlock in which a request raised during a core reset is never seen low by the core.
 
