@@ -75,3 +75,10 @@ max = 1.0
 [[goal]]
 figure = "bench_max_output_latency"
 max = 48
+
+# outline at RTL freeze: 45% starting utilization of the frozen netlist over the L-shaped core,
+# 1.6:1 bounding box, die of 9,685,369 um2 (specification, RTL freeze), within half a percent for the site and row grid
+[[goal]]
+figure = "die_area_um2"
+min = 9640000
+max = 9730000
