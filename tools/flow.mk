@@ -159,8 +159,27 @@ $(BUILD)/equiv.stamp: $(BUILD)/equiv_inputs.stamp
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
 	touch $@
 
-# routing trial of one macro's pin edges
-$(FLOW_BUILD)/macro_edge_trial/result.txt: flow/macro_edge_trial.tcl flow/setup.tcl flow/settings.tcl flow/pdn.tcl $(KIT_LEF) $(KIT_LIB)
+# routing trial of one turned macro's pin edges, in both orientations of a pair, judged by the reserved-track and
+# macro-pin checks; the pin check must fail once on the trial with the routing of one write-control net taken out
+TRIAL_ORIENTATIONS := R270 MYR90
+TRIAL_CHECK := openroad -threads 4 -python -exit
+$(FLOW_BUILD)/macro_edge_trial/%/trial.def: flow/macro_edge_trial.tcl flow/setup.tcl flow/settings.tcl flow/pdn.tcl $(KIT_LEF) $(KIT_LIB)
 	@mkdir -p $(@D)
-	THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) TRIAL_DIR=$(@D) $(PNR) -exit flow/macro_edge_trial.tcl > $(@D)/trial.log 2>&1; \
-	  status=$$?; sed -n '/^macro at x/,$$p' $(@D)/trial.log | tee $@.new; [ $$status -eq 0 ] && mv $@.new $@
+	THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) TRIAL_DIR=$(@D) TRIAL_ORIENTATION=$* $(PNR) -exit flow/macro_edge_trial.tcl \
+	  > $(@D)/trial.log 2>&1 || { grep -E 'violation type|bbox' $(@D)/drc.rpt | head -20; tail -5 $(@D)/trial.log; exit 1; }
+	cp $(@D)/macro_edge_trial.def $@
+$(FLOW_BUILD)/macro_edge_trial/result.txt: $(foreach orientation,$(TRIAL_ORIENTATIONS),$(FLOW_BUILD)/macro_edge_trial/$(orientation)/trial.def) \
+    scripts/check_reserved_tracks.py scripts/check_macro_pins.py scripts/check_common.py
+	@rm -f $@.new
+	@for orientation in $(TRIAL_ORIENTATIONS); do \
+	  dir=$(@D)/$$orientation; { grep -E '^(macro at|macro straps|router markers)' $$dir/trial.log; \
+	  $(TRIAL_CHECK) scripts/check_reserved_tracks.py $$dir/trial.def 2>&1 | grep -E '^(FIGURE reserved_track_(shapes|wire_um|sram)|MISS|CHECK)'; \
+	  $(TRIAL_CHECK) scripts/check_macro_pins.py $$dir/trial.def 2>&1 | grep -E '^(FIGURE|MISS|CHECK)'; } | sed "s/^/$$orientation: /"; \
+	done | tee $@.new
+	awk '/^NETS/ { nets = 1 } /^ *- / { cut = nets && $$2 == "net_0" } \
+	  cut && / (ROUTED|NEW) / { if (/;$$/) print "      ;"; next } { print }' \
+	  $(@D)/R270/trial.def > $(@D)/unrouted.def
+	$(TRIAL_CHECK) scripts/check_macro_pins.py $(@D)/unrouted.def > $(@D)/unrouted.log 2>&1; status=$$?; grep '^MISS' $(@D)/unrouted.log; \
+	  if [ $$status -eq 1 ]; then echo "macro pin check fails the unrouted pin: expected" | tee -a $@.new; \
+	  else echo "macro pin check passed an unrouted pin (exit $$status)"; exit 1; fi
+	@! grep -q 'CHECK .* FAIL' $@.new && [ $$(grep -c 'CHECK .* PASS' $@.new) -eq 4 ] && mv $@.new $@
