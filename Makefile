@@ -33,12 +33,12 @@ floorplan-check: $(BUILD)/4_place.odb
 	CHECK_DEF=$(BUILD)/placed.def CHECK_STAGE=placed openroad -exit -no_splash scripts/floorplan_check.tcl \
 	  > $(LOGS)/floorplan_check_placed.log 2>&1 || { grep -v '^\[' $(LOGS)/floorplan_check_placed.log | tail -40; exit 1; }
 	grep -v '^\[' $(LOGS)/floorplan_check_placed.log
-	@# the same check must fail on a bad input: the floorplan with one line buffer turned from MX (DEF FS) to N
-	sed '/^ *- u_census_left\.u_line_buffer\.u_macro /s/ FS ;$$/ N ;/' $(BUILD)/2_floorplan.def > $(BUILD)/floorplan_bad_orient.def
-	CHECK_DEF=$(BUILD)/floorplan_bad_orient.def CHECK_STAGE=floorplan openroad -exit -no_splash scripts/floorplan_check.tcl \
+	@# the same check must fail on a bad input: the floorplan with one pointer macro a site right of its offset
+	awk '/^ *- u_pointer_store\.u_bank_a_0\.u_macro / { $$7 += 460 } { print }' $(BUILD)/2_floorplan.def > $(BUILD)/floorplan_bad_offset.def
+	CHECK_DEF=$(BUILD)/floorplan_bad_offset.def CHECK_STAGE=floorplan openroad -exit -no_splash scripts/floorplan_check.tcl \
 	  > $(LOGS)/floorplan_check_bad.log 2>&1; status=$$?; grep '^FAIL' $(LOGS)/floorplan_check_bad.log; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL macro u_census_left.u_line_buffer.u_macro is R0, not MX' $(LOGS)/floorplan_check_bad.log; \
-	  then echo "floorplan check fails the flipped macro: expected"; else echo "floorplan check passed a flipped macro (exit $$status)"; exit 1; fi
+	  if [ $$status -eq 1 ] && grep -q '^FAIL macro u_pointer_store.u_bank_a_0.u_macro at x .* is not at its offset' $(LOGS)/floorplan_check_bad.log; \
+	  then echo "floorplan check fails the macro off its offset: expected"; else echo "floorplan check passed a macro off its offset (exit $$status)"; exit 1; fi
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def

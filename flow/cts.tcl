@@ -19,43 +19,40 @@ set tree_latency_limit 3.35
 set tree_slew_limit 0.24
 estimate_parasitics -placement
 set clock_tree_built 1
-foreach distance {800 1000 0} {
+proc build_clock_tree {distance skew} {
     if {$distance} {
-        clock_tree_synthesis -max_skew $clock_tree_skew -distance_between_buffers $distance
+        clock_tree_synthesis -max_skew $skew -distance_between_buffers $distance
     } else {
-        clock_tree_synthesis -max_skew $clock_tree_skew
+        clock_tree_synthesis -max_skew $skew
     }
     estimate_parasitics -placement
-    set arrival [mean_clock_arrival core_clk slow]
+}
+proc clock_tree_figures {} {
     set slew 0.0
     foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
         if {![get_property [$pin instance] is_macro]} { set slew [expr {max($slew, [get_property $pin slew_max])}] }
     }
+    return [list [mean_clock_arrival core_clk slow] $slew]
+}
+set candidates {}
+foreach distance {800 1000 0 600 700 900 1200 1500} {
+    build_clock_tree $distance $clock_tree_skew
+    lassign [clock_tree_figures] arrival slew
     puts [format "core_clk tree with buffers at most %s um apart: mean arrival %.3f ns, clock-pin slew %.3f ns" $distance $arrival $slew]
     if {$arrival <= $tree_latency_limit && $slew <= $tree_slew_limit} break
+    if {$slew <= $tree_slew_limit} { lappend candidates [list $arrival $distance] }
+}
+# with no tree inside both limits, the fastest one within the slew limit is built again
+if {$arrival > $tree_latency_limit || $slew > $tree_slew_limit} {
+    set distance [lindex [lsort -real -index 0 $candidates] 0 1]
+    build_clock_tree $distance $clock_tree_skew
+    lassign [clock_tree_figures] arrival slew
+    puts [format "core_clk tree built again with buffers at most %s um apart: mean arrival %.3f ns, clock-pin slew %.3f ns" $distance $arrival $slew]
 }
 report_cts
 
-# root delay: the neighbours are clocked 3.5 ns after the core_clk pin, and the tree alone is faster, so up to two
-# delay cells stand between the pin and the tree, beside the pin; a second one comes only if one cannot reach
-set clock_insertion 3.5
-set root_delay_cells [lmap cell {
-    clkdlybuf4s50_1 clkdlybuf4s50_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s18_1 clkdlybuf4s18_2
-    clkdlybuf4s15_1 clkdlybuf4s15_2 clkbuf_1 clkbuf_2 clkbuf_4
-} { string cat sky130_fd_sc_hd__ $cell }]
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set chain {}
-while {$clock_insertion - $arrival > 0.03 && [llength $chain] < 2} {
-    set stage [llength $chain]
-    set location [list [expr {[$pin_box xMin] / double($units) + 5.0 * (1 - $stage)}] [expr {[$pin_box yMin] / double($units) - 10.0}]]
-    set inst [insert_buffer -net core_clk -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
-        -buffer_name core_clk_delay_$stage -net_name core_clk_delay_$stage]
-    lappend chain [$block findInst [get_full_name $inst]]
-    estimate_parasitics -placement
-    set arrival [tune_root_delay $chain $clock_insertion $root_delay_cells]
-}
-puts [format "root delay %s, mean arrival %.3f ns" [lmap inst $chain { [$inst getMaster] getName }] $arrival]
-if {[llength $chain]} { set_dont_touch [lmap inst $chain { $inst getName }] }
+# the root delay that brings the registers' mean arrival to the 3.5 ns that the neighbours need is set in the ECO
+# stage, on the routed tree, because routing adds about 0.1 ns to the placement's estimate
 
 # port budgets against the tree: the constraints are read again, now with the registers' mean arrival
 read_sdc $::env(FLOW_SDC)

@@ -42,19 +42,13 @@ report_state before
 set before [layout_state $block]
 
 # the root delay set again to the registers' mean arrival, then repair on the extracted parasitics
-# this extraction reads the core_clk tree 2% faster than sign-off's (3.539 against 3.612 ns on one layout), so the
-# root delay aims that much under the 3.5 ns that the neighbours need
-set clock_aim [expr {3.5 / 1.02}]
-set chain [lmap inst [$block getInsts] { expr {[string match core_clk_delay_* [$inst getName]] ? $inst : [continue]} }]
-if {[llength $chain] && abs([mean_clock_arrival core_clk slow] - $clock_aim) > 0.03} {
-    foreach inst $chain { $inst setDoNotTouch 0 }
-    set root_delay_cells [lmap cell {
-        clkdlybuf4s50_1 clkdlybuf4s50_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s18_1 clkdlybuf4s18_2
-        clkdlybuf4s15_1 clkdlybuf4s15_2 clkbuf_1 clkbuf_2 clkbuf_4
-    } { string cat sky130_fd_sc_hd__ $cell }]
-    puts "root delay set again: mean arrival [format %.3f [tune_root_delay $chain $clock_aim $root_delay_cells]] ns"
-    foreach inst $chain { $inst setDoNotTouch 1 }
-}
+set clock_aim [expr {$clock_insertion / $clock_extraction_ratio}]
+set root_delay_cells [lmap cell {
+    clkdlybuf4s50_1 clkdlybuf4s50_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s18_1 clkdlybuf4s18_2
+    clkdlybuf4s15_1 clkdlybuf4s15_2 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_8 buf_16
+} { string cat sky130_fd_sc_hd__ $cell }]
+lassign [set_root_delay $block $clock_aim $root_delay_cells] chain arrival
+puts [format "root delay %s, mean arrival %.3f ns" $chain $arrival]
 set hold_margin 0.05
 remove_fillers
 global_route -start_incremental

@@ -25,7 +25,10 @@ set core_area [expr {($cell_area + (1.0 - $tap_share) * $macro_area) / ($utiliza
 set box_area [expr {$core_area / (1.0 - $notch_share)}]
 set core_width [expr {$site_width * round(sqrt($box_area * $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_step * round($core_width / $aspect_ratio / $row_step)}]
-set strip_height [expr {$row_step * ceil(($output_channel + 2 * $macro_height + $middle_channel + $row_height) / $row_step)}]
+# every macro is turned by 90 degrees, so its pin edges stand upright beside the reserved tracks
+set turned_width $macro_height
+set turned_height $macro_width
+set strip_height [expr {$row_step * ceil(($output_channel + $turned_height + $row_channel + $row_height) / $row_step)}]
 set notch_height [expr {$core_height - $strip_height}]
 set notch_width [expr {$site_width * round($notch_share * $core_width * $core_height / $notch_height / $site_width)}]
 set margin_x $core_margin
@@ -46,35 +49,36 @@ initialize_floorplan -site $site \
 source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# pointer banks: B at the bottom, A above it, four columns under the row, read data facing down
-set columns [llength [lsearch -all -glob $macros u_pointer_store*u_bank_a*]]
-set column_pitch [expr {$core_width / $columns}]
-set bank_b_y [expr {$core_bottom + $row_step * round($output_channel / $row_step)}]
-set bank_a_y [expr {$core_bottom + $row_step * ceil(($bank_b_y + $macro_height + $middle_channel - $core_bottom) / $row_step)}]
-foreach {bank y} [list b $bank_b_y a $bank_a_y] {
-    for {set column 0} {$column < $columns} {incr column} {
-        set inst [$block findInst [lsearch -inline -glob $macros "u_pointer_store*u_bank_${bank}_$column.*"]]
-        set wanted [expr {$core_left + ($column + 0.5) * $column_pitch - $macro_width / 2}]
-        if {$bank eq "b"} { lassign [macro_x $inst $wanted] x touched } else { set x [dict get $column_x $column] }
-        dict set column_x $column $x
-        set x [format %.3f $x]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MX -exact
+# pointer store: one row of four pairs under the ACS row, pair j (bank A and bank B macro j) under lanes 16j to 16j+15;
+# bank A turned clockwise, bank B its mirror, so their read edges face each other across the pair's channel
+set pairs [llength [lsearch -all -glob $macros u_pointer_store*u_bank_a*]]
+set pair_pitch [expr {$reserved_pitch * round(($turned_width + $pair_channel) / $reserved_pitch)}]
+set orientation {a R270 b MYR90}
+set first [$block findInst [lsearch -inline -glob $macros "u_pointer_store*u_bank_a_0.*"]]
+$first setOrient R270
+set pointer_y [turned_macro_y $first [expr {$core_bottom + $output_channel - $supply_strap_pitch / 2}]]
+for {set pair 0} {$pair < $pairs} {incr pair} {
+    set centre [expr {$core_left + ($pair + 0.5) * $core_width / $pairs}]
+    set left [turned_macro_x [expr {$centre - ($pair_pitch + $turned_width) / 2}]]
+    foreach bank {a b} x [list $left [format %.3f [expr {$left + $pair_pitch}]]] {
+        set inst [$block findInst [lsearch -inline -glob $macros "u_pointer_store*u_bank_${bank}_$pair.*"]]
+        place_macro -macro_name [$inst getName] -location [list $x $pointer_y] -orientation [dict get $orientation $bank] -exact
         $inst setPlacementStatus FIRM
-        puts "macro [$inst getName] at $x $y MX, used met4 pins on reserved tracks: [lindex [macro_x $inst $x] 1]"
+        puts "macro [$inst getName] at $x $pointer_y [dict get $orientation $bank]"
     }
 }
 
-# line buffers: lower left of the top-left region, beside the row's level-0 end
-set buffer_y [expr {$strip_top + $row_step * round($census_channel / $row_step)}]
-set wanted [expr {$core_left + $left_channel}]
-foreach view {left right} {
+# line buffers: lower left of the top-left region, beside the row's level-0 end, read edges facing as in a pair
+set left_buffer [$block findInst [lsearch -inline -glob $macros "u_census_left*"]]
+$left_buffer setOrient R270
+set buffer_y [turned_macro_y $left_buffer [expr {$strip_top + $census_channel}]]
+set x [turned_macro_x [expr {$core_left + $left_channel}]]
+foreach view {left right} turn {R270 MYR90} {
     set inst [$block findInst [lsearch -inline -glob $macros "u_census_$view*"]]
-    lassign [macro_x $inst $wanted] x touched
-    set x [format %.3f $x]
-    place_macro -macro_name [$inst getName] -location [list $x $buffer_y] -orientation MX -exact
+    place_macro -macro_name [$inst getName] -location [list $x $buffer_y] -orientation $turn -exact
     $inst setPlacementStatus FIRM
-    puts "macro [$inst getName] at $x $buffer_y MX, used met4 pins on reserved tracks: $touched"
-    set wanted [expr {$x + $macro_width + $left_channel}]
+    puts "macro [$inst getName] at $x $buffer_y $turn"
+    set x [format %.3f [expr {$x + $pair_pitch}]]
 }
 
 source flow/scan_insert.tcl
@@ -119,7 +123,7 @@ for {set round 0} {$round < 8} {incr round} {
 }
 puts "row cells: [dict size $unit_of] after $round rounds"
 
-set row_bottom [expr {$bank_a_y + $macro_height + $row_channel}]
+set row_bottom [expr {$pointer_y + $turned_height + $row_channel}]
 set lane_top [expr {$row_bottom + $lane_height}]
 set boxes [dict create argmin [list $core_left $lane_top $core_right $strip_top]]
 for {set level 0} {$level < $levels} {incr level} {

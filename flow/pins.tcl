@@ -40,16 +40,16 @@ foreach pin $disparity_pins {
 # register ring on the left edge beside the ring logic, above the line buffers
 set ring_pins [concat ring_clk ring_rst_n ring_in_valid ring_in_start [lmap bit {0 1 2 3 4 5 6 7} { string cat ring_in_data\[$bit\] }] \
     ring_out_valid ring_out_start [lmap bit {0 1 2 3 4 5 6 7} { string cat ring_out_data\[$bit\] }]]
-set y [expr {$buffer_y + $macro_height + $census_channel}]
+set y [expr {$buffer_y + $turned_height + $census_channel}]
 foreach pin $ring_pins {
     place_pin -pin_name $pin -layer met3 -pin_size $met3_pin -location [list $met3_inset $y]
     set y [expr {$y + $pin_pitch}]
 }
 
-# test ports on the left edge of the bottom strip, each chain's input beside its output
+# test ports on the left edge of the bottom strip beside bank A, each chain's input beside its output
 set test_pins {test_mode scan_en}
 foreach chain {0 1 2 3 4 5 6 7 8} { lappend test_pins scan_in\[$chain\] scan_out\[$chain\] }
-set y [expr {$bank_a_y + $macro_height / 2}]
+set y [expr {$pointer_y + $turned_height / 2}]
 foreach pin $test_pins {
     place_pin -pin_name $pin -layer met3 -pin_size $met3_pin -location [list $met3_inset $y]
     set y [expr {$y + $pin_pitch}]

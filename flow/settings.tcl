@@ -23,8 +23,17 @@ set reserved_layer met4
 set reserved_origin 0.46
 set reserved_pitch 4.60
 set reserved_width 0.30
-# the tracks stop this far from a macro's pin edges, where the macro's own pins already lie on them
-set reserved_macro_gap 1.00
+# the tracks run up to the macros' edges
+set reserved_macro_gap 0.0
+# left edge of a turned macro to the right of a reserved track
+set turned_macro_offset 0.92
+
+# met5 supply straps: the core's, and one over each met4 supply stripe of a turned macro
+set supply_strap_width 1.60
+set supply_strap_pitch 27.20
+set supply_strap_offset 13.60
+set supply_strap_spacing 1.60
+set macro_strap_reach 40.0
 
 # padding of cells with six or more signal pins
 set padding_min_signal_pins 6
@@ -36,13 +45,18 @@ set aspect_ratio 1.60
 set notch_share 0.25
 set core_margin 10.12
 set output_channel 100.0
-set middle_channel 110.0
+set pair_channel 70.0
 set row_height 250.0
 set lane_height 160.0
 set row_channel 30.0
 set census_channel 60.0
 set left_channel 60.0
 set macro_halo 8.0
+
+# core_clk insertion at the registers that the neighbours need; the flow's extraction reads the tree 2% faster
+# than sign-off's (3.539 against 3.612 ns on one layout), so the root delay aims that much lower
+set clock_insertion 3.5
+set clock_extraction_ratio 1.02
 
 # scan
 set chains_core 8

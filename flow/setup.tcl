@@ -128,53 +128,163 @@ proc join_regions {block} {
     return $joined
 }
 
-# x of a macro near the one asked for, at the offset to the reserved grid with the fewest used met4 pins on it
-# and with a via4 centred on each of its met4 supply stripes at met4 spacing from the reserved tracks
-proc macro_x {inst wanted} {
-    global units reserved_origin reserved_pitch reserved_width
-    set via_half_width 0.59
-    set spacing 0.30
-    set pins {}
+# a turned macro's met4 pins stand on its vertical edges; its left edge goes this far right of a reserved track, so
+# that the nearest tracks stand clear of the pins inside and of the router's via3 outside both edges
+proc turned_macro_x {wanted} {
+    global reserved_origin reserved_pitch turned_macro_offset
+    set base [expr {$reserved_origin + $turned_macro_offset}]
+    return [format %.3f [expr {$base + $reserved_pitch * round(($wanted - $base) / $reserved_pitch)}]]
+}
+
+# the macro's met4 supply stripes in block coordinates, for its placed orientation: net, bottom, top, left, right
+proc supply_stripes {inst} {
     set stripes {}
+    set transform [$inst getTransform]
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
-        set net [$iterm getNet]
-        if {!$supply && ($net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2)} continue
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        set net [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[[$box getTechLayer] getName] ne "met4"} continue
-                set left [expr {[$box xMin] / double($units)}]
-                set right [expr {[$box xMax] / double($units)}]
-                if {$supply} {
-                    if {$right - $left < 5.0} { lappend stripes [expr {($left + $right) / 2}] }
-                } else {
-                    lappend pins [list $left $right]
+                set rect [odb::Rect]
+                $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $transform apply $rect
+                lappend stripes [list $net [$rect yMin] [$rect yMax] [$rect xMin] [$rect xMax]]
+            }
+        }
+    }
+    return $stripes
+}
+
+# y of a turned macro near the one asked for: a met5 strap laid over each of its horizontal met4 supply stripes must
+# overlap a core met5 strap of its own net or keep the met5 spacing to every one, so the offset with most room is kept
+proc turned_macro_y {inst wanted} {
+    global units core_bottom supply_strap_width supply_strap_pitch supply_strap_offset supply_strap_spacing
+    set bottom [[$inst getBBox] yMin]
+    set stripes {}
+    foreach stripe [supply_stripes $inst] {
+        lassign $stripe net low high
+        lappend stripes [list $net [expr {($low + $high) / 2.0 / $units - $bottom / double($units)}]]
+    }
+    set half_pitch [expr {$supply_strap_pitch / 2}]
+    set best {}
+    for {set step 0} {$step < round($supply_strap_pitch / 0.01)} {set step [expr {$step + 1}]} {
+        set y [expr {$wanted + $step * 0.01}]
+        set room inf
+        foreach stripe $stripes {
+            lassign $stripe net offset
+            set centre [expr {$y + $offset}]
+            set index [expr {floor(($centre - $core_bottom - $supply_strap_offset) / $half_pitch)}]
+            foreach k [list [expr {$index - 1}] $index [expr {$index + 1}] [expr {$index + 2}]] {
+                set strap [expr {$core_bottom + $supply_strap_offset + $k * $half_pitch}]
+                set strap_net [expr {int(abs($k)) % 2 ? "VDD" : "VSS"}]
+                set distance [expr {abs($centre - $strap)}]
+                if {$distance < $supply_strap_width && $strap_net eq $net} continue
+                set room [expr {min($room, $distance - $supply_strap_width - $supply_strap_spacing)}]
+            }
+        }
+        if {$room >= 0} { lappend best [list $room $y] }
+    }
+    set most [lindex [lsort -real -decreasing -index 0 $best] 0 0]
+    set ys [lmap entry $best { expr {[lindex $entry 0] >= $most - 0.005 ? [lindex $entry 1] : [continue]} }]
+    return [format %.3f [lindex $ys [expr {[llength $ys] / 2}]]]
+}
+
+# a met5 strap over each horizontal met4 supply stripe of the turned macros, reaching into the channels on both sides;
+# its via4 cuts stand between the reserved tracks, two to a pitch, with their met4 enclosures clear of the tracks
+proc macro_straps {block reach} {
+    global units reserved_origin reserved_pitch supply_strap_width core_left core_right
+    set tech [ord::get_db_tech]
+    set met5 [$tech findLayer met5]
+    set via [$tech findVia M4M5_PR]
+    set enclosure [expr {round(0.59 * $units)}]
+    set half [expr {round($supply_strap_width / 2 * $units)}]
+    set pitch [expr {round($reserved_pitch * $units)}]
+    set origin [expr {round($reserved_origin * $units)}]
+    set straps 0
+    set cuts 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach stripe [supply_stripes $inst] {
+            lassign $stripe net_name low high left right
+            if {$right - $left < $high - $low} continue
+            set net [$block findNet $net_name]
+            set swire [lindex [$net getSWires] 0]
+            set y [expr {($low + $high) / 2}]
+            set strap_left [expr {max(round($core_left * $units), [$box xMin] - round($reach * $units))}]
+            set strap_right [expr {min(round($core_right * $units), [$box xMax] + round($reach * $units))}]
+            odb::dbSBox_create $swire $met5 $strap_left [expr {$y - $half}] $strap_right [expr {$y + $half}] STRIPE
+            incr straps
+            set track [expr {$origin + $pitch * (($left - $origin) / $pitch)}]
+            for {} {$track < $right} {incr track $pitch} {
+                foreach x [list [expr {$track + $pitch / 4}] [expr {$track + 3 * $pitch / 4}]] {
+                    if {$x - $enclosure < $left || $x + $enclosure > $right} continue
+                    odb::dbSBox_create $swire $via $x $y STRIPE
+                    incr cuts
+                }
+            }
+            # the core's met4 straps of the same net in the channels, where the core's own via4 is not already near
+            set core_cuts {}
+            foreach other [$net getSWires] {
+                foreach wire [$other getWires] {
+                    if {![$wire isVia]} continue
+                    set cut [$wire getTechVia]
+                    if {$cut eq "NULL"} { set cut [$wire getBlockVia] }
+                    if {[[$cut getBottomLayer] getName] eq "met4"} { lappend core_cuts [$wire getViaXY] }
+                }
+            }
+            foreach other [$net getSWires] {
+                foreach wire [$other getWires] {
+                    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "met4"} continue
+                    if {[$wire xMax] - [$wire xMin] > [$wire yMax] - [$wire yMin]} continue
+                    if {[$wire xMin] < $strap_left || [$wire xMax] > $strap_right} continue
+                    if {[$wire yMin] > $y - $enclosure || [$wire yMax] < $y + $enclosure} continue
+                    if {[$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax]} continue
+                    set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                    set near 0
+                    foreach cut $core_cuts {
+                        lassign $cut cut_x cut_y
+                        if {abs($cut_x - $x) < 2 * $half && abs($cut_y - $y) < 2 * $half} { set near 1 }
+                    }
+                    if {$near} continue
+                    odb::dbSBox_create $swire $via $x $y STRIPE
+                    incr cuts
                 }
             }
         }
     }
-    set best {}
-    for {set step 0} {$step < round($reserved_pitch / 0.005)} {incr step} {
-        set shift [expr {$step * 0.005}]
-        set touched 0
-        foreach pin $pins {
-            lassign $pin left right
-            set centre [expr {$reserved_pitch * round((($left + $right) / 2.0 - $shift) / $reserved_pitch) + $shift}]
-            if {$left < $centre + $reserved_width / 2 && $right > $centre - $reserved_width / 2} { incr touched }
+    return [list $straps $cuts]
+}
+
+# root delay of core_clk: up to two delay cells between the pin and the tree, beside the pin, with the masters that
+# bring the registers' mean arrival nearest the aim; a second cell stays only if it comes nearer than one alone
+proc set_root_delay {block aim cells} {
+    set units [$block getDbUnitsPerMicron]
+    set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+    set chain [lmap inst [$block getInsts] { expr {[string match core_clk_delay_* [$inst getName]] ? $inst : [continue]} }]
+    foreach inst $chain { $inst setDoNotTouch 0 }
+    set arrival [mean_clock_arrival core_clk slow]
+    if {[llength $chain]} { set arrival [tune_root_delay $chain $aim $cells] }
+    set error [expr {abs($arrival - $aim)}]
+    while {$aim - $arrival > 0.05 && [llength $chain] < 2} {
+        set stage [llength $chain]
+        set location [list [expr {[$pin_box xMin] / double($units) + 5.0 * (1 - $stage)}] [expr {[$pin_box yMin] / double($units) - 10.0}]]
+        set inst [insert_buffer -net core_clk -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location $location \
+            -buffer_name core_clk_delay_$stage -net_name core_clk_delay_$stage]
+        lappend chain [$block findInst [get_full_name $inst]]
+        set arrival [tune_root_delay $chain $aim $cells]
+        if {abs($arrival - $aim) >= $error} {
+            remove_buffers [list [[lindex $chain end] getName]]
+            set chain [lrange $chain 0 end-1]
+            set arrival [expr {[llength $chain] ? [tune_root_delay $chain $aim $cells] : [mean_clock_arrival core_clk slow]}]
+            break
         }
-        set room 1
-        foreach stripe $stripes {
-            set centre [expr {$reserved_pitch * round(($stripe - $shift) / $reserved_pitch) + $shift}]
-            if {abs($stripe - $centre) < $via_half_width + $reserved_width / 2 + $spacing} { set room 0 }
-        }
-        if {$room} { lappend best [list $touched $shift] }
+        set error [expr {abs($arrival - $aim)}]
     }
-    set fewest [lindex [lsort -integer -index 0 $best] 0 0]
-    set shifts [lmap entry $best { expr {[lindex $entry 0] == $fewest ? [lindex $entry 1] : [continue]} }]
-    set shift [lindex $shifts [expr {[llength $shifts] / 2}]]
-    set base [expr {$reserved_origin - $shift}]
-    return [list [expr {$base + $reserved_pitch * round(($wanted - $base) / $reserved_pitch)}] $fewest]
+    foreach inst $chain { $inst setDoNotTouch 1 }
+    return [list [lmap inst $chain { [$inst getMaster] getName }] $arrival]
 }
 
 # root delay of core_clk: every choice of masters for the cells of the chain is timed, and the one that brings the

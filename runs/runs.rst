@@ -136,3 +136,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Sign-off pass
+   * - turned SRAM, one-macro trial, both orientations
+     - 
+     - routing trial
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Routing trial of a turned SRAM

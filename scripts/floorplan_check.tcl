@@ -181,87 +181,90 @@ if {[llength $disparity_x] && [llength $traceback_x]} {
     if {$stage eq "placed" && abs($pins_centre - $traceback_centre) > 200 * $units} { fault "disparity pins are not centred on the traceback" }
 }
 
-# macros: banks mirrored about the x axis, columns lined up, line buffers at the lower left of the top-left region
-set used_pins {}
+# macros: all turned, the left edge of each at its offset to the reserved tracks, met4 pins on the vertical edges,
+# write control up and read address down; pointer pairs in one row with their read edges facing
+proc placed_rect {inst geometry} {
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set box [$inst getBBox]
+    set corners {}
+    foreach {x y} [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]] {
+        switch [$inst getOrient] {
+            R0 { lappend corners $x $y }
+            R90 { lappend corners [expr {$height - $y}] $x }
+            R180 { lappend corners [expr {$width - $x}] [expr {$height - $y}] }
+            R270 { lappend corners $y [expr {$width - $x}] }
+            MY { lappend corners [expr {$width - $x}] $y }
+            MX { lappend corners $x [expr {$height - $y}] }
+            MXR90 { lappend corners $y $x }
+            MYR90 { lappend corners [expr {$height - $y}] [expr {$width - $x}] }
+        }
+    }
+    lassign $corners x0 y0 x1 y1
+    return [list [expr {[$box xMin] + min($x0, $x1)}] [expr {[$box yMin] + min($y0, $y1)}] [expr {[$box xMin] + max($x0, $x1)}] [expr {[$box yMin] + max($y0, $y1)}]]
+}
+set offset [expr {round(($reserved_origin + $turned_macro_offset) * $units)}]
+set pitch [expr {round($reserved_pitch * $units)}]
+set write_control {addr0 csb0 web0 clk0}
+set read_address {addr1 csb1}
 foreach macro $macros {
     set name [$macro getName]
-    if {[$macro getOrient] ne "MX"} { fault "macro $name is [$macro getOrient], not MX" }
-    if {[$macro getPlacementStatus] ni {FIRM LOCKED}} { fault "macro $name is not fixed" }
     set box [$macro getBBox]
+    set wanted [expr {[regexp {u_bank_a_|u_census_left} $name] ? "R270" : "MYR90"}]
+    if {[$macro getOrient] ne $wanted} { fault "macro $name is [$macro getOrient], not $wanted" }
+    if {[$macro getPlacementStatus] ni {FIRM LOCKED}} { fault "macro $name is not fixed" }
+    if {($offset - [$box xMin]) % $pitch != 0} { fault "macro $name at x [um [$box xMin]] is not at its offset of [um $offset] um to the reserved grid" }
     if {[string match "u_pointer_store*" $name]} {
-        regexp {u_bank_([ab])_(\d+)} $name -> bank column
-        dict set bank_x $bank $column [$box xMin]
-        dict set bank_y $bank [$box yMin]
+        regexp {u_bank_([ab])_(\d+)} $name -> bank pair
+        dict set pair_box $pair $bank [list [$box xMin] [$box xMax]]
+        lappend pointer_y [$box yMin]
         if {[$box yMax] > $notch_y} { fault "pointer macro $name leaves the bottom strip" }
     } elseif {[string match "u_census_*" $name]} {
         if {[$box yMin] < $notch_y || [$box xMax] > $notch_x || [$box yMin] > ($notch_y + $die_top) / 2} { fault "line buffer $name is not at the lower left of the top-left region" }
     }
 
-    # used met4 pins on reserved tracks, against the fewest that any offset with via room gives
-    set pins {}
-    set stripes {}
+    # pin sides as placed, and used met4 pins on reserved tracks
+    set touched {}
+    set read_sides {}
     foreach iterm [$macro getITerms] {
         set mterm [$iterm getMTerm]
-        set supply [expr {[$mterm getSigType] in {POWER GROUND}}]
         set net [$iterm getNet]
-        if {!$supply && ($net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2)} continue
+        if {[$mterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+        set bus [regsub {\[\d+\]$} [$mterm getName] {}]
         foreach mpin [$mterm getMPins] {
             foreach geometry [$mpin getGeometry] {
-                if {[$geometry getTechLayer] ne $layer} continue
-                set left [$geometry xMin]
-                set right [$geometry xMax]
-                if {$supply} {
-                    if {$right - $left < 5 * $units} { lappend stripes [list $left $right] }
-                } else {
-                    lappend pins [list [$mterm getName] $left $right [expr {[$geometry yMax] - [$geometry yMin]}]]
+                lassign [placed_rect $macro $geometry] left bottom right top
+                set side [expr {$left <= [$box xMin] ? "left" : $right >= [$box xMax] ? "right" : $bottom <= [$box yMin] ? "bottom" : $top >= [$box yMax] ? "top" : "inside"}]
+                set pin_layer [[$geometry getTechLayer] getName]
+                if {$pin_layer eq "met4"} {
+                    if {$side ni {left right}} { fault "macro $name pin [$mterm getName] stands on its $side edge" }
+                    if {[on_track $left $right]} { lappend touched [$mterm getName] }
+                    if {$bus eq "dout1"} { dict set read_sides $side 1 }
+                } elseif {$bus in $write_control && $side ne "top"} {
+                    fault "macro $name write-control pin [$mterm getName] faces $side, not up"
+                } elseif {$bus in $read_address && $side ne "bottom"} {
+                    fault "macro $name read-address pin [$mterm getName] faces $side, not down"
                 }
             }
         }
     }
-    set touched {}
-    set touched_length 0
-    foreach pin $pins {
-        lassign $pin pin_name left right length
-        if {[on_track [expr {[$box xMin] + $left}] [expr {[$box xMin] + $right}]]} {
-            lappend touched $pin_name
-            incr touched_length $length
-        }
-    }
-    set clearance [expr {round((0.59 + $reserved_width / 2 + 0.30) * $units)}]
-    proc stripe_clear {centre shift} {
-        global reserved_origin reserved_pitch units clearance
-        set index [expr {round((($centre - $shift) / double($units) - $reserved_origin) / $reserved_pitch)}]
-        foreach candidate [list [expr {$index - 1}] $index [expr {$index + 1}]] {
-            if {abs($centre - $shift - round(($reserved_origin + $candidate * $reserved_pitch) * $units)) < $clearance} { return 0 }
-        }
-        return 1
-    }
-    set fewest 1000
-    for {set shift 0} {$shift < round($reserved_pitch * $units)} {incr shift 5} {
-        set count 0
-        foreach pin $pins {
-            lassign $pin pin_name left right
-            if {[on_track [expr {$left - $shift}] [expr {$right - $shift}]]} { incr count }
-        }
-        set room 1
-        foreach stripe $stripes {
-            if {![stripe_clear [expr {([lindex $stripe 0] + [lindex $stripe 1]) / 2}] $shift]} { set room 0 }
-        }
-        if {$room && $count < $fewest} { set fewest $count }
-    }
-    set touched_stripes 0
-    foreach stripe $stripes {
-        if {![stripe_clear [expr {[$box xMin] + ([lindex $stripe 0] + [lindex $stripe 1]) / 2}] 0]} { incr touched_stripes }
-    }
-    puts "macro $name at [um [$box xMin]] [um [$box yMin]] [$macro getOrient]: [llength $touched] of [llength $pins] used met4 pins on reserved tracks, [um $touched_length] um ([join $touched { }]); fewest possible [expr {$fewest == 1000 ? {none} : $fewest}]"
-    if {[llength $touched] > $fewest} { fault "macro $name is not at the offset with the fewest used met4 pins on reserved tracks" }
-    if {$touched_stripes} { fault "macro $name has no via4 room on $touched_stripes met4 supply stripes" }
+    set read_side [join [dict keys $read_sides]]
+    if {[string match "u_pointer_store*" $name]} { dict set pair_read $pair $bank $read_side }
+    puts "macro $name at [um [$box xMin]] [um [$box yMin]] [$macro getOrient]: read edge $read_side, [llength $touched] used met4 pins on reserved tracks"
+    if {[llength $touched]} { fault "macro $name has used met4 pins on reserved tracks: [join $touched { }]" }
 }
-if {[info exists bank_x]} {
-    dict for {column x} [dict get $bank_x a] {
-        if {![dict exists $bank_x b $column] || [dict get $bank_x b $column] != $x} { fault "pointer column $column is not lined up across the banks" }
+if {[info exists pair_box]} {
+    if {[llength [lsort -unique $pointer_y]] != 1} { fault "pointer macros do not stand in one row" }
+    set pairs [dict size $pair_box]
+    set core_width [expr {[$core_box xMax] - [$core_box xMin]}]
+    dict for {pair banks} $pair_box {
+        lassign [dict get $banks a] a_left a_right
+        lassign [dict get $banks b] b_left b_right
+        if {$a_right >= $b_left} { fault "pair $pair: bank A does not stand left of bank B" }
+        if {[dict get $pair_read $pair a] ne "right" || [dict get $pair_read $pair b] ne "left"} { fault "pair $pair: read edges do not face each other" }
+        set centre [expr {($a_left + $b_right) / 2.0 - [$core_box xMin]}]
+        if {$centre < $pair * $core_width / $pairs || $centre > ($pair + 1) * $core_width / $pairs} { fault "pair $pair does not stand under its lanes" }
     }
-    if {[dict get $bank_y b] >= [dict get $bank_y a]} { fault "bank B is not below bank A" }
 }
 
 # routing layers of the flow
