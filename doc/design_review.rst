@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. The last column names the test or run that covers each finding.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15. The last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -13,10 +13,10 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - Fix
      - Covered by
    * - DR-1
-     - The SRAM's met4 pins (0.38 um wide, 5.4 to 6.8 um apart) meet the 4.6 um grid of reserved met4 tracks at every x offset. At the best offset 6 of the 75 used pins of a macro touch a reserved track, and a met4 stub outside the macro would be a block wire on a reserved track.
+     - The upright SRAM's met4 pins (0.38 um wide, 0.68 to 13.6 um apart within a bus, DR-15) meet the 4.6 um grid of reserved met4 tracks at every x offset. At the best offset 7 of the 75 used pins of a macro touch a reserved track, and a met4 stub outside the macro would be a block wire on a reserved track.
      - high
-     - The reserved-track obstruction stands only outside the macro footprints. Each macro is placed at the x offset with the fewest such pins and with via4 room on its supply stripes, and those pins are reached from met3 through a via inside the pin. A remaining met4 access on a reserved track is a listed miss with its count and length.
-     - floorplan check of the offsets and the touching pins, routing trial of one macro's edges, reserved-track report on every routed run
+     - The reserved-track obstruction stands only outside the macro footprints. An x offset and an obstruction run up to the macro edge both left met4 on reserved tracks, so every macro is turned by 90 degrees (DR-13).
+     - routing trial of a turned macro, floorplan check of the offsets and the touching pins, reserved-track report on every routed run
    * - DR-2
      - The macro obstructs met1 to met4 over its whole area, so over the ten footprints (40% of the core) the reserved tracks are never free for chip nets.
      - high
@@ -72,3 +72,18 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - medium
      - Lanes of the upper half carry a current flag with the right census, cleared as a line's first column passes.
      - row-level simulation of consecutive short lines, testbench run with short lines followed by a full line
+   * - DR-13
+     - A turned macro's left edge 4.14 or 2.76 um right of a reserved track puts a reserved track 0.46 um inside the left edge or 0.70 um inside the right edge, through the 1.06 um deep pins, as the only met4 track that crosses them. The router's pin access then draws met4 on the reserved track.
+     - medium
+     - A reserved track stands at least 0.8 um outside and 1.21 um inside each vertical edge. Only the offset of 0.92 um meets both, so every turned macro's left edge stands at x = 1.38 + 4.6 k um.
+     - routing trial of a turned macro at that offset with the obstruction at full height, floorplan check of every macro's x offset (seen to fail on a macro one site off), reserved-track report on every routed run
+   * - DR-14
+     - A turned macro's four horizontal met4 supply stripes each cross about 90 reserved tracks. Via4 cuts at the default pitch would put about 330 met4 enclosures per macro on reserved tracks, block shapes inside the footprint.
+     - low
+     - The via4 cuts stand between the reserved tracks, two to a pitch, with their enclosures clear of them.
+     - reserved-track report with the footprints counted as well as without, floorplan check of supply vias on reserved tracks, sign-off's IR-drop run
+   * - DR-15
+     - The plan gave the upright pins as 5.4 to 6.8 um apart. They are 0.68 to 13.6 um apart within a bus, and the count on reserved tracks depends on the offset rule (7 at the best site offset, 9 at the first floorplan's offsets).
+     - low
+     - Figures corrected in the specification's reserved-track section. The reason to turn the macros stands.
+     - the specification's reserved-track section, checked against the macro's LEF by the SRAM pin-grid script

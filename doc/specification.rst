@@ -379,18 +379,40 @@ The outline is an L. Its bounding box has an aspect ratio of 1.6, and the notch 
      - core / 0.75, at 1.6:1, on the site and row grid
      - 3,910.0 x 2,442.6 um
    * - bottom strip
-     - output channel 100 + two macros 833.1 + middle channel 110 + row 250, on the row grid
-     - 1,294.7 um high
+     - output channel 100 + one turned macro 683.1 + channel 30 + row 250, on the row grid
+     - 1,063.5 um high
    * - notch
-     - the box above the strip, a quarter of the box wide
-     - 2,080.1 x 1,147.8 um
+     - the box above the strip, a quarter of the box's area
+     - 1,731.4 x 1,379.0 um
    * - core margin
      - to the die edge, for pins and the supply straps
      - 10.12 um left and right, four rows above and below
 
 The figures above come from the floorplan of the netlist built for area against 10 ns. The outline follows the netlist: the flow derives it again from the cell area whenever the netlist changes.
 
-The bottom strip holds, from the bottom edge up, the output channel with the traceback and the ``disp_*`` pins, pointer bank B, the middle channel, pointer bank A and the ACS row. Both banks are mirrored about the x axis, so bank B's read data faces down into the output channel and bank A's write port faces up to the row. The four macro columns stand one per quarter of the strip width and line up across both banks, so the vertical gaps between them carry bank B's write data and bank A's read data. The 64 lanes are held in lane order by one placement region each along the top of the strip, level 0 at the left, 16 lanes above each macro column, and the argmin in a band above them. A 30 um channel separates bank A's pin edge from the lanes. The two line-buffer macros stand at the lower left of the top-left region, 60 um above the strip, next to the row's level-0 end, with the census logic below them. The ring logic and its pins are at the left edge above them.
+Every SRAM is turned by 90 degrees, so that it is 416.54 um wide and 683.1 um tall and all its met4 pins stand on its two vertical edges (Reserved tracks).
+
+The bottom strip holds, from the bottom edge up, the output channel with the traceback and the ``disp_*`` pins, one row of the eight pointer macros, a 30 um channel and the ACS row. The pointer macros stand in four pairs. Pair ``j`` holds bank A and bank B macro ``j`` (lanes ``16j`` to ``16j+15``) and is centred under the quarter of the row that holds those lanes. Both macros of a pair are turned so that their write-control met3 pins (``addr0[8:2]``, ``csb0``, ``web0``, ``clk0``) face up to the row and their read-address met3 pins (``addr1[6:2]``, ``csb1``) face down to the output channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - Write edge (met4)
+     - Read edge (met4)
+   * - bank A macro ``j``, ``u_census_left`` line buffer
+     - R270
+     - left
+     - right
+   * - bank B macro ``j``, ``u_census_right`` line buffer
+     - MYR90 (R270 mirrored about the vertical axis)
+     - right
+     - left
+
+The read edges of a pair face each other across the pair's 71.1 um channel. The traceback reads one bank at a time, chosen by the address, and each step of its loop selects one lane's pointer from the registered read words. With the read edges facing, the read data of both banks of a pair (70 used pins) and their bank select meet in one channel, close to the output channel. The write edges (40 used pins each) face the channels between pairs, which the staged pointer word reaches from the row above. The pair's left edge stands 487.6 um (106 reserved pitches) from its right macro's left edge, so both keep the offset to the reserved tracks. The channels between pairs are 71.1 to 75.7 um wide, and the outer channels 37.3 and 38.4 um. The row of macros stands 112.4 um above the core's bottom edge, where each macro's met5 straps clear the core's met5 straps (Power grid).
+
+The 64 lanes are held in lane order by one placement region each along the top of the strip, level 0 at the left, 16 lanes above each pair, and the argmin in a band above them. The two line-buffer macros stand at the lower left of the top-left region, turned as a pair with their read edges facing, about 82 um above the strip, next to the row's level-0 end, with the census logic below them. The ring logic and its pins are at the left edge above them.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +433,7 @@ The bottom strip holds, from the bottom edge up, the output channel with the tra
      - left edge, above the line buffers
      - met3
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - left edge, beside bank A
+     - left edge, beside pair 0
      - met3
 
 Pins stand 5.52 um apart. The order is written in the pin script and listed in the integration notes.
@@ -419,12 +441,16 @@ Pins stand 5.52 um apart. The order is written in the pin script and listed in t
 Power grid
 ~~~~~~~~~~
 
-The cells take their supply from met1 rails. Straps of 1.6 um on met4 stand midway between two reserved tracks, one pair of VDD and VSS every six reserved pitches (27.6 um), and straps of 1.6 um on met5 run every 27.2 um across the whole core except the notch. The met5 straps are the block's supply pins. The SRAMs take vccd1 and vssd1 from their met4 supply stripes, which the met5 straps cross.
+The cells take their supply from met1 rails. Straps of 1.6 um on met4 stand midway between two reserved tracks, one pair of VDD and VSS every six reserved pitches (27.6 um), and straps of 1.6 um on met5 run horizontally every 13.6 um, VSS and VDD in turn, across the whole core except the notch. The met5 straps are the block's supply pins.
+
+A turned SRAM takes vccd1 and vssd1 from four horizontal met4 supply stripes, 1.74 um tall, VSS and VDD within 7 um of its bottom edge and VDD and VSS within 7 um of its top edge. A core met5 strap would cross them only by chance, so a 1.6 um met5 strap is laid over each stripe. It runs the macro's width and 40 um further into the channels on both sides, where via4 joins it to the core's met4 straps of its net. On the stripe, via4 cuts stand two to each reserved pitch, at a quarter and three quarters of the pitch from a reserved track, so their met4 enclosures (1.18 um) keep 0.41 um from every reserved track. The macros' y is chosen so that each of these straps either overlaps a core met5 strap of its own net or keeps the met5 spacing of 1.6 um to every core strap. The static IR drop is judged with every SRAM at 8 mW.
 
 Reserved tracks
 ~~~~~~~~~~~~~~~
 
-The reserved met4 tracks are every fifth met4 track of the block, counted from the first met4 track of the die at x = 0.46 um from its left edge, so they stand at x = 0.46 + 4.6 k um. Outside the macro footprints each is a 0.3 um routing obstruction on met4 from the setup script onward, so no wire, strap or pin of the block can lie on it. Over the footprints the macros obstruct met1 to met4 themselves. Each macro is placed at the x offset, on the site grid, with the fewest used met4 pins on reserved tracks that still leaves via4 room on both of its met4 supply stripes. Nine of the 75 used met4 pins of each macro remain on reserved tracks. The obstruction stops 1.0 um short of a macro's pin edges, because the macro's met3 obstruction leaves no room for a via inside the pin, and the router reaches those pins at their end. The met4 that this leaves on reserved tracks outside the footprints is a listed miss.
+The reserved met4 tracks are every fifth met4 track of the block, counted from the first met4 track of the die at x = 0.46 um from its left edge, so they stand at x = 0.46 + 4.6 k um. Outside the macro footprints each is a 0.3 um routing obstruction on met4 from the setup script onward, over the whole height of the core, so no wire, strap or pin of the block can lie on it. Over the footprints the macros obstruct met1 to met4 themselves.
+
+Upright, each SRAM has 75 used met4 pins, 0.38 um wide, side by side along its bottom and top edges, 0.68 to 13.6 um apart within a bus. At every site offset some lie on reserved tracks: 7 at the best offset, and 9 at the offsets of the first floorplan. Such a pin is reached only by a met4 stub on its own track, because the macro's met3 obstruction starts 0.62 um inside the edge. Turned, all met4 pins stand on the macro's vertical edges, 1.06 um deep, and the router reaches each with a via3 just outside the edge. A reserved track must then stand at least 0.8 um outside each vertical edge and at least 1.21 um inside it. The macro is 90 reserved pitches and 2.54 um wide, so on the 0.46 um site grid only one offset meets both: the left edge 0.92 um to the right of a reserved track (x = 1.38 + 4.6 k um). The nearest reserved tracks then stand 0.92 um outside and 3.68 um inside the left edge, and 1.14 um outside and 3.46 um inside the right edge. Every macro of the block is placed at that offset.
 
 Clock layers and padding
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -434,4 +460,4 @@ Clock nets above the leaf level are routed on met3 and met4 only, and leaf nets 
 RTL freeze
 ----------
 
-The RTL is frozen at commit a419a25 with ``DISPARITY_LEVELS`` at 64. At that size synthesis gives about 28,000 cells, below the planned 35,000 at every accepted level count, so 64 is the value nearest the plan. The outline that 45% starting utilization gives for this netlist is a bounding box of 3,910.0 x 2,442.6 um with a notch of 2,080.1 x 1,147.8 um, a core of 7,162,765 um2 and a die of 9,685,369 um2 (Floorplan). Later changes are made as ECOs on the frozen design.
+The RTL is frozen at commit a419a25 with ``DISPARITY_LEVELS`` at 64. At that size synthesis gives about 28,000 cells, below the planned 35,000 at every accepted level count, so 64 is the value nearest the plan. The outline that 45% starting utilization gives for this netlist is a bounding box of 3,910.0 x 2,442.6 um with a notch of 2,080.1 x 1,147.8 um, a core of 7,162,765 um2 and a die of 9,685,369 um2 (Floorplan). Turning the SRAMs later shortened the bottom strip, which moved the notch to 1,731.4 x 1,379.0 um with the same box, core area and die. Later changes are made as ECOs on the frozen design.
