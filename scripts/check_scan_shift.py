@@ -146,7 +146,7 @@ def reach(nets, net, end):
             cell, pins = nets.cells[name]
             if pin == "SCD":
                 found.append(("flop", name, inversions))
-            elif pin == "A" and re.search(r"__(clk)?(buf|inv|dlygate|dlymetal)", cell):
+            elif pin == "A" and re.search(r"__(clk)?(dly)?(buf|inv|dlygate|dlymetal)", cell):
                 onward = pins.get("X", pins.get("Y"))
                 if onward is not None:
                     pending.append((nets.find(onward), inversions + ("inv" in cell)))
