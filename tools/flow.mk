@@ -107,10 +107,21 @@ $(FINAL).odb: $(BUILD)/6_2_eco.odb flow/final.tcl
 
 # one timing view per corner, each in a session of its own
 MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+corner_spef = $(FINAL)$(if $(filter ss_%,$(1)),,$(if $(filter tt_%,$(1)),.nom,.min)).spef
 $(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl constraints/$(DESIGN)_model.sdc constraints/$(DESIGN)_timing.sdc
-	THREADS=$(THREADS) CORNER=$* STAGE_INPUT=$< MODEL=$@ \
-	  SPEF=$(FINAL)$(if $(filter ss_%,$*),,$(if $(filter tt_%,$*),.nom,.min)).spef \
+	THREADS=$(THREADS) CORNER=$* STAGE_INPUT=$< MODEL=$@ SPEF=$(call corner_spef,$*) \
 	  $(PNR) -exit flow/timing_model.tcl > $(LOGS)/6_final_$*.log 2>&1 || { tail -30 $(LOGS)/6_final_$*.log; exit 1; }
+
+# each view against the block's own timing at its corner: first the block, then the view in a wrapper
+$(BUILD)/reports/model_check_%.rpt: $(FINAL)_%.lib flow/model_check.tcl
+	@mkdir -p $(@D)
+	for side in block model; do \
+	  THREADS=$(THREADS) CORNER=$* CHECK_SIDE=$$side CHECK_DIR=$(BUILD)/model_check/$* STAGE_INPUT=$(FINAL).odb \
+	    SPEF=$(call corner_spef,$*) MODEL=$< $(PNR) -exit flow/model_check.tcl > $(LOGS)/model_check_$*_$$side.log 2>&1 \
+	    || { tail -30 $(LOGS)/model_check_$*_$$side.log; exit 1; }; \
+	done
+	sed -n '/^arc at/,$$p' $(LOGS)/model_check_$*_model.log > $@
+	cat $@
 
 # the GDS: KLayout puts the kit's cell layouts and the macro's in place of their abstracts
 CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
