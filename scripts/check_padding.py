@@ -27,6 +27,10 @@ def main():
     row_height = site.getHeight()
     gap = int(settings["padding_sites"]) * site.getWidth()
 
+    # masters of the installed kit that the flow's setup pads
+    kit_masters = [master for library in block.getDataBase().getLibs() for master in library.getMasters()]
+    figure("padding_masters", sum(1 for master in kit_masters if padded(master, least)))
+
     # fill and decap go in after placement and may stand in the padding
     by_row = {}
     unplaced = 0

@@ -4,7 +4,7 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import (core_outline, figure, interval_length, interval_subtract, interval_union, load_layout,
-                          macro_boxes, main_guard, net_shapes, placed_box, spans_at_x, verdict)
+                          macro_boxes, main_guard, net_shapes, placed_box, segment_length, spans_at_x, verdict)
 
 CHECK = "reserved_tracks"
 
@@ -34,11 +34,14 @@ def main():
 
     # block shapes on the reserved layer: wires, vias, straps and pins
     shapes = []
+    signal_wire = {}
     for net in block.getNets():
         supply = net.getSigType() in ("POWER", "GROUND")
         for name, x0, y0, x1, y1, kind in net_shapes(net):
             if name == layer:
                 shapes.append((x0, y0, x1, y1, kind, supply, net.getName()))
+            if kind == "wire" and not supply:
+                signal_wire[name] = signal_wire.get(name, 0) + segment_length(x0, y0, x1, y1)
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
@@ -66,6 +69,18 @@ def main():
                 tally = inside_supply if supply else inside_signal
                 tally[0] += 1
                 tally[1] += y1 - y0
+
+    # the flow's obstructions on reserved stripes
+    obstructions = 0
+    obstruction_length = 0
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer() is None or box.getTechLayer().getName() != layer:
+            continue
+        centre = (box.xMin() + box.xMax()) // 2
+        if (centre - origin) % pitch == 0 and box.xMax() - box.xMin() == 2 * half:
+            obstructions += 1
+            obstruction_length += box.yMax() - box.yMin()
 
     # used met4 pins of the macros that touch a reserved stripe
     pin_count = 0
@@ -117,6 +132,11 @@ def main():
     figure("reserved_track_sram_access_shapes", inside_signal[0])
     figure("reserved_track_sram_access_um", inside_signal[1] / units)
     figure("reserved_track_macro_supply_shapes", inside_supply[0])
+    figure("reserved_track_obstructions", obstructions)
+    figure("reserved_track_obstruction_um", obstruction_length / units)
+    for tech_layer in block.getTech().getLayers():
+        if tech_layer.getType() == "ROUTING":
+            figure(f"signal_wire_{tech_layer.getName()}_um", signal_wire.get(tech_layer.getName(), 0) / units)
 
     failures = []
     if outside_count:
