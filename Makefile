@@ -6,7 +6,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture macro-edge-trial model-check FORCE
+.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture macro-edge-trial model-check outline FORCE
 FORCE:
 
 include tools/flow.mk
@@ -51,6 +51,12 @@ equiv: $(BUILD)/equiv.stamp
 macro-edge-trial: $(FLOW_BUILD)/macro_edge_trial/result.txt
 
 model-check: $(foreach corner,$(MODEL_CORNERS),$(BUILD)/reports/model_check_$(corner).rpt)
+
+# the outline's vertices for the integration notes
+outline: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/outline.py $(BUILD)/6_final.def > $(BUILD)/reports/outline.rst
+	cat $(BUILD)/reports/outline.rst
 
 # the landing test: function and sign-off's early checks, the flow through placement with its proof and checks
 CI_OUT := build/signoff/ci
