@@ -136,3 +136,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Sign-off pass
+   * - timing views against the block's own timing, 16 arcs at each corner, largest difference 0.005 ns
+     - 8a6e3c9
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     - Timing views against the block's own timing
