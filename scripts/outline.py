@@ -69,9 +69,10 @@ def main():
     print(f"bounding box {width:.2f} x {height:.2f} um, area {abs(area2) / 2 / units**2:,.0f} um2")
     print(f"first row at ({first_row[0] / units:.2f}, {first_row[1] / units:.2f}) um")
     print(f"height in rows {height / arguments.row_height:.3f}")
-    # mirrored about the y axis, the tracks stand at the width less their offset from the other edge
-    mirrored = (width - arguments.track_offset) / arguments.track_pitch
-    print(f"mirrored about the y axis, the first reserved track is {mirrored:.3f} pitches from the left edge")
+    # mirrored about the y axis, a track at offset + k pitch lands at width - offset - k pitch
+    shift = (width - 2 * arguments.track_offset) % arguments.track_pitch
+    shift = min(shift, arguments.track_pitch - shift)
+    print(f"mirrored about the y axis, the reserved tracks stand {shift:.2f} um off the grid")
 
 
 main()
