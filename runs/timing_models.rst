@@ -8,7 +8,7 @@ Method
 
 For each corner the place-and-route tool timed the final database with the view's SPEF and the model constraints. It then timed the view itself as the only cell of a wrapper netlist with the block's ports, under the same constraints. In both sessions the compared ports were given a delay of zero at their own clock and the clock uncertainty was set to zero, so that a setup or hold slack reads as the setup or hold constraint at the port and an output slack as the clock-to-output delay. Both read the clock at the port, so the block's clock insertion is part of every figure.
 
-The block was timed with the model constraints rather than the functional ones because the views are written from them. The model constraints source the shared timing constraints with the port drivers switched off, so they hold no ``set_driving_cell``, and the block's timing showed an input slew of 0.0000 ns at ``vid_valid``. The functional constraints put a ``sky130_fd_sc_hd__buf_4`` on every input, the clock ports included, and so move every arc. On the functional constraints at ss_100C_1v60 the clock-to-output delay of ``disp_value[0]`` was 5.818 ns against 5.754 ns, and that of ``ring_out_data[0]`` 4.198 ns against 4.018 ns.
+The block was timed with the model constraints rather than the functional ones because the views are written from them. The model constraints source the common timing constraints with the port drivers switched off, so they hold no ``set_driving_cell``, and the block's timing showed an input slew of 0.0000 ns at ``vid_valid``. The functional constraints put a ``sky130_fd_sc_hd__buf_4`` on every input, the clock ports included, and so move every arc. On the functional constraints at ss_100C_1v60 the clock-to-output delay of ``disp_value[0]`` was 5.818 ns against 5.754 ns, and that of ``ring_out_data[0]`` 4.198 ns against 4.018 ns.
 
 Results
 -------
