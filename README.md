@@ -34,7 +34,7 @@ Every macro path is timed with the SRAM's typical-only view plus a 10% derate, s
 
 | Path | Content |
 |---|---|
-| `doc/` | specification, interface, design review, verification, integration notes |
+| `doc/` | specification, interface, design review, verification, integration notes, manufacturability report |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | self-checking testbench and reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
@@ -56,6 +56,8 @@ The flow needs the installed synthesis, place-and-route, simulation and equivale
 | `make ci` | the landing test: function sign-off checks (lock, design, bench, coverage, mutants), four-state simulation, the own checks on their test inputs, synthesis through placement with the equivalence proof, the early sign-off and the placed-design checks |
 | `make timing` | synthesis through detailed placement and the placed timing report |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run and the own checks |
+| `make model-check` | the timing views of each corner compared with the block's own timing, port by port |
+| `make outline` | the outline's vertices from the final DEF, for the integration notes |
 | `make -f tools/sim.mk tb-run` | every testbench run in Verilator |
 
 The test command is `bash .ci/run`, which installs what it uses and calls `make ci`.
