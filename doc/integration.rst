@@ -181,7 +181,7 @@ The budgets are the specification's targets, as the constraints of both modes gi
      - none
      -
 
-In scan shift every port that carries a budget gets 40% of the 50 ns period. The timing views give the pin capacitance of every input and the largest load of every output. In the ss_100C_1v60 view of the layout of commit 8a6e3c9 the input pins reach 0.104 pF (``vid_right[6]``), because the video pins at the notch drive long wires, and the ``disp_column`` outputs allow 0.081 pF at most.
+In scan shift every port with a budget against a clock gets 40% of the 50 ns period. The timing views give the pin capacitance of every input and the largest load of every output. In the ss_100C_1v60 view of the layout of commit 8a6e3c9 the input pins reach 0.104 pF (``vid_right[6]``), and the ``disp_column`` outputs allow 0.081 pF at most.
 
 Timing views
 ------------
