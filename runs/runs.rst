@@ -137,7 +137,7 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      -
      - Sign-off pass
    * - turned SRAM, one-macro trial, both orientations
-     - 
+     - b893860
      - routing trial
      -
      -
@@ -146,3 +146,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Routing trial of a turned SRAM
+   * - timing views against the block's own timing, 16 arcs at each corner, largest difference 0.005 ns
+     - 8a6e3c9
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     - Timing views against the block's own timing
