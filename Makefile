@@ -2,6 +2,7 @@ DESIGN := kidwelly_sde
 THREADS := 8
 BUILD := build/$(DESIGN)
 FLOW_BUILD := build/flow
+CLOCK_EXTRACTION := build/clock_extraction
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
@@ -12,6 +13,7 @@ FORCE:
 include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
+include scripts/clock_extraction.mk
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
