@@ -164,3 +164,20 @@ $(FLOW_BUILD)/macro_edge_trial/result.txt: flow/macro_edge_trial.tcl flow/setup.
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) TRIAL_DIR=$(@D) $(PNR) -exit flow/macro_edge_trial.tcl > $(@D)/trial.log 2>&1; \
 	  status=$$?; sed -n '/^macro at x/,$$p' $(@D)/trial.log | tee $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# the clock extraction comparison on the router's side: its extraction of the single wires, and each extraction of
+# the final layout timed again in its own timer
+$(CLOCK_EXTRACTION)/probe/router.stamp: $(CLOCK_EXTRACTION)/probe/cases.txt scripts/extract_layout.tcl
+	for case in $$(cat $<); do \
+	  THREADS=2 LAYOUT=$(CLOCK_EXTRACTION)/probe/$$case.def RULES=$(CLOCK_RULES) SPEF=$(CLOCK_EXTRACTION)/probe/$$case.router.spef \
+	    $(PNR) -exit scripts/extract_layout.tcl > $(CLOCK_EXTRACTION)/probe/$$case.router.log 2>&1 \
+	    || { tail -20 $(CLOCK_EXTRACTION)/probe/$$case.router.log; exit 1; }; \
+	done
+	touch $@
+$(CLOCK_EXTRACTION)/probe/router_openroad.txt: $(CLOCK_EXTRACTION)/probe/router.stamp $(CLOCK_EXTRACTION)/probe/openroad.stamp
+	python3 scripts/extraction_probe.py $(@D) --labels router openroad > $@.new && mv $@.new $@
+$(CLOCK_EXTRACTION)/router_timer_%.tsv: $(CLOCK_EXTRACTION)/arrival_%.tsv
+	$(CLOCK_ENV) SPEF=$(CLOCK_SPEF_$*) OUT=$@ $(PNR) -exit scripts/clock_arrival.tcl > $(@D)/router_timer_$*.log 2>&1 \
+	  || { tail -20 $(@D)/router_timer_$*.log; exit 1; }
+clock-extraction: $(CLOCK_EXTRACTION)/probe/router_openroad.txt \
+    $(foreach label,flow signoff openroad,$(CLOCK_EXTRACTION)/router_timer_$(label).tsv)
