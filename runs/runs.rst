@@ -136,3 +136,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Sign-off pass
+   * - clock extraction of the final layout against sign-off's, slow corner
+     - 8a6e3c9
+     - extraction, clock timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock extraction against sign-off
