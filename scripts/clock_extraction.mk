@@ -5,6 +5,10 @@ CLOCK_LAYOUT ?= $(BUILD)/6_final.def
 CLOCK_SPEF_flow ?= $(BUILD)/6_final.spef
 CLOCK_SPEF_signoff ?= build/signoff/full/parasitics/ss_100C_1v60.spef
 CLOCK_SPEF_openroad := $(CLOCK_EXTRACTION)/openroad.spef
+CLOCK_FAST_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+CLOCK_FAST_SPEF_flow ?= $(BUILD)/6_final.min.spef
+CLOCK_FAST_SPEF_signoff ?= build/signoff/full/parasitics/ff_n40C_1v95.spef
+CLOCK_FAST_SPEF_openroad := $(CLOCK_EXTRACTION)/openroad_min.spef
 CLOCK_OPENROAD := openroad -no_splash -exit
 CLOCK_ENV = THREADS=4 LAYOUT=$(CLOCK_LAYOUT) SDC=constraints/$(DESIGN)_func.sdc
 
@@ -14,6 +18,10 @@ $(CLOCK_EXTRACTION)/openroad.spef: $(CLOCK_LAYOUT) scripts/extract_layout.tcl
 	@mkdir -p $(@D)
 	THREADS=4 LAYOUT=$< RULES=$(CLOCK_RULES) CUT_RESISTANCE=platform SPEF=$@ \
 	  $(CLOCK_OPENROAD) scripts/extract_layout.tcl > $(@D)/openroad_extraction.log 2>&1 || { tail -20 $(@D)/openroad_extraction.log; exit 1; }
+$(CLOCK_EXTRACTION)/openroad_min.spef: $(CLOCK_LAYOUT) scripts/extract_layout.tcl
+	@mkdir -p $(@D)
+	THREADS=4 LAYOUT=$< RULES=$(CLOCK_FAST_RULES) CUT_RESISTANCE=platform SPEF=$@ \
+	  $(CLOCK_OPENROAD) scripts/extract_layout.tcl > $(@D)/openroad_min_extraction.log 2>&1 || { tail -20 $(@D)/openroad_min_extraction.log; exit 1; }
 
 # timing of each extraction on the same layout, corner and constraints, and again with the couplings left out
 $(CLOCK_EXTRACTION)/arrival_flow.tsv: $(CLOCK_SPEF_flow)
