@@ -181,3 +181,10 @@ $(CLOCK_EXTRACTION)/router_timer_%.tsv: $(CLOCK_EXTRACTION)/arrival_%.tsv
 	  || { tail -20 $(@D)/router_timer_$*.log; exit 1; }
 clock-extraction: $(CLOCK_EXTRACTION)/probe/router_openroad.txt \
     $(foreach label,flow signoff openroad,$(CLOCK_EXTRACTION)/router_timer_$(label).tsv)
+# the ECO stage's reading of each extraction, in the place-and-route tool on the final database
+$(CLOCK_EXTRACTION)/clock_reading_openroad.txt: $(CLOCK_EXTRACTION)/openroad_min.spef
+$(CLOCK_EXTRACTION)/clock_reading_%.txt: $(CLOCK_EXTRACTION)/arrival_%.tsv scripts/clock_reading.tcl
+	$(PNR_ENV) STAGE_INPUT=$(FINAL).odb SLOW_SPEF=$(CLOCK_SPEF_$*) FAST_SPEF=$(CLOCK_FAST_SPEF_$*) \
+	  $(PNR) -exit scripts/clock_reading.tcl > $(@D)/clock_reading_$*.log 2>&1 || { tail -20 $(@D)/clock_reading_$*.log; exit 1; }
+	grep '^clock reading' $(@D)/clock_reading_$*.log | sed 's/^/$*: /' > $@
+clock-extraction: $(foreach label,flow signoff openroad,$(CLOCK_EXTRACTION)/clock_reading_$(label).txt)
