@@ -136,6 +136,9 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Sign-off pass
+   * - turned SRAM, one-macro trial, both orientations
+     - 
+     - routing trial
    * - clock extraction of the final layout against sign-off's, slow corner
      - 8a6e3c9
      - extraction, clock timing
@@ -143,6 +146,12 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      -
      -
      -
+<<<<<<< HEAD
      -
      -
      - Clock extraction against sign-off
+=======
+     - 0
+     -
+     - Routing trial of a turned SRAM
+>>>>>>> main
