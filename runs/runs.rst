@@ -137,8 +137,15 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      -
      - Sign-off pass
    * - turned SRAM, one-macro trial, both orientations
-     - 
+     - b893860
      - routing trial
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Routing trial of a turned SRAM
    * - clock extraction of the final layout against sign-off's, slow corner
      - 8a6e3c9
      - extraction, clock timing
@@ -146,12 +153,6 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      -
      -
      -
-<<<<<<< HEAD
      -
      -
      - Clock extraction against sign-off
-=======
-     - 0
-     -
-     - Routing trial of a turned SRAM
->>>>>>> main
