@@ -4,16 +4,8 @@ source flow/setup.tcl
 set reports [file dirname $::env(STAGE_OUTPUT)]/reports
 file mkdir $reports
 
-# parasitics of the routed layout: max RC at the slow corner, min RC at the fast one, as sign-off reads them
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-proc extract_corners {rules stem} {
-    define_process_corner -ext_model_index 0 X
-    foreach {corner rc} {slow max fast min} {
-        extract_parasitics -ext_model_file $rules.$rc.calibre
-        write_spef $stem.$corner.spef
-    }
-    foreach corner {slow fast} { read_spef -corner $corner $stem.$corner.spef }
-}
+# parasitics of the routed layout, as OpenROAD extracts them: max RC at the slow corner, min RC at the fast one
+foreach {corner rc} {slow max fast min} { read_spef -corner $corner $::env(SPEF_STEM).$rc.spef }
 
 proc report_state {title} {
     puts "eco $title: core_clk mean arrival [format %.3f [mean_clock_arrival core_clk slow]] ns"
@@ -36,13 +28,12 @@ proc layout_state {block} {
     return $state
 }
 
-extract_corners $rules $reports/7_eco_before
 read_sdc $::env(FLOW_SDC)
 report_state before
 set before [layout_state $block]
 
 # the root delay set again to the registers' mean arrival, then repair on the extracted parasitics
-set clock_aim [expr {$clock_insertion / $clock_extraction_ratio}]
+set clock_aim $clock_insertion
 set root_delay_cells [lmap cell {
     clkdlybuf4s50_1 clkdlybuf4s50_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s18_1 clkdlybuf4s18_2
     clkdlybuf4s15_1 clkdlybuf4s15_2 clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 buf_8 buf_16
@@ -102,8 +93,6 @@ filler_placement [lmap size {1 2 4 8} { string cat sky130_fd_sc_hd__fill_ $size 
 global_connect
 check_placement -verbose
 
-extract_corners $rules $reports/7_eco_after
-report_state after
 report_design_area
 puts "antenna violations: $antenna_violations"
 

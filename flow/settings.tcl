@@ -53,10 +53,8 @@ set census_channel 60.0
 set left_channel 60.0
 set macro_halo 8.0
 
-# core_clk insertion at the registers that the neighbours need; the flow's extraction reads the tree 2% faster
-# than sign-off's (3.539 against 3.612 ns on one layout), so the root delay aims that much lower
+# core_clk insertion at the registers that the neighbours need
 set clock_insertion 3.5
-set clock_extraction_ratio 1.02
 
 # scan
 set chains_core 8

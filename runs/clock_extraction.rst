@@ -3,7 +3,7 @@ Clock extraction against sign-off
 
 The ECO stage aims the core_clk root delay at a mean register arrival of 3.5/1.02 ns, because its own extraction reads the clock tree about 2% faster than sign-off's. This run found the cause. The place-and-route tool's extraction keeps no coupling between parallel wires on different layers, while sign-off's extraction (OpenROAD's ``extract_parasitics``, as its parasitics report shows) counts it. With the same rules file, OpenROAD's extraction reads the clock tree within 0.11% of sign-off's.
 
-All figures come from the layout of commit 8a6e3c9 (``6_final.def`` of its build, and sign-off's ``ss_100C_1v60.spef`` of the full run on it). The tables were measured by ``make clock-extraction`` at commit bd59512. The other readings (the DEF extracted by the place-and-route tool, OpenROAD without via resistance, the routed layout before the ECO, the option trials and the coupling factors) ran the same two Tcl scripts by hand on the same build, the option trials with an earlier form of ``scripts/extract_layout.tcl`` that passed extra options. Each SPEF is timed on the same layout with the ss_100C_1v60 Liberty, the SRAM's typical view, the functional constraints and propagated clocks, without derates. The reading is the mean rise arrival at the clock pins of the 4,975 edge-triggered core_clk registers, macros left out. On sign-off's SPEF it equals the clock-tree check's 3.471 ns.
+All figures come from the layout of commit 8a6e3c9 (``6_final.def`` of its build, and sign-off's ``ss_100C_1v60.spef`` of the full run on it). The tables were measured by ``make clock-extraction`` at commit bd59512. The other readings (the DEF extracted by the place-and-route tool, OpenROAD without via resistance, the routed layout before the ECO, the option trials and the coupling factors) ran the same two Tcl scripts by hand on the same build, the option trials with an earlier form of ``flow/extract.tcl`` that passed extra options. Each SPEF is timed on the same layout with the ss_100C_1v60 Liberty, the SRAM's typical view, the functional constraints and propagated clocks, without derates. The reading is the mean rise arrival at the clock pins of the 4,975 edge-triggered core_clk registers, macros left out. On sign-off's SPEF it equals the clock-tree check's 3.471 ns.
 
 Readings
 --------
@@ -166,7 +166,7 @@ Ruled out
 Change to the flow
 ------------------
 
-The flow's reading matches sign-off's within 0.11% when its parasitics come from OpenROAD's ``extract_parasitics`` with the same rules and the platform's via resistance (``scripts/extract_layout.tcl``). The ECO stage then reads those SPEFs by ``read_spef -corner`` in place of its own extraction and aims at 3.5 ns. The hand-off SPEFs of the final stage come from the same extraction. A coupling factor of 1.25 on the flow's own SPEF, read in the place-and-route tool's timer, gives 3.4559 ns (-0.43%), but it also scales the same-layer couplings that are already right and every data net. OpenROAD's ``read_spef`` took factors of 1.2 and 1.3 as 1.
+The flow's reading matches sign-off's within 0.11% when its parasitics come from OpenROAD's ``extract_parasitics`` with the same rules and the platform's via resistance (``flow/extract.tcl``). The ECO stage then reads those SPEFs by ``read_spef -corner`` in place of its own extraction and aims at 3.5 ns. The hand-off SPEFs of the final stage come from the same extraction. A coupling factor of 1.25 on the flow's own SPEF, read in the place-and-route tool's timer, gives 3.4559 ns (-0.43%), but it also scales the same-layer couplings that are already right and every data net. OpenROAD's ``read_spef`` took factors of 1.2 and 1.3 as 1.
 
 Not checked
 -----------

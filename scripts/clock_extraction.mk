@@ -14,14 +14,14 @@ CLOCK_ENV = THREADS=4 LAYOUT=$(CLOCK_LAYOUT) SDC=constraints/$(DESIGN)_func.sdc
 
 .PHONY: clock-extraction
 
-$(CLOCK_EXTRACTION)/openroad.spef: $(CLOCK_LAYOUT) scripts/extract_layout.tcl
+$(CLOCK_EXTRACTION)/openroad.spef: $(CLOCK_LAYOUT) flow/extract.tcl
 	@mkdir -p $(@D)
 	THREADS=4 LAYOUT=$< RULES=$(CLOCK_RULES) CUT_RESISTANCE=platform SPEF=$@ \
-	  $(CLOCK_OPENROAD) scripts/extract_layout.tcl > $(@D)/openroad_extraction.log 2>&1 || { tail -20 $(@D)/openroad_extraction.log; exit 1; }
-$(CLOCK_EXTRACTION)/openroad_min.spef: $(CLOCK_LAYOUT) scripts/extract_layout.tcl
+	  $(CLOCK_OPENROAD) flow/extract.tcl > $(@D)/openroad_extraction.log 2>&1 || { tail -20 $(@D)/openroad_extraction.log; exit 1; }
+$(CLOCK_EXTRACTION)/openroad_min.spef: $(CLOCK_LAYOUT) flow/extract.tcl
 	@mkdir -p $(@D)
 	THREADS=4 LAYOUT=$< RULES=$(CLOCK_FAST_RULES) CUT_RESISTANCE=platform SPEF=$@ \
-	  $(CLOCK_OPENROAD) scripts/extract_layout.tcl > $(@D)/openroad_min_extraction.log 2>&1 || { tail -20 $(@D)/openroad_min_extraction.log; exit 1; }
+	  $(CLOCK_OPENROAD) flow/extract.tcl > $(@D)/openroad_min_extraction.log 2>&1 || { tail -20 $(@D)/openroad_min_extraction.log; exit 1; }
 
 # timing of each extraction on the same layout, corner and constraints, and again with the couplings left out
 $(CLOCK_EXTRACTION)/arrival_flow.tsv: $(CLOCK_SPEF_flow)
@@ -52,10 +52,10 @@ $(CLOCK_EXTRACTION)/scaled_%.tsv: $(CLOCK_EXTRACTION)/scaled_%.spef scripts/cloc
 CLOCK_PROBE := $(CLOCK_EXTRACTION)/probe
 $(CLOCK_PROBE)/cases.txt: scripts/extraction_probe.py
 	python3 scripts/extraction_probe.py $(CLOCK_PROBE) --write
-$(CLOCK_PROBE)/openroad.stamp: $(CLOCK_PROBE)/cases.txt scripts/extract_layout.tcl
+$(CLOCK_PROBE)/openroad.stamp: $(CLOCK_PROBE)/cases.txt flow/extract.tcl
 	for case in $$(cat $<); do \
 	  THREADS=2 LAYOUT=$(CLOCK_PROBE)/$$case.def RULES=$(CLOCK_RULES) SPEF=$(CLOCK_PROBE)/$$case.openroad.spef \
-	    $(CLOCK_OPENROAD) scripts/extract_layout.tcl > $(CLOCK_PROBE)/$$case.openroad.log 2>&1 \
+	    $(CLOCK_OPENROAD) flow/extract.tcl > $(CLOCK_PROBE)/$$case.openroad.log 2>&1 \
 	    || { tail -20 $(CLOCK_PROBE)/$$case.openroad.log; exit 1; }; \
 	done
 	touch $@
