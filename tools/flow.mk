@@ -90,19 +90,29 @@ $(BUILD)/6_1_route.odb: $(BUILD)/route.stamp
 	  || { tail -30 $(LOGS)/6_1_route.log; exit 1; }
 	grep -E 'GRT-9011|GRT-9041|DRT-0199|DRT-9910|^antenna|^worst' $(LOGS)/6_1_route.log | tail -8
 
+# parasitics of a routed stage at each RC corner, extracted by OpenROAD from the stage's DEF, because the
+# place-and-route tool's own extraction leaves out the coupling between parallel wires on different layers
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define extraction
+$(BUILD)/%.$(1).spef: $(BUILD)/%.odb flow/extract.tcl flow/settings.tcl
+	THREADS=$(THREADS) LAYOUT=$(BUILD)/$$*.def RULES=$(RC_RULES).$(1).calibre CUT_RESISTANCE=platform SPEF=$$@ \
+	  openroad -exit flow/extract.tcl > $(LOGS)/$$*_$(1)_extraction.log 2>&1 || { tail -20 $(LOGS)/$$*_$(1)_extraction.log; exit 1; }
+endef
+$(foreach rc,max nom min,$(eval $(call extraction,$(rc))))
+
 # ECO on the routed layout: repair on extracted parasitics at both corners, root delay set again
 ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/eco.tcl
 $(BUILD)/eco.stamp: $(BUILD)/6_1_route.odb FORCE
 	$(call stamp,$(BUILD)/6_1_route.odb $(ECO_SCRIPTS) $(SDC_FILES),$(shell $(PNR) -version))
-$(BUILD)/6_2_eco.odb: $(BUILD)/eco.stamp
-	$(PNR_ENV) STAGE_INPUT=$(BUILD)/6_1_route.odb STAGE_OUTPUT=$@ $(PNR) -exit flow/eco.tcl > $(LOGS)/6_2_eco.log 2>&1 \
-	  || { tail -30 $(LOGS)/6_2_eco.log; exit 1; }
+$(BUILD)/6_2_eco.odb: $(BUILD)/eco.stamp $(BUILD)/6_1_route.max.spef $(BUILD)/6_1_route.min.spef
+	$(PNR_ENV) STAGE_INPUT=$(BUILD)/6_1_route.odb STAGE_OUTPUT=$@ SPEF_STEM=$(BUILD)/6_1_route $(PNR) -exit flow/eco.tcl \
+	  > $(LOGS)/6_2_eco.log 2>&1 || { tail -30 $(LOGS)/6_2_eco.log; exit 1; }
 	grep -E '^eco|^root delay|^worst|^tns|DRT-0199|DRT-9910|^antenna' $(LOGS)/6_2_eco.log | tail -14
 
 # final layout and hand-off views: database, DEF, netlist, parasitics at three RC corners, functional SDC, abstract
 FINAL := $(BUILD)/6_final
-$(FINAL).odb: $(BUILD)/6_2_eco.odb flow/final.tcl
-	$(PNR_ENV) FLOW_SDC=constraints/$(DESIGN)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) -exit flow/final.tcl \
+$(FINAL).odb: $(BUILD)/6_2_eco.odb flow/final.tcl $(foreach rc,max nom min,$(BUILD)/6_2_eco.$(rc).spef)
+	$(PNR_ENV) FLOW_SDC=constraints/$(DESIGN)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ SPEF_STEM=$(BUILD)/6_2_eco $(PNR) -exit flow/final.tcl \
 	  > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }
 
 # one timing view per corner, each in a session of its own
@@ -186,10 +196,10 @@ $(FLOW_BUILD)/macro_edge_trial/result.txt: $(foreach orientation,$(TRIAL_ORIENTA
 
 # the clock extraction comparison on the router's side: its extraction of the single wires, and each extraction of
 # the final layout timed again in its own timer
-$(CLOCK_EXTRACTION)/probe/router.stamp: $(CLOCK_EXTRACTION)/probe/cases.txt scripts/extract_layout.tcl
+$(CLOCK_EXTRACTION)/probe/router.stamp: $(CLOCK_EXTRACTION)/probe/cases.txt flow/extract.tcl
 	for case in $$(cat $<); do \
 	  THREADS=2 LAYOUT=$(CLOCK_EXTRACTION)/probe/$$case.def RULES=$(CLOCK_RULES) SPEF=$(CLOCK_EXTRACTION)/probe/$$case.router.spef \
-	    $(PNR) -exit scripts/extract_layout.tcl > $(CLOCK_EXTRACTION)/probe/$$case.router.log 2>&1 \
+	    $(PNR) -exit flow/extract.tcl > $(CLOCK_EXTRACTION)/probe/$$case.router.log 2>&1 \
 	    || { tail -20 $(CLOCK_EXTRACTION)/probe/$$case.router.log; exit 1; }; \
 	done
 	touch $@
