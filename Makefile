@@ -2,6 +2,7 @@ DESIGN := kidwelly_sde
 THREADS := 8
 BUILD := build/$(DESIGN)
 FLOW_BUILD := build/flow
+HANDOFF := $(BUILD)/handoff
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
