@@ -112,6 +112,12 @@ $(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl constraints/$(DESIGN)_model.s
 	  SPEF=$(FINAL)$(if $(filter ss_%,$*),,$(if $(filter tt_%,$*),.nom,.min)).spef \
 	  $(PNR) -exit flow/timing_model.tcl > $(LOGS)/6_final_$*.log 2>&1 || { tail -30 $(LOGS)/6_final_$*.log; exit 1; }
 
+# each mode's constraints as read on the final layout, for the hand-off
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL).odb flow/write_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(PNR_ENV) FLOW_SDC=$< STAGE_INPUT=$(FINAL).odb SDC_OUTPUT=$@ $(PNR) -exit flow/write_sdc.tcl \
+	  > $(LOGS)/handoff_$*_sdc.log 2>&1 || { tail -30 $(LOGS)/handoff_$*_sdc.log; exit 1; }
+
 # the GDS: KLayout puts the kit's cell layouts and the macro's in place of their abstracts
 CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
 $(FINAL).gds: $(FINAL).odb flow/merge_gds.py
