@@ -14,6 +14,12 @@ include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
 
+# hand-off folder for the chip top
+MODES := func shift
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _pins.csv) \
+    $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+    $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global: $(BUILD)/3_global.odb
@@ -23,7 +29,32 @@ cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_1_route.odb
 eco: $(BUILD)/6_2_eco.odb
 gds: $(BUILD)/6_final.gds
-handoff: $(BUILD)/6_final.gds $(foreach corner,$(MODEL_CORNERS),$(BUILD)/6_final_$(corner).lib)
+handoff: $(HANDOFF_FILES)
+
+# hand-off copies
+$(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the netlist and the parasitics come with the final database, with max RC for ss, nominal for tt and min for ff
+$(HANDOFF)/$(DESIGN).v: $(FINAL).odb
+	@mkdir -p $(@D)
+	cp $(FINAL).v $@
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(FINAL).odb
+	@mkdir -p $(@D)
+	cp $(FINAL)$(if $(filter ss_%,$*),,$(if $(filter tt_%,$*),.nom,.min)).spef $@
+
+# abstract and pin order from the final layout, the antenna data from the full abstract of the final stage
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_pins.csv &: $(FINAL).odb scripts/write_abstract.py scripts/check_common.py flow/settings.tcl
+	@mkdir -p $(@D)
+	openroad -threads $(THREADS) -python -exit scripts/write_abstract.py $(FINAL).def $(FINAL).lef $(HANDOFF)/$(DESIGN).lef \
+	  $(HANDOFF)/$(DESIGN)_pins.csv > $(LOGS)/handoff_abstract.log 2>&1 || { tail -20 $(LOGS)/handoff_abstract.log; exit 1; }
+	grep -E '^(pins by edge|reserved tracks|obstruction rectangles)' $(LOGS)/handoff_abstract.log
 
 # the flow through global placement with its checks, then the proof of its netlist
 ci-flow: global equiv floorplan-check

@@ -136,6 +136,13 @@ def polygon_contains(points, x, y):
     return inside
 
 
+def outline_spans(points, x):
+    # the spans of a rectilinear outline at x, from its horizontal edges
+    crossings = sorted(y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1])
+                       if y0 == y1 and min(x0, x1) <= x < max(x0, x1))
+    return [[crossings[i], crossings[i + 1]] for i in range(0, len(crossings) - 1, 2)]
+
+
 def box_in_polygon(points, box):
     x0, y0, x1, y1 = box
     xs = sorted({x0, x1} | {x for x, _ in points if x0 < x < x1})
