@@ -29,7 +29,7 @@ cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_1_route.odb
 eco: $(BUILD)/6_2_eco.odb
 gds: $(BUILD)/6_final.gds
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(BUILD)/reports/abstract_check.rpt
 
 # hand-off copies
 $(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
@@ -55,6 +55,12 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_pins.csv &: $(FINAL).odb scripts/w
 	openroad -threads $(THREADS) -python -exit scripts/write_abstract.py $(FINAL).def $(FINAL).lef $(HANDOFF)/$(DESIGN).lef \
 	  $(HANDOFF)/$(DESIGN)_pins.csv > $(LOGS)/handoff_abstract.log 2>&1 || { tail -20 $(LOGS)/handoff_abstract.log; exit 1; }
 	grep -E '^(pins by edge|reserved tracks|obstruction rectangles)' $(LOGS)/handoff_abstract.log
+
+$(BUILD)/reports/abstract_check.rpt: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v scripts/check_abstract.py scripts/check_common.py \
+    flow/pins.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	python3 scripts/check_abstract.py $(HANDOFF)/$(DESIGN).lef $(FINAL).def $(HANDOFF)/$(DESIGN).v > $@.new; status=$$?; \
+	  cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
 # the flow through global placement with its checks, then the proof of its netlist
 ci-flow: global equiv floorplan-check

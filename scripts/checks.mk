@@ -61,6 +61,8 @@ checks-cases:
 	$(call run_case,scan_chain_enable_low,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_enable_low.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_enable_low)
 	$(call run_case,scan_chain_wrong_clock,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_wrong_clock.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_wrong_clock)
 	$(call run_case,scan_chain_good,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_good.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_good)
+	$(call run_case,abstract_full_box,fail,python3 scripts/check_abstract.py $(CASES)/abstract_full_box.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
+	$(call run_case,abstract_good,pass,python3 scripts/check_abstract.py $(CASES)/abstract_good.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
 	$(call run_case,manufacturability_unrouted,fail,python3 scripts/manufacturability_report.py --start $(CASES)/utilization_good.def \
 	  --final $(CASES)/padding_kept.def --output $(CASES_DIR)/manufacturability.rst --logs $(CASES_DIR)/report --verdicts $(CASES_DIR)/report_verdicts.txt)
 	@passed=$$(grep -c ' PASS$$' $(CASES_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CASES_VERDICTS)); \
