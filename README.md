@@ -55,6 +55,7 @@ The flow needs the installed synthesis, place-and-route, simulation and equivale
 |---|---|
 | `make ci` | the landing test: function sign-off checks (lock, design, bench, coverage, mutants), four-state simulation, the own checks on their test inputs, synthesis through placement with the equivalence proof, the early sign-off and the placed-design checks |
 | `make timing` | synthesis through detailed placement and the placed timing report |
+| `make handoff` | the hand-off folder for the chip top, with the abstract checked (integration notes, Hand-off files) |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run and the own checks |
 | `make -f tools/sim.mk tb-run` | every testbench run in Verilator |
 
