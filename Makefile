@@ -7,7 +7,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture macro-edge-trial FORCE
+.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture macro-edge-trial abstract-trial FORCE
 FORCE:
 
 include tools/flow.mk
@@ -87,6 +87,8 @@ picture: $(BUILD)/4_place.odb
 equiv: $(BUILD)/equiv.stamp
 
 macro-edge-trial: $(FLOW_BUILD)/macro_edge_trial/result.txt
+
+abstract-trial: $(FLOW_BUILD)/abstract_trial/result.txt
 
 # the landing test: function and sign-off's early checks, the flow through placement with its proof and checks
 CI_OUT := build/signoff/ci
