@@ -170,3 +170,13 @@ $(FLOW_BUILD)/macro_edge_trial/result.txt: flow/macro_edge_trial.tcl flow/setup.
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) TRIAL_DIR=$(@D) $(PNR) -exit flow/macro_edge_trial.tcl > $(@D)/trial.log 2>&1; \
 	  status=$$?; sed -n '/^macro at x/,$$p' $(@D)/trial.log | tee $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# routing trial of the hand-off abstract at a top of the block's size, on a copy of the technology LEF with an overlap layer
+TRIAL_TECH_LEF := $(FLOW_BUILD)/kit/sky130_fd_sc_hd_overlap.tlef
+$(TRIAL_TECH_LEF): $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+	@mkdir -p $(@D)
+	awk '/^LAYER met5/ { upper = 1 } { print } upper && /^END met5/ { print "\nLAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP"; upper = 0 }' $< > $@
+$(FLOW_BUILD)/abstract_trial/result.txt: $(HANDOFF)/$(DESIGN).lef flow/abstract_trial.tcl flow/settings.tcl $(TRIAL_TECH_LEF)
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) DESIGN=$(DESIGN) TRIAL_TECH_LEF=$(TRIAL_TECH_LEF) ABSTRACT=$< TRIAL_DIR=$(@D) $(PNR) -exit flow/abstract_trial.tcl \
+	  > $(@D)/trial.log 2>&1; status=$$?; sed -n '/^trial/,$$p' $(@D)/trial.log | tee $@.new; [ $$status -eq 0 ] && mv $@.new $@
