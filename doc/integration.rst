@@ -136,7 +136,9 @@ Each obstruction layer carries ``DESIGNRULEWIDTH`` at the layer's minimum width,
 
 met5 carries only the VDD and VSS straps, which are the block's supply pins (``USE POWER`` and ``USE GROUND``), and has no obstruction. The chip may route met5 across the block between the straps. Cut layers are not obstructed, since a via needs metal on both of its layers. The pins' antenna data are taken from the full abstract that the final stage writes.
 
-For the layout of commit 8a6e3c9 the abstract holds 2,484 obstruction rectangles (2,337 of them on met4) in 154 kB, against 24.7 MB for the full abstract, and opens 968,731 um of reserved track (0.1 um stays closed). In a routing trial with the block filling a top of its own size, and the overlap layer added to a copy of the technology LEF, the place-and-route tool routed two nets straight across the block on reserved tracks (x = 41.86 um over the whole height, and x = 2838.66 um over the lower part and through the notch) and connected ``core_clk`` and ``vid_valid`` through the notch, with no router violation. In the same trial OpenROAD's own global router (26Q2) found no capacity in a reserved-track opening, nor in a 2 um slot, and routed only through a 20 um slot, so a chip routed with it cannot use the reserved tracks through this abstract.
+For the layout of commit 8a6e3c9 the abstract holds 2,484 obstruction rectangles (2,337 of them on met4) in 154 kB, against 24.7 MB for the full abstract, and opens 968,731 um of reserved track (0.1 um stays closed).
+
+``make abstract-trial`` routes the abstract in a top of the block's own size, with the overlap layer added to a copy of the technology LEF. It runs one net from the bottom to the top edge on three reserved tracks that are open over the whole height, and leads every pin of the notch edges out across the notch. On the layout of commit 8a6e3c9 (abstract and trial of commit 122f329) 180 reserved tracks are open over the whole height, the place-and-route tool routed each crossing (x = 0.46, 2838.66 and 3928.86 um) as one straight met4 wire on its track, and all 24 nets routed with no global-route congestion and no router violation. The same trial run in OpenROAD 26Q2 reported 896 congested global-route cells and 351 router violations, and its crossings wandered off the tracks in 124 to 179 wire segments. Its global router found no capacity in the one-track openings. A chip routed with OpenROAD's own global router therefore cannot use the reserved tracks through this abstract.
 
 Power
 -----
