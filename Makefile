@@ -3,16 +3,18 @@ THREADS := 8
 BUILD := build/$(DESIGN)
 FLOW_BUILD := build/flow
 HANDOFF := $(BUILD)/handoff
+CLOCK_EXTRACTION := build/clock_extraction
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture macro-edge-trial abstract-trial FORCE
+.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture macro-edge-trial abstract-trial model-check outline FORCE
 FORCE:
 
 include tools/flow.mk
 -include tools/sim.mk
 include scripts/checks.mk
+include scripts/clock_extraction.mk
 
 # hand-off folder for the chip top
 MODES := func shift
@@ -71,12 +73,12 @@ floorplan-check: $(BUILD)/4_place.odb
 	CHECK_DEF=$(BUILD)/placed.def CHECK_STAGE=placed openroad -exit -no_splash scripts/floorplan_check.tcl \
 	  > $(LOGS)/floorplan_check_placed.log 2>&1 || { grep -v '^\[' $(LOGS)/floorplan_check_placed.log | tail -40; exit 1; }
 	grep -v '^\[' $(LOGS)/floorplan_check_placed.log
-	@# the same check must fail on a bad input: the floorplan with one line buffer turned from MX (DEF FS) to N
-	sed '/^ *- u_census_left\.u_line_buffer\.u_macro /s/ FS ;$$/ N ;/' $(BUILD)/2_floorplan.def > $(BUILD)/floorplan_bad_orient.def
-	CHECK_DEF=$(BUILD)/floorplan_bad_orient.def CHECK_STAGE=floorplan openroad -exit -no_splash scripts/floorplan_check.tcl \
+	@# the same check must fail on a bad input: the floorplan with one pointer macro a site right of its offset
+	awk '/^ *- u_pointer_store\.u_bank_a_0\.u_macro / { $$7 += 460 } { print }' $(BUILD)/2_floorplan.def > $(BUILD)/floorplan_bad_offset.def
+	CHECK_DEF=$(BUILD)/floorplan_bad_offset.def CHECK_STAGE=floorplan openroad -exit -no_splash scripts/floorplan_check.tcl \
 	  > $(LOGS)/floorplan_check_bad.log 2>&1; status=$$?; grep '^FAIL' $(LOGS)/floorplan_check_bad.log; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL macro u_census_left.u_line_buffer.u_macro is R0, not MX' $(LOGS)/floorplan_check_bad.log; \
-	  then echo "floorplan check fails the flipped macro: expected"; else echo "floorplan check passed a flipped macro (exit $$status)"; exit 1; fi
+	  if [ $$status -eq 1 ] && grep -q '^FAIL macro u_pointer_store.u_bank_a_0.u_macro at x .* is not at its offset' $(LOGS)/floorplan_check_bad.log; \
+	  then echo "floorplan check fails the macro off its offset: expected"; else echo "floorplan check passed a macro off its offset (exit $$status)"; exit 1; fi
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
@@ -89,6 +91,14 @@ equiv: $(BUILD)/equiv.stamp
 macro-edge-trial: $(FLOW_BUILD)/macro_edge_trial/result.txt
 
 abstract-trial: $(FLOW_BUILD)/abstract_trial/result.txt
+
+model-check: $(foreach corner,$(MODEL_CORNERS),$(BUILD)/reports/model_check_$(corner).rpt)
+
+# the outline's vertices for the integration notes
+outline: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/outline.py $(BUILD)/6_final.def > $(BUILD)/reports/outline.rst
+	cat $(BUILD)/reports/outline.rst
 
 # the landing test: function and sign-off's early checks, the flow through placement with its proof and checks
 CI_OUT := build/signoff/ci

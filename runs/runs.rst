@@ -136,3 +136,33 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Sign-off pass
+   * - turned SRAM, one-macro trial, both orientations
+     - b893860
+     - routing trial
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Routing trial of a turned SRAM
+   * - timing views against the block's own timing, 16 arcs at each corner, largest difference 0.005 ns
+     - 8a6e3c9
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     - Timing views against the block's own timing
+   * - clock extraction of the final layout against sign-off's, slow corner
+     - 8a6e3c9
+     - extraction, clock timing
+     -
+     -
+     -
+     -
+     -
+     -
+     - Clock extraction against sign-off

@@ -90,26 +90,36 @@ $(BUILD)/6_1_route.odb: $(BUILD)/route.stamp
 	  || { tail -30 $(LOGS)/6_1_route.log; exit 1; }
 	grep -E 'GRT-9011|GRT-9041|DRT-0199|DRT-9910|^antenna|^worst' $(LOGS)/6_1_route.log | tail -8
 
+# parasitics of a routed stage at each RC corner, extracted by OpenROAD from the stage's DEF, because the
+# place-and-route tool's own extraction leaves out the coupling between parallel wires on different layers
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define extraction
+$(BUILD)/%.$(1).spef: $(BUILD)/%.odb flow/extract.tcl flow/settings.tcl
+	THREADS=$(THREADS) LAYOUT=$(BUILD)/$$*.def RULES=$(RC_RULES).$(1).calibre CUT_RESISTANCE=platform SPEF=$$@ \
+	  openroad -exit flow/extract.tcl > $(LOGS)/$$*_$(1)_extraction.log 2>&1 || { tail -20 $(LOGS)/$$*_$(1)_extraction.log; exit 1; }
+endef
+$(foreach rc,max nom min,$(eval $(call extraction,$(rc))))
+
 # ECO on the routed layout: repair on extracted parasitics at both corners, root delay set again
 ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/eco.tcl
 $(BUILD)/eco.stamp: $(BUILD)/6_1_route.odb FORCE
 	$(call stamp,$(BUILD)/6_1_route.odb $(ECO_SCRIPTS) $(SDC_FILES),$(shell $(PNR) -version))
-$(BUILD)/6_2_eco.odb: $(BUILD)/eco.stamp
-	$(PNR_ENV) STAGE_INPUT=$(BUILD)/6_1_route.odb STAGE_OUTPUT=$@ $(PNR) -exit flow/eco.tcl > $(LOGS)/6_2_eco.log 2>&1 \
-	  || { tail -30 $(LOGS)/6_2_eco.log; exit 1; }
+$(BUILD)/6_2_eco.odb: $(BUILD)/eco.stamp $(BUILD)/6_1_route.max.spef $(BUILD)/6_1_route.min.spef
+	$(PNR_ENV) STAGE_INPUT=$(BUILD)/6_1_route.odb STAGE_OUTPUT=$@ SPEF_STEM=$(BUILD)/6_1_route $(PNR) -exit flow/eco.tcl \
+	  > $(LOGS)/6_2_eco.log 2>&1 || { tail -30 $(LOGS)/6_2_eco.log; exit 1; }
 	grep -E '^eco|^root delay|^worst|^tns|DRT-0199|DRT-9910|^antenna' $(LOGS)/6_2_eco.log | tail -14
 
 # final layout and hand-off views: database, DEF, netlist, parasitics at three RC corners, functional SDC, abstract
 FINAL := $(BUILD)/6_final
-$(FINAL).odb: $(BUILD)/6_2_eco.odb flow/final.tcl
-	$(PNR_ENV) FLOW_SDC=constraints/$(DESIGN)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR) -exit flow/final.tcl \
+$(FINAL).odb: $(BUILD)/6_2_eco.odb flow/final.tcl $(foreach rc,max nom min,$(BUILD)/6_2_eco.$(rc).spef)
+	$(PNR_ENV) FLOW_SDC=constraints/$(DESIGN)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ SPEF_STEM=$(BUILD)/6_2_eco $(PNR) -exit flow/final.tcl \
 	  > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }
 
 # one timing view per corner, each in a session of its own
 MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+corner_spef = $(FINAL)$(if $(filter ss_%,$(1)),,$(if $(filter tt_%,$(1)),.nom,.min)).spef
 $(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl constraints/$(DESIGN)_model.sdc constraints/$(DESIGN)_timing.sdc
-	THREADS=$(THREADS) CORNER=$* STAGE_INPUT=$< MODEL=$@ \
-	  SPEF=$(FINAL)$(if $(filter ss_%,$*),,$(if $(filter tt_%,$*),.nom,.min)).spef \
+	THREADS=$(THREADS) CORNER=$* STAGE_INPUT=$< MODEL=$@ SPEF=$(call corner_spef,$*) \
 	  $(PNR) -exit flow/timing_model.tcl > $(LOGS)/6_final_$*.log 2>&1 || { tail -30 $(LOGS)/6_final_$*.log; exit 1; }
 
 # each mode's constraints as read on the final layout, for the hand-off
@@ -117,6 +127,17 @@ $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL).odb flow/write_
 	@mkdir -p $(@D)
 	$(PNR_ENV) FLOW_SDC=$< STAGE_INPUT=$(FINAL).odb SDC_OUTPUT=$@ $(PNR) -exit flow/write_sdc.tcl \
 	  > $(LOGS)/handoff_$*_sdc.log 2>&1 || { tail -30 $(LOGS)/handoff_$*_sdc.log; exit 1; }
+
+# each view against the block's own timing at its corner: first the block, then the view in a wrapper
+$(BUILD)/reports/model_check_%.rpt: $(FINAL)_%.lib flow/model_check.tcl
+	@mkdir -p $(@D)
+	for side in block model; do \
+	  THREADS=$(THREADS) CORNER=$* CHECK_SIDE=$$side CHECK_DIR=$(BUILD)/model_check/$* STAGE_INPUT=$(FINAL).odb \
+	    SPEF=$(call corner_spef,$*) MODEL=$< $(PNR) -exit flow/model_check.tcl > $(LOGS)/model_check_$*_$$side.log 2>&1 \
+	    || { tail -30 $(LOGS)/model_check_$*_$$side.log; exit 1; }; \
+	done
+	sed -n '/^arc at/,$$p' $(LOGS)/model_check_$*_model.log > $@
+	cat $@
 
 # the GDS: KLayout puts the kit's cell layouts and the macro's in place of their abstracts
 CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
@@ -165,11 +186,54 @@ $(BUILD)/equiv.stamp: $(BUILD)/equiv_inputs.stamp
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
 	touch $@
 
-# routing trial of one macro's pin edges
-$(FLOW_BUILD)/macro_edge_trial/result.txt: flow/macro_edge_trial.tcl flow/setup.tcl flow/settings.tcl flow/pdn.tcl $(KIT_LEF) $(KIT_LIB)
+# routing trial of one turned macro's pin edges, in both orientations of a pair, judged by the reserved-track and
+# macro-pin checks; the pin check must fail once on the trial with the routing of one write-control net taken out
+TRIAL_ORIENTATIONS := R270 MYR90
+TRIAL_CHECK := openroad -threads 4 -python -exit
+$(FLOW_BUILD)/macro_edge_trial/%/trial.def: flow/macro_edge_trial.tcl flow/setup.tcl flow/settings.tcl flow/pdn.tcl $(KIT_LEF) $(KIT_LIB)
 	@mkdir -p $(@D)
-	THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) TRIAL_DIR=$(@D) $(PNR) -exit flow/macro_edge_trial.tcl > $(@D)/trial.log 2>&1; \
-	  status=$$?; sed -n '/^macro at x/,$$p' $(@D)/trial.log | tee $@.new; [ $$status -eq 0 ] && mv $@.new $@
+	THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) TRIAL_DIR=$(@D) TRIAL_ORIENTATION=$* $(PNR) -exit flow/macro_edge_trial.tcl \
+	  > $(@D)/trial.log 2>&1 || { grep -E 'violation type|bbox' $(@D)/drc.rpt | head -20; tail -5 $(@D)/trial.log; exit 1; }
+	cp $(@D)/macro_edge_trial.def $@
+$(FLOW_BUILD)/macro_edge_trial/result.txt: $(foreach orientation,$(TRIAL_ORIENTATIONS),$(FLOW_BUILD)/macro_edge_trial/$(orientation)/trial.def) \
+    scripts/check_reserved_tracks.py scripts/check_macro_pins.py scripts/check_common.py
+	@rm -f $@.new
+	@for orientation in $(TRIAL_ORIENTATIONS); do \
+	  dir=$(@D)/$$orientation; { grep -E '^(macro at|macro straps|router markers)' $$dir/trial.log; \
+	  $(TRIAL_CHECK) scripts/check_reserved_tracks.py $$dir/trial.def 2>&1 | grep -E '^(FIGURE reserved_track_(shapes|wire_um|sram)|MISS|CHECK)'; \
+	  $(TRIAL_CHECK) scripts/check_macro_pins.py $$dir/trial.def 2>&1 | grep -E '^(FIGURE|MISS|CHECK)'; } | sed "s/^/$$orientation: /"; \
+	done | tee $@.new
+	awk '/^NETS/ { nets = 1 } /^ *- / { cut = nets && $$2 == "net_0" } \
+	  cut && / (ROUTED|NEW) / { if (/;$$/) print "      ;"; next } { print }' \
+	  $(@D)/R270/trial.def > $(@D)/unrouted.def
+	$(TRIAL_CHECK) scripts/check_macro_pins.py $(@D)/unrouted.def > $(@D)/unrouted.log 2>&1; status=$$?; grep '^MISS' $(@D)/unrouted.log; \
+	  if [ $$status -eq 1 ]; then echo "macro pin check fails the unrouted pin: expected" | tee -a $@.new; \
+	  else echo "macro pin check passed an unrouted pin (exit $$status)"; exit 1; fi
+	@! grep -q 'CHECK .* FAIL' $@.new && [ $$(grep -c 'CHECK .* PASS' $@.new) -eq 4 ] && mv $@.new $@
+
+# the clock extraction comparison on the router's side: its extraction of the single wires, and each extraction of
+# the final layout timed again in its own timer
+$(CLOCK_EXTRACTION)/probe/router.stamp: $(CLOCK_EXTRACTION)/probe/cases.txt flow/extract.tcl
+	for case in $$(cat $<); do \
+	  THREADS=2 LAYOUT=$(CLOCK_EXTRACTION)/probe/$$case.def RULES=$(CLOCK_RULES) SPEF=$(CLOCK_EXTRACTION)/probe/$$case.router.spef \
+	    $(PNR) -exit flow/extract.tcl > $(CLOCK_EXTRACTION)/probe/$$case.router.log 2>&1 \
+	    || { tail -20 $(CLOCK_EXTRACTION)/probe/$$case.router.log; exit 1; }; \
+	done
+	touch $@
+$(CLOCK_EXTRACTION)/probe/router_openroad.txt: $(CLOCK_EXTRACTION)/probe/router.stamp $(CLOCK_EXTRACTION)/probe/openroad.stamp
+	python3 scripts/extraction_probe.py $(@D) --labels router openroad > $@.new && mv $@.new $@
+$(CLOCK_EXTRACTION)/router_timer_%.tsv: $(CLOCK_EXTRACTION)/arrival_%.tsv
+	$(CLOCK_ENV) SPEF=$(CLOCK_SPEF_$*) OUT=$@ $(PNR) -exit scripts/clock_arrival.tcl > $(@D)/router_timer_$*.log 2>&1 \
+	  || { tail -20 $(@D)/router_timer_$*.log; exit 1; }
+clock-extraction: $(CLOCK_EXTRACTION)/probe/router_openroad.txt \
+    $(foreach label,flow signoff openroad,$(CLOCK_EXTRACTION)/router_timer_$(label).tsv)
+# the ECO stage's reading of each extraction, in the place-and-route tool on the final database
+$(CLOCK_EXTRACTION)/clock_reading_openroad.txt: $(CLOCK_EXTRACTION)/openroad_min.spef
+$(CLOCK_EXTRACTION)/clock_reading_%.txt: $(CLOCK_EXTRACTION)/arrival_%.tsv scripts/clock_reading.tcl
+	$(PNR_ENV) STAGE_INPUT=$(FINAL).odb SLOW_SPEF=$(CLOCK_SPEF_$*) FAST_SPEF=$(CLOCK_FAST_SPEF_$*) \
+	  $(PNR) -exit scripts/clock_reading.tcl > $(@D)/clock_reading_$*.log 2>&1 || { tail -20 $(@D)/clock_reading_$*.log; exit 1; }
+	grep '^clock reading' $(@D)/clock_reading_$*.log | sed 's/^/$*: /' > $@
+clock-extraction: $(foreach label,flow signoff openroad,$(CLOCK_EXTRACTION)/clock_reading_$(label).txt)
 
 # routing trial of the hand-off abstract at a top of the block's size, on a copy of the technology LEF with an overlap layer
 TRIAL_TECH_LEF := $(FLOW_BUILD)/kit/sky130_fd_sc_hd_overlap.tlef
