@@ -40,9 +40,10 @@ foreach distance {800 1000 0 600 700 900 1200 1500} {
     lassign [clock_tree_figures] arrival slew
     puts [format "core_clk tree with buffers at most %s um apart: mean arrival %.3f ns, clock-pin slew %.3f ns" $distance $arrival $slew]
     if {$arrival <= $tree_latency_limit && $slew <= $tree_slew_limit} break
-    if {$slew <= $tree_slew_limit} { lappend candidates [list $arrival $distance] }
+    lappend candidates [list [expr {$slew <= $tree_slew_limit ? $arrival : 100.0 + $slew}] $distance]
 }
-# with no tree inside both limits, the fastest one within the slew limit is built again
+# with no tree inside both limits, the fastest one within the slew limit is built again, or else the one with the
+# lowest slew
 if {$arrival > $tree_latency_limit || $slew > $tree_slew_limit} {
     set distance [lindex [lsort -real -index 0 $candidates] 0 1]
     build_clock_tree $distance $clock_tree_skew
