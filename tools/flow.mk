@@ -122,6 +122,12 @@ $(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl constraints/$(DESIGN)_model.s
 	THREADS=$(THREADS) CORNER=$* STAGE_INPUT=$< MODEL=$@ SPEF=$(call corner_spef,$*) \
 	  $(PNR) -exit flow/timing_model.tcl > $(LOGS)/6_final_$*.log 2>&1 || { tail -30 $(LOGS)/6_final_$*.log; exit 1; }
 
+# each mode's constraints as read on the final layout, for the hand-off
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL).odb flow/write_sdc.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	$(PNR_ENV) FLOW_SDC=$< STAGE_INPUT=$(FINAL).odb SDC_OUTPUT=$@ $(PNR) -exit flow/write_sdc.tcl \
+	  > $(LOGS)/handoff_$*_sdc.log 2>&1 || { tail -30 $(LOGS)/handoff_$*_sdc.log; exit 1; }
+
 # each view against the block's own timing at its corner: first the block, then the view in a wrapper
 $(BUILD)/reports/model_check_%.rpt: $(FINAL)_%.lib flow/model_check.tcl
 	@mkdir -p $(@D)
@@ -228,3 +234,13 @@ $(CLOCK_EXTRACTION)/clock_reading_%.txt: $(CLOCK_EXTRACTION)/arrival_%.tsv scrip
 	  $(PNR) -exit scripts/clock_reading.tcl > $(@D)/clock_reading_$*.log 2>&1 || { tail -20 $(@D)/clock_reading_$*.log; exit 1; }
 	grep '^clock reading' $(@D)/clock_reading_$*.log | sed 's/^/$*: /' > $@
 clock-extraction: $(foreach label,flow signoff openroad,$(CLOCK_EXTRACTION)/clock_reading_$(label).txt)
+
+# routing trial of the hand-off abstract at a top of the block's size, on a copy of the technology LEF with an overlap layer
+TRIAL_TECH_LEF := $(FLOW_BUILD)/kit/sky130_fd_sc_hd_overlap.tlef
+$(TRIAL_TECH_LEF): $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+	@mkdir -p $(@D)
+	awk '/^LAYER met5/ { upper = 1 } { print } upper && /^END met5/ { print "\nLAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP"; upper = 0 }' $< > $@
+$(FLOW_BUILD)/abstract_trial/result.txt: $(HANDOFF)/$(DESIGN).lef flow/abstract_trial.tcl flow/settings.tcl $(TRIAL_TECH_LEF)
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) DESIGN=$(DESIGN) TRIAL_TECH_LEF=$(TRIAL_TECH_LEF) ABSTRACT=$< TRIAL_DIR=$(@D) $(PNR) -exit flow/abstract_trial.tcl \
+	  > $(@D)/trial.log 2>&1; status=$$?; sed -n '/^trial/,$$p' $(@D)/trial.log | tee $@.new; [ $$status -eq 0 ] && mv $@.new $@
