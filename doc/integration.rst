@@ -61,7 +61,7 @@ Signal pins lie on met2 on horizontal edges and on met3 on vertical edges, wholl
    * - ``left``
      - met3
      - 1 to 2
-     - test, beside pointer bank A
+     - test, beside pointer pair 0
      - ``test_mode``, ``scan_en``
    * - ``left``
      - met3
@@ -94,7 +94,7 @@ Pins of a group stand 5.52 um apart. ``disp_row`` is an addition to the plan's p
 Placement at the chip top
 -------------------------
 
-The outline of the layout of commit 8a6e3c9 is the L below, in the block's own coordinates with the lower left corner of the die at the origin. ``scripts/outline.py`` generated the vertices from the DIEAREA of that layout's DEF (``make outline``). The bounding box is 3,930.24 x 2,464.32 um, the L covers 7,297,724 um2, and the notch is 2,080.12 x 1,147.84 um. The floorplan is being redrawn, so these figures hold for that run only.
+The outline of the layout of the sign-off run of commit 6532c27 is the L below, in the block's own coordinates with the lower left corner of the die at the origin. ``scripts/outline.py`` generated the vertices from the DIEAREA of that layout's DEF (``make outline``). The bounding box is 3,930.24 x 2,464.32 um, the L covers 7,297,644 um2, and the notch is 1,731.44 x 1,379.04 um.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ The block must be placed unrotated (N) with its origin on the following grids of
 * x on a multiple of 4.6 um, so that its reserved met4 tracks (see Routing layers and reserved tracks) fall on the chip's own. The same grid keeps the 0.46 um site and the met2 and met4 tracks aligned.
 * y on a multiple of 2.72 um, the row height. The first row of the block starts at (10.12, 10.88) um and every row edge of the block then lies on the chip's row grid, as do the met1 and met3 tracks.
 
-The block is not mirrored about the y axis, because its width is no multiple of the track grid. Mirrored, its reserved tracks in the layout of commit 8a6e3c9 would stand 0.92 um off the chip's.
+The block is not mirrored about the y axis, because its width is no multiple of the track grid. Mirrored, its reserved tracks would stand 0.92 um off the chip's.
 
 Clocks
 ------
@@ -147,18 +147,18 @@ Both clocks are distributed inside the block from their pins. The port budgets c
      - 12.345 ns
      - 50 ns
      - 4,955
-     - 3.471 ns
-     - 3.264 to 3.704 ns
-     - 0.440 ns
+     - 3.506 ns
+     - 3.365 to 3.691 ns
+     - 0.326 ns
    * - ``ring_clk``
      - 40 ns
      - 50 ns
      - 133
-     - 1.395 ns
-     - 1.319 to 1.413 ns
-     - 0.094 ns
+     - 1.485 ns
+     - 1.477 to 1.492 ns
+     - 0.015 ns
 
-The insertion figures are those of the project's clock tree check on sign-off's extraction at ss_100C_1v60, for the layout of commit 8a6e3c9 (run record Sign-off pass). The 20 SRAM clock pins on ``core_clk`` are reached at a mean of 3.408 ns in the same run. ``ring_clk`` is asynchronous to ``core_clk``, and every signal between the two crosses through a synchronizer inside the block.
+The insertion figures are those of the project's clock tree check on sign-off's extraction at ss_100C_1v60, for the sign-off run of commit 6532c27 (run record Turned SRAMs). The 20 SRAM clock pins on ``core_clk`` are reached at a mean of 3.436 ns in the same run. The flow's own reading of the same layout, from OpenROAD's extraction in the final stage, is 3.504 ns. ``ring_clk`` is asynchronous to ``core_clk``, and every signal between the two crosses through a synchronizer inside the block.
 
 Resets
 ------
@@ -240,7 +240,7 @@ The budgets are the specification's targets, as the constraints of both modes gi
      - none
      -
 
-In scan shift every port with a budget against a clock gets 40% of the 50 ns period. The timing views give the pin capacitance of every input and the largest load of every output. In the ss_100C_1v60 view of the layout of commit 8a6e3c9 the input pins reach 0.104 pF (``vid_right[6]``), and the ``disp_column`` outputs allow 0.081 pF at most.
+In scan shift every port with a budget against a clock gets 40% of the 50 ns period. The timing views give the pin capacitance of every input and the largest load of every output.
 
 Timing views
 ------------
@@ -287,7 +287,7 @@ Every view contains the following:
 
 The setup and hold arcs are tables over the clock slew and the data slew at the pins, from 0 to 1 ns. The clock-to-output arcs are tables over the clock slew and the output load, from about 1.5 fF to 0.34 pF. No driver is assumed at any input, and the output loads of the constraints do not enter the tables. The arcs count the clock insertion inside the block and the 5% on-chip variation of the constraints. They do not count clock uncertainty, which the top adds. The view of ``core_clk`` at ss_100C_1v60 gives a minimum period of 11.356 ns and an insertion of 3.080 to 3.507 ns at zero slew, both from the flow's own extraction.
 
-The views of the layout of commit 8a6e3c9 agreed with the block's own timing within 0.005 ns on 16 port arcs at each of the three corners (run record Timing views against the block's own timing). The views leave out path exceptions given with ``-through`` or ``-to``, which in this block all lie between the two clock domains inside it.
+The views of the layout of the sign-off run of commit 6532c27 agreed with the block's own timing within 0.003 ns at ss_100C_1v60 and 0.001 ns at tt_025C_1v80 and ff_n40C_1v95 on 16 port arcs at each corner (``make model-check``; the method is in the run record Timing views against the block's own timing, whose figures come from the upright layout of commit 8a6e3c9). The views leave out path exceptions given with ``-through`` or ``-to``, which in this block all lie between the two clock domains inside it.
 
 Memory views
 ------------
@@ -302,7 +302,7 @@ The top must use the same views when it times or checks the block flat. The kit 
 Scan
 ----
 
-Nine chains, eight on ``core_clk`` and one on ``ring_clk``, are stitched by location. ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``. No chain is longer than 700 flip-flops. In the final netlist of commit 8a6e3c9 the project's scan check found the lengths below and shifted a pattern through every chain.
+Nine chains, eight on ``core_clk`` and one on ``ring_clk``, are stitched by location. ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``. No chain is longer than 700 flip-flops. In the final netlist of the sign-off run of commit 6532c27 the project's scan check found the lengths below and shifted a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +325,7 @@ The 5,088 flip-flops of that run are all on a chain. At the 50 ns shift clock on
 Routing layers and reserved tracks
 ----------------------------------
 
-The block routes signals on met1 to met4 and carries only its supply straps on met5, which are its supply pins. Every fifth met4 track, at x = 0.46 + 4.6 k um from the block's left die edge, is kept free of the block's own wires, straps and pins for the chip's nets. These tracks line up with the chip's own met4 grid only if the block is placed as given under Placement at the chip top. Over the ten SRAM footprints the macros' own obstruction covers the reserved tracks, so there they are never free. At each macro's pin edges the router reaches nine met4 pins that lie on reserved tracks, and the short met4 accesses outside the footprint are listed misses. In the layout of commit 8a6e3c9 these accesses were 208 shapes with 53.285 um of met4, and 939,694 um of the 939,725 um of reserved track outside the footprints were free (manufacturability report).
+The block routes signals on met1 to met4 and carries only its supply straps on met5, which are its supply pins. Every fifth met4 track, at x = 0.46 + 4.6 k um from the block's left die edge, is kept free of the block's own wires, straps and pins for the chip's nets. These tracks line up with the chip's own met4 grid only if the block is placed as given under Placement at the chip top. Over the ten SRAM footprints the macros' own obstruction covers the reserved tracks, so there they are never free. Every SRAM is turned so that its met4 pins stand on its vertical edges, 0.92 um to the right of a reserved track at its left edge, and the router reaches them with met3 from outside the edge. In the layout of the sign-off run of commit 6532c27 no block shape lies on a reserved track, and all of the reserved track outside the footprints is free (manufacturability report).
 
 Abstract
 --------
@@ -341,14 +341,14 @@ Each obstruction layer carries ``DESIGNRULEWIDTH`` at the layer's minimum width,
 
 met5 carries only the VDD and VSS straps, which are the block's supply pins (``USE POWER`` and ``USE GROUND``), and has no obstruction. The chip may route met5 across the block between the straps. Cut layers are not obstructed, since a via needs metal on both of its layers. The pins' antenna data are taken from the full abstract that the final stage writes.
 
-For the layout of commit 8a6e3c9 the abstract holds 2,484 obstruction rectangles (2,337 of them on met4) in 154 kB, against 24.7 MB for the full abstract, and opens 968,731 um of reserved track (0.1 um stays closed).
+For the layout of the sign-off run of commit 6532c27 the abstract holds 1,904 obstruction rectangles (1,757 of them on met4) in 135 kB, against 24.7 MB for the full abstract, and opens 971,766 um of reserved track. 540 um stays closed: 0.3 um, the met4 spacing, at each end of the 90 reserved tracks that cross each SRAM footprint.
 
-``make abstract-trial`` routes the abstract in a top of the block's own size, with the overlap layer added to a copy of the technology LEF. It runs one net from the bottom to the top edge on three reserved tracks that are open over the whole height, and leads every pin of the notch edges out across the notch. On the layout of commit 8a6e3c9 (abstract and trial of commit 122f329) 180 reserved tracks are open over the whole height, the place-and-route tool routed each crossing (x = 0.46, 2838.66 and 3928.86 um) as one straight met4 wire on its track, and all 24 nets routed with no global-route congestion and no router violation. The same trial run in OpenROAD 26Q2 reported 896 congested global-route cells and 351 router violations, and its crossings wandered off the tracks in 124 to 179 wire segments. Its global router found no capacity in the one-track openings. A chip routed with OpenROAD's own global router therefore cannot use the reserved tracks through this abstract.
+``make abstract-trial`` routes the abstract in a top of the block's own size, with the overlap layer added to a copy of the technology LEF. It runs one net from the bottom to the top edge on three reserved tracks that are open over the whole height, and leads every pin of the notch edges out across the notch. On the layout of the sign-off run of commit 6532c27 125 reserved tracks are open over the whole height, the place-and-route tool routed each crossing (x = 0.46, 1987.66 and 3928.86 um) as one straight met4 wire on its track, and all 24 nets routed with no global-route congestion and no router violation. On the upright layout of commit 8a6e3c9 the same trial run in OpenROAD 26Q2 reported 896 congested global-route cells and 351 router violations, and its crossings wandered off the tracks in 124 to 179 wire segments. Its global router found no capacity in the one-track openings. A chip routed with OpenROAD's own global router therefore cannot use the reserved tracks through this abstract.
 
 Power
 -----
 
-VDD and VSS come in on the met5 straps. The static IR drop of the block is limited to 2.5% of the supply per rail, fed at every met5 strap. Sign-off's IR analysis of the layout of commit 8a6e3c9 found the following, with 167 mW in all and each SRAM at 12.5 mW:
+VDD and VSS come in on the met5 straps. The static IR drop of the block is limited to 2.5% of the supply per rail, fed at every met5 strap. Sign-off's IR analysis in the sign-off run of commit 6532c27 found the following, with 168.2 mW in all. Sign-off adds the 8 mW of the specification to each SRAM's own Liberty power, so each SRAM draws about 12.5 mW in it, more than the target asks:
 
 .. list-table::
    :header-rows: 1
@@ -357,13 +357,13 @@ VDD and VSS come in on the met5 straps. The static IR drop of the block is limit
      - Worst drop
      - Share of 1.8 V
    * - VDD
-     - 1.12 mV
-     - 0.06%
+     - 0.45 mV
+     - 0.02%
    * - VSS
-     - 1.04 mV
-     - 0.06%
+     - 5.80 mV
+     - 0.32%
 
-The analysis takes every met5 strap as an ideal source, so the drop covers only the block's grid below met5. The rest of the 2.5%, 2.44% or about 44 mV per rail in that run, is the chip's budget for its own grid and the block's straps up to the bumps.
+The analysis takes every met5 strap as an ideal source, so the drop covers only the block's grid below met5. The rest of the 2.5%, at least 2.18% or about 39 mV per rail in that run, is the chip's budget for its own grid and the block's straps up to the bumps.
 
 Hand-off files
 --------------

@@ -452,6 +452,11 @@ The reserved met4 tracks are every fifth met4 track of the block, counted from t
 
 Upright, each SRAM has 75 used met4 pins, 0.38 um wide, side by side along its bottom and top edges, 0.68 to 13.6 um apart within a bus. At every site offset some lie on reserved tracks: 7 at the best offset, and 9 at the offsets of the first floorplan. Such a pin is reached only by a met4 stub on its own track, because the macro's met3 obstruction starts 0.62 um inside the edge. Turned, all met4 pins stand on the macro's vertical edges, 1.06 um deep, and the router reaches each with a via3 just outside the edge. A reserved track must then stand at least 0.8 um outside each vertical edge and at least 1.21 um inside it. The macro is 90 reserved pitches and 2.54 um wide, so on the 0.46 um site grid only one offset meets both: the left edge 0.92 um to the right of a reserved track (x = 1.38 + 4.6 k um). The nearest reserved tracks then stand 0.92 um outside and 3.68 um inside the left edge, and 1.14 um outside and 3.46 um inside the right edge. Every macro of the block is placed at that offset.
 
+Clock tree
+~~~~~~~~~~
+
+The neighbouring blocks clock their registers 3.5 ns after the ``core_clk`` pin at ss_100C_1v60, so the mean clock arrival at the block's registers is 3.5 ns within 0.1 ns, with at most 0.6 ns of skew. The tree builder makes the tree alone faster than that, and the ECO stage sets a root delay of up to two cells beside the pin on the routed tree. It reads OpenROAD's extraction of the routed layout with the kit's maximum RC rules, which sign-off also uses. The place-and-route tool's own extraction leaves out the coupling between parallel wires on different layers and read the tree 2.1% faster than sign-off (Clock extraction against sign-off), so it is not used for the clock.
+
 Clock layers and padding
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

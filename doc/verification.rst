@@ -76,15 +76,20 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - no obstruction or pin in the notch, every port at the die edge on the layer and inset of the pin placement, size and outline equal to the die, supply pins on met5 and no met5 obstruction, met1 to met4 obstructed over at least 99% of the L (on met4, away from the reserved tracks)
      - an obstruction over the whole bounding box
    * - floorplan check
-     - utilization, pin sides, macro orientation and offsets, chains, layers
-     - a macro flipped to R0
+     - utilization, port sides, macro orientation, x offset to the reserved tracks and pin sides, pointer pairs, supply vias clear of the reserved tracks, chains, layers
+     - a pointer macro one site right of its offset
+   * - macro pins in the routing trial
+     - every used pin of the turned SRAM reached by a routed shape of its net
+     - the trial layout with the routing of its ``csb0`` net removed
    * - flow checks at global placement
      - no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply
      - a constraint that matches nothing, an unconstrained endpoint, an overlapping macro, a cell without VPWR
 
+The scan shift check follows buffers, inverters and delay cells between two flops of a chain. On the first layout with turned SRAMs, hold repair put a ``clkdlybuf4s50_1`` on chain 5, which the check did not yet follow, and it stopped as unable to run. It follows that cell now.
+
 The abstract check runs in ``make handoff`` on the delivered abstract, which it must pass before the hand-off counts as written. Its cases are a small L-shaped block with six of the real ports.
 
-The floorplan check's bad input is made from the built floorplan by ``make floorplan-check``, which requires the check to fail on it. The flow checks have no input in ``tests/cases``, because they run inside the flow's stages. They were seen to fail once each on the placed database of commit af57f63 with one line buffer moved onto the other, one cell's ``VPWR`` disconnected and ``ring_clk`` deleted, and the global placement stage's log scan matched the warnings of a false path to a pin that does not exist.
+The floorplan check's bad input is made from the built floorplan by ``make floorplan-check``, and the macro-pin check's from the trial layout by ``make macro-edge-trial``. Each make rule requires the check to fail on it. The flow checks have no input in ``tests/cases``, because they run inside the flow's stages. They were seen to fail once each on the placed database of commit af57f63 with one line buffer moved onto the other, one cell's ``VPWR`` disconnected and ``ring_clk`` deleted, and the global placement stage's log scan matched the warnings of a false path to a pin that does not exist.
 
 Equivalence
 -----------

@@ -166,3 +166,33 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      -
      -
      - Clock extraction against sign-off
+   * - turned SRAMs, placed, ideal clocks
+     - b893860
+     - placement
+     - +0.217
+     - 0
+     - +0.394
+     - 0
+     -
+     - 3,261,666
+     - Turned SRAMs
+   * - turned SRAMs, first full sign-off, failed on record only
+     - b893860
+     - GDS, sign-off
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - Turned SRAMs
+   * - turned SRAMs, ECO on OpenROAD's extraction, full sign-off with record
+     - 6532c27
+     - GDS, sign-off
+     - +1.145
+     - 0
+     - +0.112 (ff)
+     - 0
+     - 0
+     -
+     - Turned SRAMs

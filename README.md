@@ -4,25 +4,28 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 
 ![layout](doc/layout.png)
 
-**Status: SIGNOFF PASS, with one listed miss of the project's own checks.** The sign-off command gives `SIGNOFF PASS` (30 checks, both modes, every corner) on the layout of commit 8a6e3c9, built by `make signoff`. The project's own checks pass except the reserved-track check, which finds 53.3 um of block met4 on reserved tracks at the SRAM pin edges; it is a listed miss in `signoff/pending`, since no macro offset or obstruction avoids it (run record "Reserved-track gap at the SRAM pin edges"), and `make signoff` exits non-zero while it stands. The figures below come from that run (run record "Sign-off pass").
+**Status: signed off.** One `make signoff` run on the layout of commit 6532c27 gave `SIGNOFF PASS` from the sign-off command (29 checks passed, 5 not applicable; both modes, ss, tt and ff), and all nine of the project's own checks passed, the reserved-track check with no block shape on a reserved track. Every SRAM is turned by 90 degrees so that its met4 pins stand beside the reserved tracks (specification, Reserved tracks). The figures below come from that run (run record "Turned SRAMs"); the release run of the release commit is recorded in the release notes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 cycle per column | 1.000 | testbench workload |
 | Output latency | at most 48 cycles | 46 | testbench workload |
-| Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | no negative slack | +1.227 ns | sign-off, func |
-| Hold, ff_n40C_1v95 | no negative slack | +0.106 ns | sign-off |
-| Starting utilization | 45% | 44.997% | own check, floorplan |
+| Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | no negative slack | +1.145 ns | sign-off, func |
+| Hold, ff_n40C_1v95 | no negative slack | +0.112 ns | sign-off |
+| Starting utilization | 45% | 44.984% | own check, floorplan |
+| Die area | 9,640,000 to 9,730,000 um2 | 9,685,369 um2 | sign-off |
 | Cells after synthesis | about 35,000 (64 levels) | 27,992 | sign-off size |
-| core_clk insertion delay, ss | 3.5 ns within 0.1 ns | 3.471 ns | own check on sign-off's SPEF |
-| core_clk skew, ss | at most 0.6 ns | 0.440 ns | own check on sign-off's SPEF |
-| Clock trunk on met3 and met4 | at least 95% | 95.36% | own check |
-| Block wires on reserved met4 tracks | none | 53.3 um in 208 shapes, all at SRAM pin edges | own check, listed miss |
+| core_clk insertion delay, ss | 3.5 ns within 0.1 ns | 3.506 ns | own check on sign-off's SPEF |
+| core_clk skew, ss | at most 0.6 ns | 0.326 ns | own check on sign-off's SPEF |
+| Clock trunk on met3 and met4 | at least 95% | 95.17% | own check |
+| Block wires on reserved met4 tracks | none | 0 | own check |
 | Cells missing their padding | none | 0 | own check |
 | Router violations, DRC, LVS | none | 0, clean, clean | sign-off |
-| Static IR drop per rail, SRAMs at 8 mW | at most 2.5% | 0.06% | sign-off ir |
+| Static IR drop per rail, SRAMs at 8 mW | at most 2.5% | 0.02% VDD, 0.32% VSS | sign-off ir |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/kidwelly_sde.toml` |
+
+Open weaknesses: the clock trunk keeps 0.17 points of margin over its target, less than the upright layout's 0.36, because the router moved three trunk nets to met1 and met2 in the congested channel above pair 3 (run record "Turned SRAMs"). Sign-off's IR run adds the 8 mW of the target to each SRAM's own Liberty power, so each SRAM draws about 12.5 mW in it. The hand-off abstract's reserved-track openings are one track wide, which OpenROAD's own global router cannot use (integration notes, Abstract).
 
 With 64 disparity levels, the most the specification allows, synthesis gives 27,992 cells against the estimate of about 35,000.
 
@@ -40,7 +43,7 @@ Every macro path is timed with the SRAM's typical-only view plus a 10% derate, s
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table of runs and their records |
 | `tools/` | tool-specific make include, synthesis script, versions |
 | `tests/cases/` | inputs that the project's own checks must fail or pass |
@@ -59,6 +62,8 @@ The flow needs the installed synthesis, place-and-route, simulation and equivale
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run and the own checks |
 | `make model-check` | the timing views of each corner compared with the block's own timing, port by port |
 | `make outline` | the outline's vertices from the final DEF, for the integration notes |
+| `make macro-edge-trial` | the routing trial of one turned SRAM in both orientations of a pointer pair |
+| `make abstract-trial` | the routing trial of the hand-off abstract in a top of the block's size |
 | `make -f tools/sim.mk tb-run` | every testbench run in Verilator |
 
 The test command is `bash .ci/run`, which installs what it uses and calls `make ci`.
