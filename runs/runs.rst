@@ -196,3 +196,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Turned SRAMs
+   * - release 1.0, clean clone, make signoff and --release
+     - 9147b48
+     - GDS, sign-off
+     - +1.145
+     - 0
+     - +0.112 (ff)
+     - 0
+     - 0
+     -
+     - Release 1.0

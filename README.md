@@ -4,7 +4,7 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 
 ![layout](doc/layout.png)
 
-**Status: signed off.** One `make signoff` run on the layout of commit 6532c27 gave `SIGNOFF PASS` from the sign-off command (29 checks passed, 5 not applicable; both modes, ss, tt and ff), and all nine of the project's own checks passed, the reserved-track check with no block shape on a reserved track. Every SRAM is turned by 90 degrees so that its met4 pins stand beside the reserved tracks (specification, Reserved tracks). The figures below come from that run (run record "Turned SRAMs"); the release run of the release commit is recorded in the release notes.
+**Status: signed off, release 1.0 (commit 9147b48).** `make signoff` from a clean clone of commit 9147b48 gave `SIGNOFF PASS` from the sign-off command (29 checks passed, 5 not applicable; both modes, ss, tt and ff), and all nine of the project's own checks passed, the reserved-track check with no block shape on a reserved track. `signoff run signoff/kidwelly_sde.toml --release` on the same build also gave `SIGNOFF PASS`. Every SRAM is turned by 90 degrees so that its met4 pins stand beside the reserved tracks (specification, Reserved tracks). The figures below come from that run (run record "Release 1.0"), which repeated those of commit 6532c27 exactly. The release notes (doc/release_notes.rst) list what the release contains and what stays open.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -37,7 +37,7 @@ Every macro path is timed with the SRAM's typical-only view plus a 10% derate, s
 
 | Path | Content |
 |---|---|
-| `doc/` | specification, interface, design review, verification, integration notes, manufacturability report |
+| `doc/` | specification, interface, design review, verification, integration notes, manufacturability report, release notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | self-checking testbench and reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
