@@ -25,10 +25,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# macro views without the 0.04 ns input slew limit, and with gate areas on their inputs for the antenna check
-$(KIT_LIB): $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
+# macro views with the flow's input slew bound in place of the 0.04 ns limit, and with gate areas on their inputs for
+# the antenna check
+SRAM_INPUT_SLEW = $(shell echo 'puts $$sram_input_slew' | cat flow/settings.tcl - | tclsh)
+$(KIT_LIB): $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib flow/settings.tcl
 	@mkdir -p $(@D)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	awk -v slew=$(SRAM_INPUT_SLEW) '/max_transition *: *0\.04 *;/ { next } { print } \
+	  /direction *: *input *;/ { print "        max_transition : " slew " ;" }' $< > $@.new
+	test $$(grep -c 'max_transition : $(SRAM_INPUT_SLEW) ;' $@.new) -eq 9 && mv $@.new $@
 $(KIT_LEF): $(SRAM_VIEWS)/lef/$(SRAM).lef
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
@@ -46,7 +50,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp $(KIT_LIB) $(KIT_LEF)
 	grep -E 'FLOW-040|FLOW-042' $(LOGS)/1_synth.log || true
 
 # floorplan, scan flops and power grid
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
 	$(call stamp,$(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(KIT_LEF) $(KIT_LIB),$(shell $(PNR) -version))
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
@@ -54,7 +58,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	  || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
 
 # global placement and scan stitching; the checks of the flow end this stage
-GLOBAL_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl
+GLOBAL_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/flow_checks.tcl
 $(BUILD)/global.stamp: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD)/2_floorplan.odb $(GLOBAL_SCRIPTS) $(SDC_FILES) $(FLOW_SDC),$(shell $(PNR) -version))
 $(BUILD)/3_global.odb: $(BUILD)/global.stamp
@@ -64,7 +68,7 @@ $(BUILD)/3_global.odb: $(BUILD)/global.stamp
 	  || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
 
 # repair and detailed placement
-DETAIL_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/detail_place.tcl flow/flow_checks.tcl
+DETAIL_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/detail_place.tcl flow/flow_checks.tcl
 $(BUILD)/detail.stamp: $(BUILD)/3_global.odb FORCE
 	$(call stamp,$(BUILD)/3_global.odb $(DETAIL_SCRIPTS) $(SDC_FILES) $(FLOW_SDC),$(shell $(PNR) -version))
 $(BUILD)/4_place.odb: $(BUILD)/detail.stamp
@@ -73,7 +77,7 @@ $(BUILD)/4_place.odb: $(BUILD)/detail.stamp
 	cp $(BUILD)/4_place.def $(BUILD)/placed.def
 
 # clock trees with the root delay of core_clk, then repair at the slow and fast corners
-CTS_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/cts.tcl flow/flow_checks.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/cts.tcl flow/flow_checks.tcl
 $(BUILD)/cts.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$(BUILD)/4_place.odb $(CTS_SCRIPTS) $(SDC_FILES),$(shell $(PNR) -version))
 $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
@@ -82,7 +86,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	grep -E '^(core_clk|ring_clk|root delay)|^worst|^tns' $(LOGS)/5_cts.log
 
 # global route, repair on its routes, antennas, detailed route and filler cells
-ROUTE_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/route.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/route.tcl
 $(BUILD)/route.stamp: $(BUILD)/5_cts.odb FORCE
 	$(call stamp,$(BUILD)/5_cts.odb $(ROUTE_SCRIPTS) $(SDC_FILES),$(shell $(PNR) -version))
 $(BUILD)/6_1_route.odb: $(BUILD)/route.stamp
@@ -101,7 +105,7 @@ endef
 $(foreach rc,max nom min,$(eval $(call extraction,$(rc))))
 
 # ECO on the routed layout: repair on extracted parasitics at both corners, root delay set again
-ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/eco.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/eco.tcl
 $(BUILD)/eco.stamp: $(BUILD)/6_1_route.odb FORCE
 	$(call stamp,$(BUILD)/6_1_route.odb $(ECO_SCRIPTS) $(SDC_FILES),$(shell $(PNR) -version))
 $(BUILD)/6_2_eco.odb: $(BUILD)/eco.stamp $(BUILD)/6_1_route.max.spef $(BUILD)/6_1_route.min.spef
@@ -150,7 +154,7 @@ $(FINAL).gds: $(FINAL).odb flow/merge_gds.py
 
 # placed timing at the slow corner, ideal clocks, in each mode
 $(BUILD)/timing.stamp: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.odb flow/settings.tcl flow/setup.tcl flow/report_timing.tcl flow/report_congestion.tcl $(SDC_FILES),$(shell $(PNR) -version))
+	$(call stamp,$(BUILD)/4_place.odb flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/report_timing.tcl flow/report_congestion.tcl $(SDC_FILES),$(shell $(PNR) -version))
 $(BUILD)/reports/placed_timing.rpt: $(BUILD)/timing.stamp
 	@mkdir -p $(@D)
 	for mode in flow func shift; do \
@@ -190,7 +194,7 @@ $(BUILD)/equiv.stamp: $(BUILD)/equiv_inputs.stamp
 # macro-pin checks; the pin check must fail once on the trial with the routing of one write-control net taken out
 TRIAL_ORIENTATIONS := R270 MYR90
 TRIAL_CHECK := openroad -threads 4 -python -exit
-$(FLOW_BUILD)/macro_edge_trial/%/trial.def: flow/macro_edge_trial.tcl flow/setup.tcl flow/settings.tcl flow/pdn.tcl $(KIT_LEF) $(KIT_LIB)
+$(FLOW_BUILD)/macro_edge_trial/%/trial.def: flow/macro_edge_trial.tcl flow/setup.tcl tools/hooks.tcl flow/settings.tcl flow/pdn.tcl $(KIT_LEF) $(KIT_LIB)
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) TRIAL_DIR=$(@D) TRIAL_ORIENTATION=$* $(PNR) -exit flow/macro_edge_trial.tcl \
 	  > $(@D)/trial.log 2>&1 || { grep -E 'violation type|bbox' $(@D)/drc.rpt | head -20; tail -5 $(@D)/trial.log; exit 1; }
