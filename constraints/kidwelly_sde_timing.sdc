@@ -32,7 +32,8 @@ if {![info exists port_drivers] || $port_drivers} {
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports disp_*]
 
-# the macros' own 0.04 ns input slew limit is met by no cell, so the flow reads a copy of their Liberty without it and this limit binds their pins instead
+# the macros' own 0.04 ns input slew limit is met by no cell, so the flow reads a copy of their Liberty that binds
+# their inputs at sram_input_slew of the flow settings instead; an SDC slew limit takes no pins
 set_max_transition 1.0 [current_design]
 
 source /opt/signoff/sdc.tcl

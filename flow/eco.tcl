@@ -41,9 +41,11 @@ set root_delay_cells [lmap cell {
 lassign [set_root_delay $block $clock_aim $root_delay_cells] chain arrival
 puts [format "root delay %s, mean arrival %.3f ns" $chain $arrival]
 set hold_margin 0.05
+# sign-off's extraction reads long nets a little slower than this one, so slews are repaired to 95% of their limits
+set slew_margin 5
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
@@ -85,6 +87,7 @@ foreach name [dict keys $touched] {
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [llength $moved] new or changed cells, [dict size $touched] nets routed again"
+puts "clock trunk nets: [keep_clock_layers $block $clock_layers]"
 global_route -end_incremental
 detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
 set antenna_violations [check_antennas -report_file $reports/7_eco_antenna.rpt]

@@ -12,6 +12,8 @@ set tap_distance 14
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef build/flow/kit/$sram_master.lef
 set sram_lib build/flow/kit/${sram_master}_TT_1p8V_25C.lib
+# input slew bound of every macro input in the flow's copy of its Liberty, in place of the 0.04 ns that no cell meets
+set sram_input_slew 0.3
 
 # routing layers
 set signal_layers met1-met4

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source tools/hooks.tcl
 set_thread_count $::env(THREADS)
 
 # kit and macro views
@@ -100,6 +101,60 @@ proc reserve_tracks {block layer_name origin pitch width gap} {
         }
     }
     return $count
+}
+
+# clock nets above the leaf level: from each clock's source through buffers, inverters and clock gates, the nets that
+# drive no other pin
+proc clock_trunk_nets {block} {
+    set pending {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
+        }
+    }
+    set trunk {}
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set leaf 0
+        set onward {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set inputs 0
+            set outputs {}
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+                if {[$mterm getIoType] eq "OUTPUT"} { lappend outputs [$mterm getName] }
+            }
+            if {[$master isBlock]} {
+                set leaf 1
+            } elseif {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend onward [[$inst findITerm GCLK] getNet]
+            } elseif {$inputs == 1 && [llength $outputs] == 1} {
+                lappend onward [[$inst findITerm [lindex $outputs 0]] getNet]
+            } else {
+                set leaf 1
+            }
+        }
+        foreach next $onward { if {$next ne "NULL"} { lappend pending $next } }
+        if {!$leaf} { lappend trunk $net }
+    }
+    return $trunk
+}
+
+# rule: clock nets above the leaf level on met3 and met4; the clock range of set_routing_layers bounds only the
+# global routes, and detailed routing took trunk nets down to met1 and met2 where met3 was crowded, so each trunk net
+# gets the range of its own
+proc keep_clock_layers {block layers} {
+    set names [lmap net [clock_trunk_nets $block] { $net getName }]
+    keep_net_layers $names $layers
+    return [llength $names]
 }
 
 # cells that repair adds join no region: each joins the lane region it stands in, so legalization keeps it there

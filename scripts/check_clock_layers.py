@@ -3,10 +3,84 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import clock_network, clock_ports, figure, load_layout, main_guard, net_shapes, segment_length, verdict
+from check_common import clock_network, clock_ports, figure, load_layout, main_guard, segment_length, verdict
 
 CHECK = "clock_layers"
 LEAST_PCT = 95.0
+# met1 and met2 serve a trunk net only to reach its pins
+ACCESS_LAYERS = ("met1", "met2")
+LONGEST_ACCESS_UM = 10.0
+LISTED = 20
+
+
+def routing_boxes(via, origin):
+    x, y = origin
+    return [(box.getTechLayer().getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
+            for box in via.getBoxes() if box.getTechLayer() is not None and box.getTechLayer().getType() == "ROUTING"]
+
+
+def wire_items(net):
+    # wires as (layer, box), and vias as the list of their metal boxes, which the via joins
+    import odb
+
+    wires = []
+    vias = []
+    wire = net.getWire()
+    if wire is None:
+        return wires, vias
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        step = odb.dbWirePathShape()
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                vias.append(routing_boxes(via, shape.getViaXY()))
+            else:
+                wires.append((shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return wires, vias
+
+
+def touching(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def access_pieces(wires, vias):
+    # connected pieces of met1 and met2 metal, joined where boxes on one layer touch or a via stands in both
+    boxes = [(layer, box, True) for layer, box in wires if layer in ACCESS_LAYERS]
+    for via in vias:
+        inside = [(layer, box) for layer, *box in via if layer in ACCESS_LAYERS]
+        if len(inside) == 2:
+            boxes.append((inside[0][0], tuple(inside[0][1]), False))
+            boxes.append((inside[1][0], tuple(inside[1][1]), False))
+    parent = list(range(len(boxes)))
+
+    def find(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for index in range(len(boxes)):
+        layer, box, _ = boxes[index]
+        for other in range(index + 1, len(boxes)):
+            if boxes[other][0] == layer and touching(box, boxes[other][1]):
+                parent[find(other)] = find(index)
+    # the two metal boxes of one via are one piece
+    first_via = sum(1 for item in boxes if item[2])
+    for index in range(first_via, len(boxes), 2):
+        parent[find(index + 1)] = find(index)
+
+    pieces = {}
+    for index, (layer, box, is_wire) in enumerate(boxes):
+        root = find(index)
+        pieces.setdefault(root, [0, 0])
+        if is_wire:
+            pieces[root][0] += segment_length(*box)
+            pieces[root][1] += 1
+    return [piece for piece in pieces.values() if piece[1] > 0]
 
 
 def main():
@@ -21,6 +95,10 @@ def main():
     trunk = 0
     leaves = 0
     unrouted = []
+    long_pieces = []
+    access_um = 0.0
+    access_count = 0
+    longest = (0.0, "")
     for port in clock_ports():
         nets, sinks = clock_network(block, port)
         for name, leaf in nets.items():
@@ -28,14 +106,19 @@ def main():
                 leaves += 1
                 continue
             trunk += 1
-            net = block.findNet(name)
-            routed = False
-            for layer, x0, y0, x1, y1, kind in net_shapes(net):
-                if kind == "wire":
-                    lengths[layer] = lengths.get(layer, 0) + segment_length(x0, y0, x1, y1)
-                    routed = True
-            if not routed:
+            wires, vias = wire_items(block.findNet(name))
+            if not wires:
                 unrouted.append(name)
+            for layer, box in wires:
+                lengths[layer] = lengths.get(layer, 0) + segment_length(*box)
+            for length, segments in access_pieces(wires, vias):
+                length_um = length / units
+                access_um += length_um
+                access_count += 1
+                if length_um > longest[0]:
+                    longest = (length_um, name)
+                if length_um > LONGEST_ACCESS_UM:
+                    long_pieces.append((length_um, name, segments))
     total = sum(lengths.values())
     if trunk == 0:
         raise RuntimeError("no clock trunk net: the tree is not built")
@@ -49,7 +132,20 @@ def main():
     for layer in layers:
         figure(f"clock_trunk_{layer}_um", lengths.get(layer, 0) / units)
     figure("clock_trunk_layer_share_pct", share)
+    figure("clock_trunk_access_pieces", access_count)
+    figure("clock_trunk_access_um", access_um)
+    figure("clock_trunk_longest_access_um", longest[0])
+    figure("clock_trunk_longest_access_net", longest[1] or "none")
+    figure("clock_trunk_long_access_pieces", len(long_pieces))
+    figure("clock_trunk_long_access_nets", len({name for _, name, _ in long_pieces}))
+
     failures = []
+    long_pieces.sort(reverse=True)
+    for length_um, name, segments in long_pieces[:LISTED]:
+        failures.append(f"{name}: {length_um:.1f} um on {'/'.join(ACCESS_LAYERS)} in one piece of {segments} segments, "
+                        f"above {LONGEST_ACCESS_UM:.0f} um")
+    if len(long_pieces) > LISTED:
+        failures.append(f"{len(long_pieces) - LISTED} more pieces above {LONGEST_ACCESS_UM:.0f} um")
     if share < LEAST_PCT:
         failures.append(f"{share:.2f}% of the trunk on {'/'.join(allowed)}, below {LEAST_PCT}%")
     if unrouted:

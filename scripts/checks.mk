@@ -54,6 +54,7 @@ checks-cases:
 	$(call run_case,reserved_track_clear,pass,$(CHECKS_OPENROAD) scripts/check_reserved_tracks.py $(CASES)/reserved_track_clear.def)
 	$(call run_case,clock_trunk_met2,fail,$(CHECKS_OPENROAD) scripts/check_clock_layers.py $(CASES)/clock_trunk_met2.def)
 	$(call run_case,clock_trunk_met4,pass,$(CHECKS_OPENROAD) scripts/check_clock_layers.py $(CASES)/clock_trunk_met4.def)
+	$(call run_case,clock_trunk_release_1_0,fail,$(CHECKS_OPENROAD) scripts/check_clock_layers.py $(CASES)/clock_trunk_release_1_0.def)
 	$(call run_case,padding_missing,fail,$(CHECKS_OPENROAD) scripts/check_padding.py $(CASES)/padding_missing.def)
 	$(call run_case,padding_kept,pass,$(CHECKS_OPENROAD) scripts/check_padding.py $(CASES)/padding_kept.def)
 	$(call run_case,clock_tree_short,fail,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_short.def "" $(CASES)/clock_tree.sdc)
