@@ -31,7 +31,7 @@ cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_1_route.odb
 eco: $(BUILD)/6_2_eco.odb
 gds: $(BUILD)/6_final.gds
-handoff: $(HANDOFF_FILES) $(BUILD)/reports/abstract_check.rpt
+handoff: $(HANDOFF_FILES) $(BUILD)/reports/abstract_check.rpt $(BUILD)/reports/outline_check.rpt
 
 # hand-off copies
 $(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
@@ -64,6 +64,12 @@ $(BUILD)/reports/abstract_check.rpt: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIG
 	python3 scripts/check_abstract.py $(HANDOFF)/$(DESIGN).lef $(FINAL).def $(HANDOFF)/$(DESIGN).v > $@.new; status=$$?; \
 	  cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
+# the outline in the integration notes against the delivered layout
+$(BUILD)/reports/outline_check.rpt: $(FINAL).odb doc/integration.rst scripts/outline.py scripts/check_common.py
+	@mkdir -p $(@D)
+	python3 scripts/outline.py compare $(FINAL).def doc/integration.rst > $@.new; status=$$?; \
+	  cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
 # the flow through global placement with its checks, then the proof of its netlist
 ci-flow: global equiv floorplan-check
 
@@ -94,11 +100,12 @@ abstract-trial: $(FLOW_BUILD)/abstract_trial/result.txt
 
 model-check: $(foreach corner,$(MODEL_CORNERS),$(BUILD)/reports/model_check_$(corner).rpt)
 
-# the outline's vertices for the integration notes
-outline: $(BUILD)/6_final.odb
-	@mkdir -p $(BUILD)/reports
-	python3 scripts/outline.py $(BUILD)/6_final.def > $(BUILD)/reports/outline.rst
-	cat $(BUILD)/reports/outline.rst
+# the outline's paragraph and vertices in the integration notes, from the final DEF of a signed-off layout
+# without a prerequisite on the final stage, so that a finished build folder is read and never rebuilt
+OUTLINE_DEF ?= $(BUILD)/6_final.def
+outline:
+	$(if $(OUTLINE_RUN),,$(error OUTLINE_RUN must give the commit of the sign-off run whose layout $(OUTLINE_DEF) is))
+	python3 scripts/outline.py write $(OUTLINE_DEF) doc/integration.rst --run $(OUTLINE_RUN)
 
 # the landing test: function and sign-off's early checks, the flow through placement with its proof and checks
 CI_OUT := build/signoff/ci
