@@ -63,6 +63,8 @@ checks-cases:
 	$(call run_case,scan_chain_good,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_good.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_good)
 	$(call run_case,abstract_full_box,fail,python3 scripts/check_abstract.py $(CASES)/abstract_full_box.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
 	$(call run_case,abstract_good,pass,python3 scripts/check_abstract.py $(CASES)/abstract_good.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
+	$(call run_case,outline_upright,fail,python3 scripts/outline.py compare $(CASES)/outline_turned.def $(CASES)/outline_upright.rst)
+	$(call run_case,outline_turned,pass,python3 scripts/outline.py compare $(CASES)/outline_turned.def $(CASES)/outline_turned.rst)
 	$(call run_case,manufacturability_unrouted,fail,python3 scripts/manufacturability_report.py --start $(CASES)/utilization_good.def \
 	  --final $(CASES)/padding_kept.def --output $(CASES_DIR)/manufacturability.rst --logs $(CASES_DIR)/report --verdicts $(CASES_DIR)/report_verdicts.txt)
 	@passed=$$(grep -c ' PASS$$' $(CASES_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CASES_VERDICTS)); \
