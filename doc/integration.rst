@@ -94,7 +94,9 @@ Pins of a group stand 5.52 um apart. ``disp_row`` is an addition to the plan's p
 Placement at the chip top
 -------------------------
 
-The outline of the layout of the sign-off run of commit 6532c27 is the L below, in the block's own coordinates with the lower left corner of the die at the origin. ``scripts/outline.py`` generated the vertices from the DIEAREA of that layout's DEF (``make outline``). The bounding box is 3,930.24 x 2,464.32 um, the L covers 7,297,644 um2, and the notch is 1,731.44 x 1,379.04 um.
+.. outline begins
+
+The outline of the layout of the sign-off run of commit 9147b48 is the L below, in the block's own coordinates with the lower left corner of the die at the origin. ``make outline`` writes this paragraph and the vertices with ``scripts/outline.py`` from the DIEAREA of that layout's final DEF, and ``make handoff`` stops when they differ from the DEF of the layout that it delivers. The bounding box is 3,930.24 x 2,464.32 um, the L covers 7,297,644 um2, and the notch at the top right is 1,731.44 x 1,379.04 um.
 
 .. list-table::
    :header-rows: 1
@@ -110,16 +112,18 @@ The outline of the layout of the sign-off run of commit 6532c27 is the L below, 
      - 0.00
    * - 3
      - 3930.24
-     - 1316.48
+     - 1085.28
    * - 4
-     - 1850.12
-     - 1316.48
+     - 2198.80
+     - 1085.28
    * - 5
-     - 1850.12
+     - 2198.80
      - 2464.32
    * - 6
      - 0.00
      - 2464.32
+
+.. outline ends
 
 The block must be placed unrotated (N) with its origin on the following grids of the chip:
 
