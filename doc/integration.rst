@@ -289,7 +289,7 @@ Every view contains the following:
    * - ``ring_out_*``, ``scan_out[8]``
      - clock-to-output from the rising edge of ``ring_clk``, late and early
 
-The setup and hold arcs are tables over the clock slew and the data slew at the pins, from 0 to 1 ns. The clock-to-output arcs are tables over the clock slew and the output load, from about 1.5 fF to 0.34 pF. No driver is assumed at any input, and the output loads of the constraints do not enter the tables. The arcs count the clock insertion inside the block and the 5% on-chip variation of the constraints. They do not count clock uncertainty, which the top adds. The view of ``core_clk`` at ss_100C_1v60 gives a minimum period of 11.356 ns and an insertion of 3.080 to 3.507 ns at zero slew, both from the flow's own extraction.
+The setup and hold arcs are tables over the clock slew and the data slew at the pins, from 0 to 1 ns. The clock-to-output arcs are tables over the clock slew and the output load. The load axis of each output starts at the pin's own capacitance (1.1 fF to 0.23 pF) and ends at 0.15 to 5 pF, depending on the pin and the corner. No driver is assumed at any input, and the output loads of the constraints do not enter the tables. The arcs count the clock insertion inside the block and the 5% on-chip variation of the constraints. They do not count clock uncertainty, which the top adds. The view of ``core_clk`` at ss_100C_1v60 gives a minimum period of 11.198 ns and an insertion of 3.158 to 3.572 ns at zero slew, both from OpenROAD's extraction in the final stage.
 
 The views of the layout of the sign-off run of commit 6532c27 agreed with the block's own timing within 0.003 ns at ss_100C_1v60 and 0.001 ns at tt_025C_1v80 and ff_n40C_1v95 on 16 port arcs at each corner (``make model-check``; the method is in the run record Timing views against the block's own timing, whose figures come from the upright layout of commit 8a6e3c9). The views leave out path exceptions given with ``-through`` or ``-to``, which in this block all lie between the two clock domains inside it.
 
@@ -341,11 +341,11 @@ li1 and met1 to met4 are obstructed over the L, with these openings:
 * each signal pin, widened by the layer's minimum spacing and extended out to the die edge, so that the pins on the notch edges can be reached across their setback;
 * each reserved met4 track wherever the layout keeps it free, 0.90 um wide (the 0.30 um track and 0.30 um of met4 spacing on each side).
 
-Each obstruction layer carries ``DESIGNRULEWIDTH`` at the layer's minimum width, so the chip's router keeps only the minimum spacing from it. That is correct because no block shape on these layers is wide enough to need more (the widest, the 1.60 um met4 straps, lie under sky130's 3 um wide-metal width), and the abstract script stops if a wider one appears. Where a block shape reaches into a reserved-track opening, that stretch of the track stays closed. Over the SRAM footprints and within 1 um of their pin edges the tracks stay obstructed.
+Each obstruction layer carries ``DESIGNRULEWIDTH`` at the layer's minimum width, so the chip's router keeps only the minimum spacing from it. That is correct because no block shape on these layers is wide enough to need more (the widest, the 1.60 um met4 straps, lie under sky130's 3 um wide-metal width), and the abstract script stops if a wider one appears. Where a block shape reaches into a reserved-track opening, that stretch of the track stays closed. Over the SRAM footprints the tracks stay obstructed.
 
 met5 carries only the VDD and VSS straps, which are the block's supply pins (``USE POWER`` and ``USE GROUND``), and has no obstruction. The chip may route met5 across the block between the straps. Cut layers are not obstructed, since a via needs metal on both of its layers. The pins' antenna data are taken from the full abstract that the final stage writes.
 
-For the layout of the sign-off run of commit 6532c27 the abstract holds 1,904 obstruction rectangles (1,757 of them on met4) in 135 kB, against 24.7 MB for the full abstract, and opens 971,766 um of reserved track. 540 um stays closed: 0.3 um, the met4 spacing, at each end of the 90 reserved tracks that cross each SRAM footprint.
+For the layout of the sign-off run of commit 6532c27 the abstract holds 1,904 obstruction rectangles (1,757 of them on met4) in 135 kB, against 24.8 MB for the full abstract, and opens 971,766 um of reserved track. 540 um stays closed: 0.3 um, the met4 spacing, at each end of the 90 reserved tracks that cross each SRAM footprint.
 
 ``make abstract-trial`` routes the abstract in a top of the block's own size, with the overlap layer added to a copy of the technology LEF. It runs one net from the bottom to the top edge on three reserved tracks that are open over the whole height, and leads every pin of the notch edges out across the notch. On the layout of the sign-off run of commit 6532c27 125 reserved tracks are open over the whole height, the place-and-route tool routed each crossing (x = 0.46, 1987.66 and 3928.86 um) as one straight met4 wire on its track, and all 24 nets routed with no global-route congestion and no router violation. On the upright layout of commit 8a6e3c9 the same trial run in OpenROAD 26Q2 reported 896 congested global-route cells and 351 router violations, and its crossings wandered off the tracks in 124 to 179 wire segments. Its global router found no capacity in the one-track openings. A chip routed with OpenROAD's own global router therefore cannot use the reserved tracks through this abstract.
 
