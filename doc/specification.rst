@@ -374,7 +374,7 @@ The outline is an L. Its bounding box has an aspect ratio of 1.6, and the notch 
      - 1.64% of the row area
    * - core area
      - (cells + macros + taps) / 0.45, with the taps over the core less the macros
-     - 7,162,765 um2
+     - 7,162,685 um2
    * - bounding box
      - core / 0.75, at 1.6:1, on the site and row grid
      - 3,910.0 x 2,442.6 um
@@ -441,7 +441,7 @@ Pins stand 5.52 um apart. The order is written in the pin script and listed in t
 Power grid
 ~~~~~~~~~~
 
-The cells take their supply from met1 rails. Straps of 1.6 um on met4 stand midway between two reserved tracks, one pair of VDD and VSS every six reserved pitches (27.6 um), and straps of 1.6 um on met5 run horizontally every 13.6 um, VSS and VDD in turn, across the whole core except the notch. The met5 straps are the block's supply pins.
+The cells take their supply from met1 rails. Straps of 1.6 um on met4 stand between two reserved tracks with their centre 1.5 um to the right of the left one (x = 1.96 + 4.6 k um), one pair of VDD and VSS every six reserved pitches (27.6 um), and straps of 1.6 um on met5 run horizontally every 13.6 um, VSS and VDD in turn, across the whole core except the notch. The met5 straps are the block's supply pins.
 
 A turned SRAM takes vccd1 and vssd1 from four horizontal met4 supply stripes, 1.74 um tall, VSS and VDD within 7 um of its bottom edge and VDD and VSS within 7 um of its top edge. A core met5 strap would cross them only by chance, so a 1.6 um met5 strap is laid over each stripe. It runs the macro's width and 40 um further into the channels on both sides, where via4 joins it to the core's met4 straps of its net. On the stripe, via4 cuts stand two to each reserved pitch, at a quarter and three quarters of the pitch from a reserved track, so their met4 enclosures (1.18 um) keep 0.41 um from every reserved track. The macros' y is chosen so that each of these straps either overlaps a core met5 strap of its own net or keeps the met5 spacing of 1.6 um to every core strap. The static IR drop is judged with every SRAM at 8 mW.
 
@@ -465,4 +465,4 @@ Clock nets above the leaf level are routed on met3 and met4 only, and leaf nets 
 RTL freeze
 ----------
 
-The RTL is frozen at commit a419a25 with ``DISPARITY_LEVELS`` at 64. At that size synthesis gives about 28,000 cells, below the planned 35,000 at every accepted level count, so 64 is the value nearest the plan. The outline that 45% starting utilization gives for this netlist is a bounding box of 3,910.0 x 2,442.6 um with a notch of 2,080.1 x 1,147.8 um, a core of 7,162,765 um2 and a die of 9,685,369 um2 (Floorplan). Turning the SRAMs later shortened the bottom strip, which moved the notch to 1,731.4 x 1,379.0 um with the same box, core area and die. Later changes are made as ECOs on the frozen design.
+The RTL is frozen at commit a419a25 with ``DISPARITY_LEVELS`` at 64. At that size synthesis gives about 28,000 cells, below the planned 35,000 at every accepted level count, so 64 is the value nearest the plan. The outline that 45% starting utilization gives for this netlist is a bounding box of 3,910.0 x 2,442.6 um with a notch of 2,080.1 x 1,147.8 um, a core of 7,162,765 um2 and a die of 9,685,369 um2 (Floorplan). Turning the SRAMs later shortened the bottom strip, which moved the notch to 1,731.4 x 1,379.0 um with the same box and die and a core of 7,162,685 um2. Later changes are made as ECOs on the frozen design.
