@@ -75,6 +75,9 @@ Each check prints its figures, exits non-zero when its target is missed or its i
    * - hand-off abstract
      - no obstruction or pin in the notch, every port at the die edge on the layer and inset of the pin placement, size and outline equal to the die, supply pins on met5 and no met5 obstruction, met1 to met4 obstructed over at least 99% of the L (on met4, away from the reserved tracks)
      - an obstruction over the whole bounding box
+   * - outline in the integration notes
+     - every vertex within 0.01 um of the final DEF's DIEAREA, and the paragraph's bounding box, area of the L and notch equal to the DEF's
+     - the upright layout's vertex table against the turned layout's DIEAREA
    * - floorplan check
      - utilization, port sides, macro orientation, x offset to the reserved tracks and pin sides, pointer pairs, supply vias clear of the reserved tracks, chains, layers
      - a pointer macro one site right of its offset
@@ -87,7 +90,7 @@ Each check prints its figures, exits non-zero when its target is missed or its i
 
 The scan shift check follows buffers, inverters and delay cells between two flops of a chain. On the first layout with turned SRAMs, hold repair put a ``clkdlybuf4s50_1`` on chain 5, which the check did not yet follow, and it stopped as unable to run. It follows that cell now.
 
-The abstract check runs in ``make handoff`` on the delivered abstract, which it must pass before the hand-off counts as written. Its cases are a small L-shaped block with six of the real ports.
+The abstract check runs in ``make handoff`` on the delivered abstract, which it must pass before the hand-off counts as written. Its cases are a small L-shaped block with six of the real ports. The outline check runs in ``make handoff`` as well, on the final DEF, and stops the hand-off when the integration notes give another outline (Placement at the chip top). It stops as unable to run when the notes have no outline markers or a table that it cannot read.
 
 The floorplan check's bad input is made from the built floorplan by ``make floorplan-check``, and the macro-pin check's from the trial layout by ``make macro-edge-trial``. Each make rule requires the check to fail on it. The flow checks have no input in ``tests/cases``, because they run inside the flow's stages. They were seen to fail once each on the placed database of commit af57f63 with one line buffer moved onto the other, one cell's ``VPWR`` disconnected and ``ring_clk`` deleted, and the global placement stage's log scan matched the warnings of a false path to a pin that does not exist.
 

@@ -58,10 +58,10 @@ The flow needs the installed synthesis, place-and-route, simulation and equivale
 |---|---|
 | `make ci` | the landing test: function sign-off checks (lock, design, bench, coverage, mutants), four-state simulation, the own checks on their test inputs, synthesis through placement with the equivalence proof, the early sign-off and the placed-design checks |
 | `make timing` | synthesis through detailed placement and the placed timing report |
-| `make handoff` | the hand-off folder for the chip top, with the abstract checked (integration notes, Hand-off files) |
+| `make handoff` | the hand-off folder for the chip top, with the abstract and the integration notes' outline checked (integration notes, Hand-off files) |
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run and the own checks |
 | `make model-check` | the timing views of each corner compared with the block's own timing, port by port |
-| `make outline` | the outline's vertices from the final DEF, for the integration notes |
+| `make outline OUTLINE_RUN=<commit>` | the outline's paragraph and vertices written into the integration notes from the final DEF of the sign-off run of that commit |
 | `make macro-edge-trial` | the routing trial of one turned SRAM in both orientations of a pointer pair |
 | `make abstract-trial` | the routing trial of the hand-off abstract in a top of the block's size |
 | `make -f tools/sim.mk tb-run` | every testbench run in Verilator |
