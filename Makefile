@@ -8,7 +8,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture macro-edge-trial abstract-trial model-check outline FORCE
+.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture macro-edge-trial abstract-trial model-check outline worst-paths FORCE
 FORCE:
 
 include tools/flow.mk
@@ -121,3 +121,9 @@ SIGNOFF_OUT := build/signoff/full
 signoff: handoff
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); status=$$?; \
 	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# excerpts of sign-off's timing reports for the run records; RUN_COMMIT names the commit that SIGNOFF_OUT was signed off at
+WORST_PATHS := runs/worst_paths_excerpts.rst
+worst-paths:
+	@test -n "$(RUN_COMMIT)" || { echo "RUN_COMMIT must name the commit of the sign-off run in $(SIGNOFF_OUT)"; exit 1; }
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT) $(RUN_COMMIT) --output $(WORST_PATHS)

@@ -62,6 +62,7 @@ The flow needs the installed synthesis, place-and-route, simulation and equivale
 | `make signoff` | every stage from a clean checkout to GDS, the full sign-off run and the own checks |
 | `make model-check` | the timing views of each corner compared with the block's own timing, port by port |
 | `make outline` | the outline's vertices from the final DEF, for the integration notes |
+| `make worst-paths RUN_COMMIT=<commit>` | excerpts of the worst paths in sign-off's timing and slew reports under `SIGNOFF_OUT` (by default `build/signoff/full`), for the run records |
 | `make macro-edge-trial` | the routing trial of one turned SRAM in both orientations of a pointer pair |
 | `make abstract-trial` | the routing trial of the hand-off abstract in a top of the block's size |
 | `make -f tools/sim.mk tb-run` | every testbench run in Verilator |
