@@ -30,6 +30,9 @@ checks:
 	$(call run_check,clock_tree,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CHECK_FINAL_DEF) "$(CHECK_SPEF)")
 	$(call run_check,scan_netlist,$(CHECKS_OPENROAD) scripts/check_netlist.py $(CHECK_FINAL_DEF) $(CHECKS_DIR)/final.v)
 	$(call run_check,scan_shift,python3 scripts/check_scan_shift.py $(CHECKS_DIR)/final.v --work $(CHECKS_DIR)/scan)
+	@# sign-off lists the SRAM inputs against the Liberty's 0.04 ns only, so the bound of the constraints is judged here
+	$(call run_check,sram_slew,python3 scripts/check_sram_slew.py $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/max_slew.rpt \
+	  $(SIGNOFF_OUT)/timing/shift/ss_100C_1v60/max_slew.rpt)
 	@cat $(CHECKS_VERDICTS)
 	@passed=$$(grep -c ' PASS$$' $(CHECKS_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CHECKS_VERDICTS)); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -63,6 +66,8 @@ checks-cases:
 	$(call run_case,scan_chain_good,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_good.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_good)
 	$(call run_case,abstract_full_box,fail,python3 scripts/check_abstract.py $(CASES)/abstract_full_box.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
 	$(call run_case,abstract_good,pass,python3 scripts/check_abstract.py $(CASES)/abstract_good.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
+	$(call run_case,sram_slew_release_1_0,fail,python3 scripts/check_sram_slew.py --sdc $(CASES)/sram_slew_bound.sdc $(CASES)/sram_slew_release_1_0.rpt)
+	$(call run_case,sram_slew_within_bound,pass,python3 scripts/check_sram_slew.py --sdc $(CASES)/sram_slew_bound.sdc $(CASES)/sram_slew_within_bound.rpt)
 	$(call run_case,manufacturability_unrouted,fail,python3 scripts/manufacturability_report.py --start $(CASES)/utilization_good.def \
 	  --final $(CASES)/padding_kept.def --output $(CASES_DIR)/manufacturability.rst --logs $(CASES_DIR)/report --verdicts $(CASES_DIR)/report_verdicts.txt)
 	@passed=$$(grep -c ' PASS$$' $(CASES_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CASES_VERDICTS)); \

@@ -1,0 +1,152 @@
+import argparse
+import os
+import re
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_common import ROOT, SRAM_KIT_LEF, cannot_run, figure, main_guard, tcl_settings, verdict
+
+CHECK = "sram_slew"
+NAMED = 20
+ROW = re.compile(r"^(?P<pin>\S+)\s+(?P<limit>-?\d+\.\d+)\s+(?P<slew>-?\d+\.\d+)\s+(?P<slack>-?\d+\.\d+)\s+"
+                 r"\((?P<state>MET|VIOLATED)\)\s*$")
+
+
+def macro_pins():
+    master = tcl_settings(["sram_master"])["sram_master"]
+    path = SRAM_KIT_LEF.format(pdk=os.environ["PDK_ROOT"], name=master)
+    with open(path) as file:
+        text = file.read()
+    directions = dict(re.findall(r"^\s*PIN\s+(\S+)\s*$\s*DIRECTION\s+(\w+)", text, re.MULTILINE))
+    inputs = {pin for pin, direction in directions.items() if direction == "INPUT"}
+    if not inputs:
+        cannot_run(CHECK, f"no input pin in {path}")
+    return inputs, set(directions)
+
+
+def sram_bound(path):
+    with open(path) as file:
+        lines = file.read().splitlines()
+    variables = dict(re.findall(r"^\s*set\s+(\w+)\s+(\d+(?:\.\d+)?)\s*$", "\n".join(lines), re.MULTILINE))
+    values = set()
+    for line in lines:
+        words = line.split("#")[0].split()
+        if not words or words[0] != "set_max_transition":
+            continue
+        words = [word for word in words[1:] if not word.startswith("-")]
+        if len(words) < 2 or not re.search(r"sram|macro", " ".join(words[1:]), re.IGNORECASE):
+            continue
+        value = words[0]
+        if value.startswith("$"):
+            value = variables.get(value[1:], value)
+        try:
+            values.add(float(value))
+        except ValueError:
+            cannot_run(CHECK, f"the SRAM input bound in {path} is {value}, not a number")
+    if not values:
+        cannot_run(CHECK, f"{path} sets no set_max_transition on the SRAM inputs")
+    if len(values) > 1:
+        cannot_run(CHECK, f"{path} sets several SRAM input bounds: {sorted(values)}")
+    return values.pop()
+
+
+def report_label(path):
+    parts = os.path.normpath(path).split(os.sep)
+    if len(parts) >= 4 and parts[-4] == "timing":
+        return f"{parts[-3]}_{parts[-2]}"
+    return os.path.splitext(parts[-1])[0]
+
+
+def read_report(path):
+    # the first section holds the worst pin, the second every pin over its limit, and a pin within its
+    # limit is in neither, so a report that cannot be read whole proves nothing
+    if not os.path.isfile(path):
+        cannot_run(CHECK, f"{path} is missing")
+    with open(path) as file:
+        text = file.read()
+    sections = [part.splitlines()[1:] for part in re.split(r"(?m)^(?=max slew\s*$)", text) if part.startswith("max slew")]
+    if not sections:
+        cannot_run(CHECK, f"{path} has no max slew section")
+    if len(sections) > 2:
+        cannot_run(CHECK, f"{path} has {len(sections)} max slew sections, not one or two")
+    tables = []
+    for lines in sections:
+        lines = [line for line in lines if line.strip()]
+        if len(lines) < 3 or not lines[0].split()[:4] == ["Pin", "Limit", "Slew", "Slack"] or \
+                not lines[1].startswith("---"):
+            cannot_run(CHECK, f"{path}: a max slew section without its column header")
+        rows = []
+        for line in lines[2:]:
+            match = ROW.match(line)
+            if not match:
+                cannot_run(CHECK, f"{path}: unreadable line: {line.strip()}")
+            rows.append({"pin": match["pin"], "limit": float(match["limit"]), "slew": float(match["slew"]),
+                         "state": match["state"]})
+        tables.append(rows)
+
+    worst = tables[0]
+    if len(worst) != 1:
+        cannot_run(CHECK, f"{path}: the worst-pin section lists {len(worst)} pins")
+    if worst[0]["state"] == "VIOLATED" and len(tables) < 2:
+        cannot_run(CHECK, f"{path}: the worst pin is over its limit, but the section of pins over their limits is missing")
+    if worst[0]["state"] == "MET" and len(tables) > 1:
+        cannot_run(CHECK, f"{path}: the worst pin is within its limit, yet other pins are listed over theirs")
+    return tables[1] if len(tables) > 1 else []
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", nargs="+")
+    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints/kidwelly_sde_timing.sdc"))
+    arguments = parser.parse_args()
+
+    bound = sram_bound(arguments.sdc)
+    inputs, known = macro_pins()
+
+    # worst slew of each SRAM input pin over the reports
+    pins = {}
+    for path in arguments.reports:
+        label = report_label(path)
+        listed = 0
+        for row in read_report(path):
+            instance, _, pin = row["pin"].rpartition("/")
+            if not re.search(r"(^|[./])u_macro$", instance):
+                continue
+            if pin not in known:
+                cannot_run(CHECK, f"{path}: {row['pin']} is no pin of the SRAM's LEF")
+            if pin not in inputs:
+                continue
+            # a pin whose slew lies between the bound and a looser limit would not be listed
+            if row["limit"] > bound:
+                cannot_run(CHECK, f"{path}: {row['pin']} is listed against {row['limit']:.3f} ns, "
+                                  f"looser than the bound of {bound:.3f} ns")
+            listed += 1
+            entry = pins.setdefault(row["pin"], {"slew": 0.0, "limit": row["limit"], "reports": []})
+            entry["slew"] = max(entry["slew"], row["slew"])
+            if row["slew"] > bound:
+                entry["reports"].append(label)
+        if listed == 0:
+            cannot_run(CHECK, f"{path} lists no SRAM input pin, so their slews are unknown")
+        figure(f"sram_inputs_listed_{label}", listed)
+
+    over_limit = [pin for pin, entry in pins.items() if entry["slew"] > entry["limit"]]
+    over_bound = sorted((pin for pin, entry in pins.items() if entry["slew"] > bound), key=lambda pin: -pins[pin]["slew"])
+    worst = max(pins, key=lambda pin: pins[pin]["slew"])
+    figure("sram_input_limit_ns", max(entry["limit"] for entry in pins.values()))
+    figure("sram_input_bound_ns", bound)
+    figure("sram_inputs_listed", len(pins))
+    figure("sram_inputs_over_limit", len(over_limit))
+    figure("sram_inputs_over_bound", len(over_bound))
+    figure("sram_worst_input", worst)
+    figure("sram_worst_input_slew_ns", pins[worst]["slew"])
+
+    failures = [f"{pin} at {pins[pin]['slew']:.3f} ns, over {bound:.3f} ns ({', '.join(pins[pin]['reports'])})"
+                for pin in over_bound[:NAMED]]
+    if len(over_bound) > NAMED:
+        failures.append(f"{len(over_bound) - NAMED} more SRAM input pins over {bound:.3f} ns")
+    verdict(CHECK, failures)
+
+
+if __name__ == "__main__":
+    main_guard(CHECK, main)
