@@ -72,6 +72,9 @@ Each check prints its figures, exits non-zero when its target is missed or its i
    * - manufacturability report
      - every figure measured
      - an unrouted design
+   * - SRAM input slew
+     - every SRAM input pin within the bound that the constraints set on the SRAM inputs, in both modes at ss_100C_1v60
+     - the release 1.0 report, with ``addr0[5]`` of ``u_pointer_store.g_column_3.u_bank_a_3.u_macro`` at 0.995 ns
    * - hand-off abstract
      - no obstruction or pin in the notch, every port at the die edge on the layer and inset of the pin placement, size and outline equal to the die, supply pins on met5 and no met5 obstruction, met1 to met4 obstructed over at least 99% of the L (on met4, away from the reserved tracks)
      - an obstruction over the whole bounding box
@@ -86,6 +89,8 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - a constraint that matches nothing, an unconstrained endpoint, an overlapping macro, a cell without VPWR
 
 The scan shift check follows buffers, inverters and delay cells between two flops of a chain. On the first layout with turned SRAMs, hold repair put a ``clkdlybuf4s50_1`` on chain 5, which the check did not yet follow, and it stopped as unable to run. It follows that cell now.
+
+The SRAM's timing view is characterized up to 0.04 ns of input slew, and sign-off's max-slew report judges the SRAM inputs against that limit only. The SRAM input slew check reads the same reports and judges the pins against the bound of the constraints instead. Because the report lists a pin only when it is over its limit, the check cannot run when a report is missing or incomplete, lists no SRAM input pin, or lists one against a limit looser than the bound.
 
 The abstract check runs in ``make handoff`` on the delivered abstract, which it must pass before the hand-off counts as written. Its cases are a small L-shaped block with six of the real ports.
 
