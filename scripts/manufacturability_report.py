@@ -113,6 +113,16 @@ def main():
                  f"{number('reserved_tracks', 'reserved_track_sram_pin_um'):.1f} um",
                  outcome(results["reserved_tracks"], True)))
     layers = settings["clock_layers"].split("-")
+    lower = "met1/met2"
+    rows.append((f"Clock nets above the leaf level on {layers[0]} and {layers[-1]}: connected {lower} pieces over 10 um",
+                 "none",
+                 f"{count('clock_layers', 'clock_trunk_long_access_pieces')} pieces, longest "
+                 f"{number('clock_layers', 'clock_trunk_longest_access_um'):.1f} um",
+                 outcome(results["clock_layers"])))
+    rows.append((f"Clock trunk {lower} wire for pin access", "reported",
+                 f"{length('clock_layers', 'clock_trunk_access_um')} in "
+                 f"{count('clock_layers', 'clock_trunk_access_pieces')} pieces",
+                 outcome(results["clock_layers"], True)))
     rows.append((f"Clock trunk on {layers[0]} and {layers[-1]}", "95% at least",
                  f"{share('clock_layers', 'clock_trunk_layer_share_pct')} of {length('clock_layers', 'clock_trunk_um')}",
                  outcome(results["clock_layers"])))
@@ -136,7 +146,7 @@ def main():
             missing.append(f"{check}.{label}")
         return ", ".join(parts)
 
-    trunk_layers = per_layer("clock_layers", r"clock_trunk_(\w+?)_um$", "clock_trunk_LAYER_um")
+    trunk_layers = per_layer("clock_layers", r"clock_trunk_(li1|met\d)_um$", "clock_trunk_LAYER_um")
     signal_layers = per_layer("reserved_tracks", r"signal_wire_(\w+?)_um$", "signal_wire_LAYER_um")
     signal_range = settings["signal_layers"].split("-")
     gap = float(settings["reserved_macro_gap"])
@@ -157,7 +167,8 @@ def main():
              table([("Rule", "Applied as"),
                     ("Routing layers",
                      f"signal nets on {signal_range[0]} to {signal_range[-1]}, set once the routing tracks exist"),
-                    ("Clock layers", f"clock nets above the leaf level on {layers[0]} and {layers[-1]}"),
+                    ("Clock layers", f"clock nets above the leaf level on {layers[0]} and {layers[-1]}, in global and detailed "
+                                     "routing and in the ECO, each trunk net with the range of its own"),
                     ("Reserved tracks",
                      f"{float(settings['reserved_width']):.2f} um wide {settings['reserved_layer']} obstructions centred "
                      f"at x = {float(settings['reserved_origin']):.2f} + {float(settings['reserved_pitch']):.2f} k um, "
