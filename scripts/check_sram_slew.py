@@ -5,10 +5,11 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import SRAM_KIT_LEF, cannot_run, figure, main_guard, tcl_settings, verdict
+from check_common import ROOT, SRAM_KIT_LEF, cannot_run, figure, main_guard, tcl_settings, verdict
 
 CHECK = "sram_slew"
 NAMED = 20
+SRAM_KIT_LIB = "{pdk}/sky130A/libs.ref/sky130_sram_macros/lib/{name}_TT_1p8V_25C.lib"
 ROW = re.compile(r"^(?P<pin>\S+)\s+(?P<limit>-?\d+\.\d+)\s+(?P<slew>-?\d+\.\d+)\s+(?P<slack>-?\d+\.\d+)\s+"
                  r"\((?P<state>MET|VIOLATED)\)\s*$")
 
@@ -31,6 +32,46 @@ def sram_bound():
         return float(value)
     except ValueError:
         cannot_run(CHECK, f"the flow settings give the SRAM input bound as {value}, not a number")
+
+
+def layout_slews(def_path, spef, inputs):
+    # every SRAM input, including those that the report leaves out because they are within the Liberty's limit
+    import json
+
+    from check_common import load_layout
+
+    design, block, settings = load_layout(def_path)
+
+    def tcl(command):
+        answer = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ list error $message }} else {{ list ok $message }}")
+        if answer.startswith("error"):
+            raise RuntimeError(f"{command}: {answer[6:]}")
+        return answer[3:]
+
+    if not os.path.isfile(spef):
+        raise FileNotFoundError(spef)
+    with open(os.path.join(ROOT, "design.json")) as file:
+        sdc = os.path.join(ROOT, json.load(file)["flow"]["sdc"][0])
+    sram_lib = SRAM_KIT_LIB.format(pdk=os.environ["PDK_ROOT"], name=settings["sram_master"])
+    tcl(f"read_liberty {settings['slow_lib']}")
+    tcl(f"read_liberty {sram_lib}")
+    tcl(f"read_sdc {sdc}")
+    tcl(f"read_spef {spef}")
+    tcl("set_propagated_clock [all_clocks]")
+    slews = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() != settings["sram_master"]:
+            continue
+        for iterm in inst.getITerms():
+            name = iterm.getMTerm().getName()
+            if name not in inputs or iterm.getNet() is None:
+                continue
+            pin = f"{inst.getName()}/{name}"
+            values = tcl(f"set pin [get_pins {{{pin}}}]; join [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]").strip("{}").split()
+            slews[pin] = max(float(value) for value in values)
+    if not slews:
+        raise RuntimeError(f"no connected SRAM input in {def_path}")
+    return slews
 
 
 def report_label(path):
@@ -80,7 +121,11 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reports", nargs="+")
+    parser.add_argument("--layout", help="final DEF, to time every SRAM input on --spef as well")
+    parser.add_argument("--spef", help="sign-off's parasitics at ss_100C_1v60")
     arguments = parser.parse_args()
+    if bool(arguments.layout) != bool(arguments.spef):
+        cannot_run(CHECK, "--layout and --spef go together")
 
     bound = sram_bound()
     inputs, known = macro_pins()
@@ -111,12 +156,26 @@ def main():
             cannot_run(CHECK, f"{path} lists no SRAM input pin, so their slews are unknown")
         figure(f"sram_inputs_listed_{label}", listed)
 
-    over_limit = [pin for pin, entry in pins.items() if entry["slew"] > entry["limit"]]
+    listed_total = len(pins)
+    if arguments.layout:
+        timed = layout_slews(arguments.layout, arguments.spef, inputs)
+        # the report and this timing read the same parasitics, so a listed pin must agree with it
+        for pin, entry in pins.items():
+            if pin not in timed or abs(timed[pin] - entry["slew"]) > 0.002:
+                cannot_run(CHECK, f"{pin}: the report gives {entry['slew']:.3f} ns, the timing of the layout "
+                                  f"{timed.get(pin, float('nan')):.3f} ns")
+        for pin, slew in timed.items():
+            entry = pins.setdefault(pin, {"slew": slew, "limit": None, "reports": []})
+            if slew > bound and "layout" not in entry["reports"]:
+                entry["reports"].append("layout")
+        figure("sram_inputs_timed", len(timed))
+
+    over_limit = [pin for pin, entry in pins.items() if entry["limit"] is not None and entry["slew"] > entry["limit"]]
     over_bound = sorted((pin for pin, entry in pins.items() if entry["slew"] > bound), key=lambda pin: -pins[pin]["slew"])
     worst = max(pins, key=lambda pin: pins[pin]["slew"])
-    figure("sram_input_limit_ns", max(entry["limit"] for entry in pins.values()))
+    figure("sram_input_limit_ns", max(entry["limit"] for entry in pins.values() if entry["limit"] is not None))
     figure("sram_input_bound_ns", bound)
-    figure("sram_inputs_listed", len(pins))
+    figure("sram_inputs_listed", listed_total)
     figure("sram_inputs_over_limit", len(over_limit))
     figure("sram_inputs_over_bound", len(over_bound))
     figure("sram_worst_input", worst)

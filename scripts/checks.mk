@@ -30,9 +30,9 @@ checks:
 	$(call run_check,clock_tree,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CHECK_FINAL_DEF) "$(CHECK_SPEF)")
 	$(call run_check,scan_netlist,$(CHECKS_OPENROAD) scripts/check_netlist.py $(CHECK_FINAL_DEF) $(CHECKS_DIR)/final.v)
 	$(call run_check,scan_shift,python3 scripts/check_scan_shift.py $(CHECKS_DIR)/final.v --work $(CHECKS_DIR)/scan)
-	@# sign-off lists the SRAM inputs against the Liberty's 0.04 ns only, so the bound of the constraints is judged here
-	$(call run_check,sram_slew,python3 scripts/check_sram_slew.py $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/max_slew.rpt \
-	  $(SIGNOFF_OUT)/timing/shift/ss_100C_1v60/max_slew.rpt)
+	@# sign-off lists only the SRAM inputs over the Liberty's limits, so every input is timed here against the flow's bound
+	$(call run_check,sram_slew,$(CHECKS_OPENROAD) scripts/check_sram_slew.py $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/max_slew.rpt \
+	  $(SIGNOFF_OUT)/timing/shift/ss_100C_1v60/max_slew.rpt --layout $(CHECK_FINAL_DEF) --spef $(CHECK_SPEF))
 	@cat $(CHECKS_VERDICTS)
 	@passed=$$(grep -c ' PASS$$' $(CHECKS_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CHECKS_VERDICTS)); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
