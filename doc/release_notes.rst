@@ -1,6 +1,62 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL frozen at commit a419a25 and fixes two defects of the release 1.0 layout, with the hand-off outline of the integration notes and the record of the worst paths. Release 1.1 is tagged ``release-1.1``. The figures below are those of the sign-off run of commit 7e73d31, whose layout the release rebuilds.
+
+* Clock layers. The rule now reads as the requirement gives it: every clock net above the leaf level routes on met3 and met4, and met1 and met2 serve only for pin access, with no connected piece over 10 um. Each trunk net gets the met3 to met4 range of its own in global and detailed routing and in the ECO, since detailed routing had kept no layer range for the trunk (run record Clock layers and SRAM input slew). The clock-layer check fails any longer piece by net.
+* SRAM input slew. Every SRAM data and control input is driven by a buffer beside its pin, and every SRAM input is bound at 0.3 ns at ss_100C_1v60 in the flow's copy of the macro's view (specification, Memories). Repair keeps wires under 1,000 um, and the ECO repairs slews to 95% of their limits, because sign-off's timer reads the far end of a long wire slower than the flow's. The SRAM input slew check times every SRAM input on sign-off's parasitics.
+* Hand-off outline. ``make outline`` writes the vertex table of the integration notes (Placement at the chip top) from the final DEF, and ``make handoff`` fails when the table and the DEF differ. The table of release 1.0 gave the upright layout's notch corner.
+* Worst paths. The excerpts of sign-off's timing reports and a note on each worst path are kept in the run records (Worst paths).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - clock trunk wire on met1 and met2
+     - 3,031 um in 1,014 pieces
+     - 324 um in 1,063 pieces
+   * - longest met1/met2 piece of a trunk net
+     - 456.7 um (``clknet_leaf_3_core_clk``)
+     - 2.5 um
+   * - met1/met2 pieces over 10 um
+     - 39 in 36 nets
+     - 0
+   * - clock trunk on met3 and met4
+     - 95.17%
+     - 99.48%
+   * - SRAM inputs over 0.3 ns at ss, of 590
+     - 285
+     - 0
+   * - worst SRAM input slew at ss
+     - 0.995 ns (``addr0[5]`` of ``u_bank_a_3``)
+     - 0.133 ns (``din0[31]`` of ``u_census_right``)
+   * - setup slack, ss_100C_1v60
+     - +1.145 ns
+     - +1.055 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.112 ns
+     - +0.081 ns
+   * - ``core_clk`` insertion and skew on sign-off's SPEF
+     - 3.506 ns, 0.326 ns
+     - 3.580 ns, 0.486 ns
+   * - power
+     - 168.2 mW
+     - 168.0 mW
+   * - own checks passed
+     - 9 of 9
+     - 10 of 10
+
+Open items of release 1.1:
+
+* The ``core_clk`` insertion of 3.580 ns lies 0.020 ns inside its limit. The ECO chooses the root delay before its own edits are routed, and routing them added 0.07 ns.
+* Sign-off's max-slew report lists only the SRAM address pins, which exceed the view's 0.04 ns. The 0.3 ns bound is judged by the project's own check, and an SDC cannot carry it.
+* The other weaknesses of release 1.0 stand, except the clock trunk's margin.
+
 Release 1.0
 -----------
 

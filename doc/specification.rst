@@ -299,6 +299,8 @@ Every SRAM is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind the ``sram_512x32``
 
 The pointer store holds one line. Its mapping is forward (column ``x`` at address ``x``) or reversed (column ``x`` at address ``959 - x``, whatever the line length). The mapping reverses each time a line is handed to the traceback, so the next line writes each address shortly after the traceback has read it. A dropped line does not reverse the mapping. The traceback reads with the mapping its line was written with.
 
+The macro's Liberty view is characterized for input slews up to 0.04 ns, which no cell of the kit can deliver. Every data and control input that is not tied off is therefore driven by a ``buf_2`` placed just outside the 8 um halo beside its pin, and every macro input, the clock pins included, is bound at 0.3 ns of slew at ss_100C_1v60. A buffer beside the pin delivers about 0.13 ns, and the clock tree up to about 0.22 ns, so the bound keeps the view's tables extrapolated no further than necessary, with margin for both. The flow applies the bound in its run-time copy of the macro's view (flow setting ``sram_input_slew``), because an SDC slew limit takes only clocks, ports and designs. In the sign-off run of commit 7e73d31 the worst SRAM input slew at ss_100C_1v60 is 0.133 ns (``din0[31]`` of ``u_census_right.u_line_buffer``), over all 590 connected inputs.
+
 A read and a write never address the same word of a macro in the same cycle. In the line buffer the read of word ``k+1`` stands beside the write of word ``k``. In the pointer store the writes of a line start at least ``FLUSH_CYCLES`` cycles after the previous line's last pixel pair and so trail the traceback's reads. The ``sram_512x32`` wrapper carries an assertion of this rule, which every testbench run checks.
 
 Clocks and resets
@@ -455,12 +457,12 @@ Upright, each SRAM has 75 used met4 pins, 0.38 um wide, side by side along its b
 Clock tree
 ~~~~~~~~~~
 
-The neighbouring blocks clock their registers 3.5 ns after the ``core_clk`` pin at ss_100C_1v60, so the mean clock arrival at the block's registers is 3.5 ns within 0.1 ns, with at most 0.6 ns of skew. The tree builder makes the tree alone faster than that, and the ECO stage sets a root delay of up to two cells beside the pin on the routed tree. It reads OpenROAD's extraction of the routed layout with the kit's maximum RC rules, which sign-off also uses. The place-and-route tool's own extraction leaves out the coupling between parallel wires on different layers and read the tree 2.1% faster than sign-off (Clock extraction against sign-off), so it is not used for the clock.
+The neighbouring blocks clock their registers 3.5 ns after the ``core_clk`` pin at ss_100C_1v60, so the mean clock arrival at the block's registers is 3.5 ns within 0.1 ns, with at most 0.6 ns of skew. The tree builder makes the tree alone faster than that, and the ECO stage sets a root delay of up to two cells beside the pin on the routed tree. It reads OpenROAD's extraction of the routed layout with the kit's maximum RC rules, which sign-off also uses. The place-and-route tool's own extraction leaves out the coupling between parallel wires on different layers and read the tree 2.1% faster than sign-off (Clock extraction against sign-off), so it is not used for the clock. The ECO chooses the root delay on the parasitics of the routed layout before its own edits are routed, and routing them adds a little: in the sign-off run of commit 7e73d31 it read 3.508 ns after choosing a ``clkbuf_16``, the final layout read 3.576 ns on its own extraction and sign-off 3.580 ns, 0.020 ns inside the limit.
 
 Clock layers and padding
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clock nets above the leaf level are routed on met3 and met4 only, and leaf nets may use every signal layer. Every cell with six or more signal pins keeps one free site on each side at every placement and legalization. The tie cell keeps one free site on each side as well.
+Every clock net above the leaf level routes on met3 and met4. met1 and met2 serve such a net only for pin access, so no connected met1/met2 piece of it is longer than 10 um, and at least 95% of the trunk's length lies on met3 and met4. Leaf nets may use every signal layer. The flow gives each trunk net the met3 to met4 range of its own before global routing, again before detailed routing and in the ECO, because the clock layer range that the flow sets for all clock nets together bounds only the global routes. Every cell with six or more signal pins keeps one free site on each side at every placement and legalization. The tie cell keeps one free site on each side as well.
 
 RTL freeze
 ----------

@@ -206,3 +206,53 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Release 1.0
+   * - route stage on the clock tree of release 1.0, trunk layer range in global routing only
+     - 9147b48
+     - route
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - Clock layers and SRAM input slew
+   * - route stage on the clock tree of release 1.0, trunk layer range in both routers
+     - 9147b48
+     - route
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - Clock layers and SRAM input slew
+   * - SRAM input buffers before the wire length limit, sign-off slack, electrical and clocks only, failed electrical
+     - before 4f9cb6c
+     - GDS, partial sign-off
+     - +0.548
+     - 0
+     - +0.103
+     - 0
+     - 0
+     -
+     - Clock layers and SRAM input slew
+   * - SRAM input bound at 0.2 ns, four threads, sign-off slack, electrical and clocks only
+     - 7e73d31, bound changed
+     - GDS, partial sign-off
+     - +1.232
+     - 0
+     - +0.107
+     - 0
+     - 0
+     -
+     - Clock layers and SRAM input slew
+   * - clock trunk range, SRAM input buffers, wires under 1,000 um, full sign-off
+     - 7e73d31
+     - GDS, sign-off
+     - +1.055
+     - 0
+     - +0.081 (ff)
+     - 0
+     - 0
+     -
+     - Clock layers and SRAM input slew

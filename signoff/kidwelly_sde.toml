@@ -28,7 +28,7 @@ reason = "the chains are stitched by location after global placement, and the sc
 # the macro's 0.04 ns input slew limit is met by no cell of the kit
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the typical-only macro view limits input slew to 0.04 ns, which no kit cell can drive; the constraints bind these pins at 1.0 ns instead"
+reason = "the typical-only macro view limits input slew to 0.04 ns, which no kit cell can drive; the flow binds every macro input at 0.3 ns in its copy of the view and drives each from a buffer beside the pin, and the SDC holds them at 1.0 ns here"
 
 # handshake and status crossings
 [[crossing]]

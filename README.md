@@ -4,20 +4,22 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 
 ![layout](doc/layout.png)
 
-**Status: signed off, release 1.0 (commit 9147b48).** `make signoff` from a clean clone of commit 9147b48 gave `SIGNOFF PASS` from the sign-off command (29 checks passed, 5 not applicable; both modes, ss, tt and ff), and all nine of the project's own checks passed, the reserved-track check with no block shape on a reserved track. `signoff run signoff/kidwelly_sde.toml --release` on the same build also gave `SIGNOFF PASS`. Every SRAM is turned by 90 degrees so that its met4 pins stand beside the reserved tracks (specification, Reserved tracks). The figures below come from that run (run record "Release 1.0"), which repeated those of commit 6532c27 exactly. The release notes (doc/release_notes.rst) list what the release contains and what stays open.
+**Status: signed off at commit 7e73d31; release 1.1 is tagged `release-1.1`.** `make signoff` on commit 7e73d31 gave `SIGNOFF PASS` from the sign-off command (30 checks passed, 4 not applicable; both modes, ss, tt and ff), and all ten of the project's own checks passed. Release 1.1 keeps every clock net above the leaf level on met3 and met4, with met1 and met2 only for pin access, and drives every SRAM input from a buffer beside its pin within a 0.3 ns slew bound (run record "Clock layers and SRAM input slew"). The figures below come from that run. The release notes (doc/release_notes.rst) list what each release contains and what stays open.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | 1 cycle per column | 1.000 | testbench workload |
 | Output latency | at most 48 cycles | 46 | testbench workload |
-| Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | no negative slack | +1.145 ns | sign-off, func |
-| Hold, ff_n40C_1v95 | no negative slack | +0.112 ns | sign-off |
+| Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | no negative slack | +1.055 ns | sign-off, func |
+| Hold, ff_n40C_1v95 | no negative slack | +0.081 ns | sign-off |
 | Starting utilization | 45% | 44.984% | own check, floorplan |
 | Die area | 9,640,000 to 9,730,000 um2 | 9,685,369 um2 | sign-off |
 | Cells after synthesis | about 35,000 (64 levels) | 27,992 | sign-off size |
-| core_clk insertion delay, ss | 3.5 ns within 0.1 ns | 3.506 ns | own check on sign-off's SPEF |
-| core_clk skew, ss | at most 0.6 ns | 0.326 ns | own check on sign-off's SPEF |
-| Clock trunk on met3 and met4 | at least 95% | 95.17% | own check |
+| core_clk insertion delay, ss | 3.5 ns within 0.1 ns | 3.580 ns | own check on sign-off's SPEF |
+| core_clk skew, ss | at most 0.6 ns | 0.486 ns | own check on sign-off's SPEF |
+| Clock nets above the leaf level: met1/met2 pieces over 10 um | none | 0 (longest 2.5 um) | own check |
+| Clock trunk on met3 and met4 | at least 95% | 99.48% | own check |
+| SRAM input slew, ss, all 590 inputs | at most 0.3 ns | 0.133 ns | own check on sign-off's SPEF and reports |
 | Block wires on reserved met4 tracks | none | 0 | own check |
 | Cells missing their padding | none | 0 | own check |
 | Router violations, DRC, LVS | none | 0, clean, clean | sign-off |
@@ -25,7 +27,7 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/kidwelly_sde.toml` |
 
-Open weaknesses: the clock trunk keeps 0.17 points of margin over its target, less than the upright layout's 0.36, because the router moved three trunk nets to met1 and met2 in the congested channel above pair 3 (run record "Turned SRAMs"). Sign-off's IR run adds the 8 mW of the target to each SRAM's own Liberty power, so each SRAM draws about 12.5 mW in it. The hand-off abstract's reserved-track openings are one track wide, which OpenROAD's own global router cannot use (integration notes, Abstract).
+Open weaknesses: the core_clk insertion of 3.580 ns lies 0.020 ns inside its limit, because the ECO chooses the root delay before its own edits are routed (specification, Clock tree). Sign-off's max-slew report lists only the SRAM address pins, against the view's 0.04 ns, so the 0.3 ns bound on every SRAM input is judged by the project's own check; an SDC cannot carry a slew limit on pins. Sign-off's IR run adds the 8 mW of the target to each SRAM's own Liberty power, so each SRAM draws about 12.5 mW in it. The hand-off abstract's reserved-track openings are one track wide, which OpenROAD's own global router cannot use (integration notes, Abstract).
 
 With 64 disparity levels, the most the specification allows, synthesis gives 27,992 cells against the estimate of about 35,000.
 
