@@ -3,7 +3,7 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import clock_network, clock_ports, figure, load_layout, main_guard, segment_length, verdict
+from check_common import clock_network, clock_ports, figure, load_layout, main_guard, segment_length, verdict, wire_items
 
 CHECK = "clock_layers"
 LEAST_PCT = 95.0
@@ -11,36 +11,6 @@ LEAST_PCT = 95.0
 ACCESS_LAYERS = ("met1", "met2")
 LONGEST_ACCESS_UM = 10.0
 LISTED = 20
-
-
-def routing_boxes(via, origin):
-    x, y = origin
-    return [(box.getTechLayer().getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
-            for box in via.getBoxes() if box.getTechLayer() is not None and box.getTechLayer().getType() == "ROUTING"]
-
-
-def wire_items(net):
-    # wires as (layer, box), and vias as the list of their metal boxes, which the via joins
-    import odb
-
-    wires = []
-    vias = []
-    wire = net.getWire()
-    if wire is None:
-        return wires, vias
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        step = odb.dbWirePathShape()
-        while paths.getNextShape(step):
-            shape = step.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                vias.append(routing_boxes(via, shape.getViaXY()))
-            else:
-                wires.append((shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
-    return wires, vias
 
 
 def touching(a, b):

@@ -5,7 +5,7 @@ import tempfile
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import ROOT, clock_network, clock_ports, figure, load_layout, main_guard, verdict
+from check_common import ROOT, clock_network, clock_ports, figure, load_layout, main_guard, tcl_runner, verdict
 
 CHECK = "clock_tree"
 # clock: mean insertion delay, its tolerance and the largest skew, in ns
@@ -21,11 +21,7 @@ def main():
     spef = os.path.abspath(sys.argv[2]) if len(sys.argv) > 2 and sys.argv[2] else None
     design, block, settings = load_layout(def_path)
 
-    def tcl(command):
-        answer = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ list error $message }} else {{ list ok $message }}")
-        if answer.startswith("error"):
-            raise RuntimeError(f"{command}: {answer[6:]}")
-        return answer[3:]
+    tcl = tcl_runner(design)
 
     sram_lib = settings["sram_lib"]
     if not os.path.isfile(sram_lib):

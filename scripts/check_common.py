@@ -242,24 +242,37 @@ def via_boxes(via, origin):
             yield layer.getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y
 
 
-def net_shapes(net):
+def wire_items(net):
+    # the net's routed wire: wires as (layer, box), and each via as the list of its metal boxes, which it joins
     import odb
 
+    wires = []
+    vias = []
     wire = net.getWire()
-    if wire is not None:
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        while paths.getNextPath(path):
-            step = odb.dbWirePathShape()
-            while paths.getNextShape(step):
-                shape = step.shape
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    for box in via_boxes(via, shape.getViaXY()):
-                        yield box + ("via",)
-                else:
-                    yield (shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "wire")
+    if wire is None:
+        return wires, vias
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        step = odb.dbWirePathShape()
+        while paths.getNextShape(step):
+            shape = step.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                vias.append(list(via_boxes(via, shape.getViaXY())))
+            else:
+                wires.append((shape.getTechLayer().getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return wires, vias
+
+
+def net_shapes(net):
+    wires, vias = wire_items(net)
+    for layer, box in wires:
+        yield (layer,) + box + ("wire",)
+    for via in vias:
+        for box in via:
+            yield box + ("via",)
     for swire in net.getSWires():
         for box in swire.getWires():
             if box.isVia():
@@ -268,6 +281,16 @@ def net_shapes(net):
                     yield via_box + ("via",)
             else:
                 yield (box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "strap")
+
+
+def tcl_runner(design):
+    # a Tcl command in the design's session; an error becomes an exception
+    def tcl(command):
+        answer = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ list error $message }} else {{ list ok $message }}")
+        if answer.startswith("error"):
+            raise RuntimeError(f"{command}: {answer[6:]}")
+        return answer[3:]
+    return tcl
 
 
 def segment_length(x0, y0, x1, y1):

@@ -38,15 +38,11 @@ def layout_slews(def_path, spef, inputs):
     # every SRAM input, including those that the report leaves out because they are within the Liberty's limit
     import json
 
-    from check_common import load_layout
+    from check_common import load_layout, tcl_runner
 
     design, block, settings = load_layout(def_path)
 
-    def tcl(command):
-        answer = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ list error $message }} else {{ list ok $message }}")
-        if answer.startswith("error"):
-            raise RuntimeError(f"{command}: {answer[6:]}")
-        return answer[3:]
+    tcl = tcl_runner(design)
 
     if not os.path.isfile(spef):
         raise FileNotFoundError(spef)
