@@ -32,7 +32,9 @@ $(KIT_LIB): $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib flow/settings.tcl
 	@mkdir -p $(@D)
 	awk -v slew=$(SRAM_INPUT_SLEW) '/max_transition *: *0\.04 *;/ { next } { print } \
 	  /direction *: *input *;/ { print "        max_transition : " slew " ;" }' $< > $@.new
-	test $$(grep -c 'max_transition : $(SRAM_INPUT_SLEW) ;' $@.new) -eq 9 && mv $@.new $@
+	test $$(grep -c 'max_transition : $(SRAM_INPUT_SLEW) ;' $@.new) -eq 9
+	@# kept as it is when its content is unchanged, so that a newer settings file alone starts no synthesis
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(KIT_LEF): $(SRAM_VIEWS)/lef/$(SRAM).lef
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
