@@ -96,7 +96,7 @@ Placement at the chip top
 
 .. outline begins
 
-The outline of the layout of the sign-off run of commit 9147b48 is the L below, in the block's own coordinates with the lower left corner of the die at the origin. ``make outline`` writes this paragraph and the vertices with ``scripts/outline.py`` from the DIEAREA of that layout's final DEF, and ``make handoff`` stops when they differ from the DEF of the layout that it delivers. The bounding box is 3,930.24 x 2,464.32 um, the L covers 7,297,644 um2, and the notch at the top right is 1,731.44 x 1,379.04 um.
+The outline of the layout of the sign-off run of commit 7e73d31 is the L below, in the block's own coordinates with the lower left corner of the die at the origin. ``make outline`` writes this paragraph and the vertices with ``scripts/outline.py`` from the DIEAREA of that layout's final DEF, and ``make handoff`` stops when they differ from the DEF of the layout that it delivers. The bounding box is 3,930.24 x 2,464.32 um, the L covers 7,297,644 um2, and the notch at the top right is 1,731.44 x 1,379.04 um.
 
 .. list-table::
    :header-rows: 1
