@@ -151,18 +151,18 @@ Both clocks are distributed inside the block from their pins. The port budgets c
      - 12.345 ns
      - 50 ns
      - 4,955
-     - 3.506 ns
-     - 3.365 to 3.691 ns
-     - 0.326 ns
+     - 3.580 ns
+     - 3.345 to 3.831 ns
+     - 0.486 ns
    * - ``ring_clk``
      - 40 ns
      - 50 ns
      - 133
-     - 1.485 ns
-     - 1.477 to 1.492 ns
-     - 0.015 ns
+     - 1.503 ns
+     - 1.489 to 1.539 ns
+     - 0.050 ns
 
-The insertion figures are those of the project's clock tree check on sign-off's extraction at ss_100C_1v60, for the sign-off run of commit 6532c27 (run record Turned SRAMs). The 20 SRAM clock pins on ``core_clk`` are reached at a mean of 3.436 ns in the same run. The flow's own reading of the same layout, from OpenROAD's extraction in the final stage, is 3.504 ns. ``ring_clk`` is asynchronous to ``core_clk``, and every signal between the two crosses through a synchronizer inside the block.
+The insertion figures are those of the project's clock tree check on sign-off's extraction at ss_100C_1v60, for the sign-off run of commit 7e73d31 (run record Clock layers and SRAM input slew). The 20 SRAM clock pins on ``core_clk`` are reached at a mean of 3.536 ns in the same run. The flow's own reading of the same layout, from OpenROAD's extraction in the final stage, is 3.576 ns. The ECO chose the root delay at a mean of 3.508 ns, on the parasitics of the routed layout before its own changes were routed. ``ring_clk`` is asynchronous to ``core_clk``, and every signal between the two crosses through a synchronizer inside the block.
 
 Resets
 ------
