@@ -289,9 +289,9 @@ Every view contains the following:
    * - ``ring_out_*``, ``scan_out[8]``
      - clock-to-output from the rising edge of ``ring_clk``, late and early
 
-The setup and hold arcs are tables over the clock slew and the data slew at the pins, from 0 to 1 ns. The clock-to-output arcs are tables over the clock slew and the output load. The load axis of each output starts at the pin's own capacitance (1.1 fF to 0.23 pF) and ends at 0.15 to 5 pF, depending on the pin and the corner. No driver is assumed at any input, and the output loads of the constraints do not enter the tables. The arcs count the clock insertion inside the block and the 5% on-chip variation of the constraints. They do not count clock uncertainty, which the top adds. The view of ``core_clk`` at ss_100C_1v60 gives a minimum period of 11.198 ns and an insertion of 3.158 to 3.572 ns at zero slew, both from OpenROAD's extraction in the final stage.
+The setup and hold arcs are tables over the clock slew and the data slew at the pins, from 0 to 1 ns. The clock-to-output arcs are tables over the clock slew and the output load. The load axis of each output starts at the pin's own capacitance (0.97 fF to 0.19 pF) and ends at 0.13 to 5 pF, depending on the pin and the corner. No driver is assumed at any input, and the output loads of the constraints do not enter the tables. The arcs count the clock insertion inside the block and the 5% on-chip variation of the constraints. They do not count clock uncertainty, which the top adds. The view of ``core_clk`` at ss_100C_1v60 gives a minimum period of 11.292 ns and an insertion of 3.175 to 3.662 ns at zero slew, both from OpenROAD's extraction in the final stage.
 
-The views of the layout of the sign-off run of commit 6532c27 agreed with the block's own timing within 0.003 ns at ss_100C_1v60 and 0.001 ns at tt_025C_1v80 and ff_n40C_1v95 on 16 port arcs at each corner (``make model-check``; the method is in the run record Timing views against the block's own timing, whose figures come from the upright layout of commit 8a6e3c9). The views leave out path exceptions given with ``-through`` or ``-to``, which in this block all lie between the two clock domains inside it.
+The views of the layout of the sign-off run of commit 7e73d31 agreed with the block's own timing within 0.005 ns at ss_100C_1v60, 0.001 ns at tt_025C_1v80 and 0.002 ns at ff_n40C_1v95 on 16 port arcs at each corner (``make model-check``; the method is in the run record Timing views against the block's own timing, whose figures come from the upright layout of commit 8a6e3c9). The views leave out path exceptions given with ``-through`` or ``-to``, which in this block all lie between the two clock domains inside it.
 
 Memory views
 ------------
