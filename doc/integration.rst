@@ -298,10 +298,14 @@ Memory views
 
 The ten SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``) are timed and checked with run-time copies of the kit's views, which the build writes to ``build/flow/kit``:
 
-* The Liberty view is the kit's ``TT_1p8V_25C`` view without its 0.04 ns input slew limit, which no cell of the kit can meet. The constraints bind the macro pins at 1.0 ns instead.
+* The Liberty view is the kit's ``TT_1p8V_25C`` view with every input pin, the clocks included, bound at 0.3 ns of slew (flow settings ``sram_input_slew``) in place of the kit's 0.04 ns limit on the address and write-mask pins. The view is characterized only up to 0.04 ns, which no cell of the kit can deliver. A buffer beside the pin delivers about 0.13 ns, so the 0.3 ns bound keeps the extrapolation beyond the tables small and leaves margin. It also covers the clock pins, which the clock tree drove at up to about 0.22 ns in a trial layout.
 * The LEF view gives each input pin a gate area of 0.06 um2 (``ANTENNAGATEAREA``), so that the antenna check counts the wires that end at the macro inputs.
 
-The top must use the same views when it times or checks the block flat. The kit has a typical view of the SRAM only, which the flow uses at every corner with a derate of 10% in place of 5%. Every timing figure on a macro path, in the block's views as well, is therefore an estimate.
+The bound is carried by the view, because SDC cannot set a slew limit on a pin (``set_max_transition`` takes only clocks, ports and designs). A chip top that times the block flat must read the same Liberty view or apply the same bound to the SRAM inputs, and one that checks it flat must use the same LEF view.
+
+Every SRAM input that is not tied off, other than the clocks, is driven by a ``sky130_fd_sc_hd__buf_2`` placed just outside the 8 um macro halo beside its pin. These are the data, address and chip-select inputs, 520 buffers in all, none more than 17.1 um from its pin. In the layout of the sign-off run of commit 7e73d31 the worst SRAM input slew at ss_100C_1v60 on sign-off's parasitics is 0.133 ns, at ``din0[31]`` of ``u_census_right.u_line_buffer.u_macro``. Sign-off judges the macro inputs against the kit's own limits, so its max-slew report lists only the 180 address pins, which are over 0.04 ns, the worst at 0.129 ns (``addr0[5]`` of ``u_pointer_store.u_bank_a_1.u_macro``).
+
+The kit has a typical view of the SRAM only, which the flow uses at every corner with a derate of 10% in place of 5%. Every timing figure on a macro path, in the block's views as well, is therefore an estimate.
 
 Scan
 ----
