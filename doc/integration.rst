@@ -310,7 +310,7 @@ The kit has a typical view of the SRAM only, which the flow uses at every corner
 Scan
 ----
 
-Nine chains, eight on ``core_clk`` and one on ``ring_clk``, are stitched by location. ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``. No chain is longer than 700 flip-flops. In the final netlist of the sign-off run of commit 6532c27 the project's scan check found the lengths below and shifted a pattern through every chain.
+Nine chains, eight on ``core_clk`` and one on ``ring_clk``, are stitched by location. ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``. No chain is longer than 700 flip-flops. In the final netlist of the sign-off run of commit 7e73d31 the project's scan check found the lengths below and shifted a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +333,9 @@ The 5,088 flip-flops of that run are all on a chain. At the 50 ns shift clock on
 Routing layers and reserved tracks
 ----------------------------------
 
-The block routes signals on met1 to met4 and carries only its supply straps on met5, which are its supply pins. Every fifth met4 track, at x = 0.46 + 4.6 k um from the block's left die edge, is kept free of the block's own wires, straps and pins for the chip's nets. These tracks line up with the chip's own met4 grid only if the block is placed as given under Placement at the chip top. Over the ten SRAM footprints the macros' own obstruction covers the reserved tracks, so there they are never free. Every SRAM is turned so that its met4 pins stand on its vertical edges, 0.92 um to the right of a reserved track at its left edge, and the router reaches them with met3 from outside the edge. In the layout of the sign-off run of commit 6532c27 no block shape lies on a reserved track, and all of the reserved track outside the footprints is free (manufacturability report).
+The block routes signals on met1 to met4 and carries only its supply straps on met5, which are its supply pins. Every fifth met4 track, at x = 0.46 + 4.6 k um from the block's left die edge, is kept free of the block's own wires, straps and pins for the chip's nets. These tracks line up with the chip's own met4 grid only if the block is placed as given under Placement at the chip top. Over the ten SRAM footprints the macros' own obstruction covers the reserved tracks, so there they are never free. Every SRAM is turned so that its met4 pins stand on its vertical edges, 0.92 um to the right of a reserved track at its left edge, and the router reaches them with met3 from outside the edge. In the layout of the sign-off run of commit 7e73d31 no block shape lies on a reserved track, and all of the reserved track outside the footprints is free (manufacturability report).
+
+Clock nets above the leaf level keep to met3 and met4. They use met1 and met2 only for pin access, in connected pieces of at most 10 um. In the layout of the sign-off run of commit 7e73d31 the longest such piece is 2.47 um, and 99.48% of the clock trunk lies on met3 and met4.
 
 Abstract
 --------
@@ -349,14 +351,14 @@ Each obstruction layer carries ``DESIGNRULEWIDTH`` at the layer's minimum width,
 
 met5 carries only the VDD and VSS straps, which are the block's supply pins (``USE POWER`` and ``USE GROUND``), and has no obstruction. The chip may route met5 across the block between the straps. Cut layers are not obstructed, since a via needs metal on both of its layers. The pins' antenna data are taken from the full abstract that the final stage writes.
 
-For the layout of the sign-off run of commit 6532c27 the abstract holds 1,904 obstruction rectangles (1,757 of them on met4) in 135 kB, against 24.8 MB for the full abstract, and opens 971,766 um of reserved track. 540 um stays closed: 0.3 um, the met4 spacing, at each end of the 90 reserved tracks that cross each SRAM footprint.
+For the layout of the sign-off run of commit 7e73d31 the abstract holds 1,904 obstruction rectangles (1,757 of them on met4) in 134 kB, against 24.9 MB for the full abstract, and opens 971,766 um of reserved track. 540 um stays closed: 0.3 um, the met4 spacing, at each end of the 90 reserved tracks that cross each SRAM footprint.
 
-``make abstract-trial`` routes the abstract in a top of the block's own size, with the overlap layer added to a copy of the technology LEF. It runs one net from the bottom to the top edge on three reserved tracks that are open over the whole height, and leads every pin of the notch edges out across the notch. On the layout of the sign-off run of commit 6532c27 125 reserved tracks are open over the whole height, the place-and-route tool routed each crossing (x = 0.46, 1987.66 and 3928.86 um) as one straight met4 wire on its track, and all 24 nets routed with no global-route congestion and no router violation. On the upright layout of commit 8a6e3c9 the same trial run in OpenROAD 26Q2 reported 896 congested global-route cells and 351 router violations, and its crossings wandered off the tracks in 124 to 179 wire segments. Its global router found no capacity in the one-track openings. A chip routed with OpenROAD's own global router therefore cannot use the reserved tracks through this abstract.
+``make abstract-trial`` routes the abstract in a top of the block's own size, with the overlap layer added to a copy of the technology LEF. It runs one net from the bottom to the top edge on three reserved tracks that are open over the whole height, and leads every pin of the notch edges out across the notch. On the layout of the sign-off run of commit 7e73d31 125 reserved tracks are open over the whole height, the place-and-route tool routed each crossing (x = 0.46, 1987.66 and 3928.86 um) as one straight met4 wire on its track, and all 24 nets routed with no global-route congestion and no router violation. On the upright layout of commit 8a6e3c9 the same trial run in OpenROAD 26Q2 reported 896 congested global-route cells and 351 router violations, and its crossings wandered off the tracks in 124 to 179 wire segments. Its global router found no capacity in the one-track openings. A chip routed with OpenROAD's own global router therefore cannot use the reserved tracks through this abstract.
 
 Power
 -----
 
-VDD and VSS come in on the met5 straps. The static IR drop of the block is limited to 2.5% of the supply per rail, fed at every met5 strap. Sign-off's IR analysis in the sign-off run of commit 6532c27 found the following, with 168.2 mW in all. Sign-off adds the 8 mW of the specification to each SRAM's own Liberty power, so each SRAM draws about 12.5 mW in it, more than the target asks:
+VDD and VSS come in on the met5 straps. The static IR drop of the block is limited to 2.5% of the supply per rail, fed at every met5 strap. Sign-off's IR analysis in the sign-off run of commit 7e73d31 found the following, with 168.0 mW in all. Sign-off adds the 8 mW of the specification to each SRAM's own Liberty power, so each SRAM draws about 12.5 mW in it, more than the target asks:
 
 .. list-table::
    :header-rows: 1
