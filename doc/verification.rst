@@ -58,8 +58,8 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - none
      - a met4 wire on a reserved track
    * - clock trunk on met3 and met4
-     - at least 95%
-     - a trunk routed on met2
+     - no connected met1/met2 piece of a clock net above the leaf level longer than 10 um, and at least 95% of the trunk on met3 and met4
+     - a trunk routed on met2, a cut of the release 1.0 layout
    * - padding
      - no cell with six or more signal pins without a free site on each side
      - a mux4 abutting its neighbour
@@ -73,7 +73,7 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - every figure measured
      - an unrouted design
    * - SRAM input slew
-     - every SRAM input pin within the bound that the constraints set on the SRAM inputs, in both modes at ss_100C_1v60
+     - every SRAM input pin within the bound of the flow settings (0.3 ns) at ss_100C_1v60, in sign-off's reports of both modes and timed on the final layout
      - the release 1.0 report, with ``addr0[5]`` of ``u_pointer_store.g_column_3.u_bank_a_3.u_macro`` at 0.995 ns
    * - hand-off abstract
      - no obstruction or pin in the notch, every port at the die edge on the layer and inset of the pin placement, size and outline equal to the die, supply pins on met5 and no met5 obstruction, met1 to met4 obstructed over at least 99% of the L (on met4, away from the reserved tracks)
@@ -91,9 +91,13 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply
      - a constraint that matches nothing, an unconstrained endpoint, an overlapping macro, a cell without VPWR
 
+``make checks`` runs the first eight checks of the table on the final layout and sign-off's output. With the final utilization and the netlist written for the scan check it records ten verdicts, and all ten passed in the sign-off run of commit 7e73d31.
+
+The clock-layer check joins the met1 and met2 wires of every clock net above the leaf level into connected pieces, reports their count, total length and the longest, and fails any piece longer than 10 um, because such a net may use met1 and met2 only to reach its pins. It keeps the share of at least 95% of the trunk on met3 and met4 as a limit as well, as the requirement states it. Its bad inputs are a trunk routed on met2 (``tests/cases/clock_trunk_met2.def``) and a cut of the release 1.0 layout made by ``scripts/cut_clock_case.py`` (``tests/cases/clock_trunk_release_1_0.def``), which fails with the 456.7 um piece of ``clknet_leaf_3_core_clk``. In the sign-off run of commit 7e73d31 the trunk has 324 um of pin access on met1 and met2 in 1,063 pieces, the longest 2.47 um, and 99.48% of it lies on met3 and met4.
+
 The scan shift check follows buffers, inverters and delay cells between two flops of a chain. On the first layout with turned SRAMs, hold repair put a ``clkdlybuf4s50_1`` on chain 5, which the check did not yet follow, and it stopped as unable to run. It follows that cell now.
 
-The SRAM's timing view is characterized up to 0.04 ns of input slew, and sign-off's max-slew report judges the SRAM inputs against that limit only. The SRAM input slew check reads the same reports and judges the pins against the bound that the flow settings give (0.3 ns) instead. Because the report lists a pin only when it is over its limit, the check cannot run when a report is missing or incomplete, lists no SRAM input pin, or lists one against a limit looser than the bound.
+The SRAM's timing view is characterized up to 0.04 ns of input slew, and sign-off's max-slew report judges the SRAM inputs against the kit's own limits only. The SRAM input slew check reads the reports of both modes at ss_100C_1v60 and judges the pins against the bound that the flow settings give (0.3 ns) instead. The report lists a pin only when it is over its limit, so the check also times every connected SRAM input of the final layout (590 of them) on sign-off's parasitics at the same corner. It cannot run when a report is missing or incomplete, lists no SRAM input pin, or lists one against a limit looser than the bound, or when a pin listed in a report differs from its own timing by more than 2 ps. On the layout of release 1.0 it finds 285 inputs over 0.3 ns, where the reports alone show 138. In the sign-off run of commit 7e73d31 the worst SRAM input is at 0.133 ns (``din0[31]`` of ``u_census_right.u_line_buffer.u_macro``).
 
 The abstract check runs in ``make handoff`` on the delivered abstract, which it must pass before the hand-off counts as written. Its cases are a small L-shaped block with six of the real ports. The outline check runs in ``make handoff`` as well, on the final DEF, and stops the hand-off when the integration notes give another outline (Placement at the chip top). It stops as unable to run when the notes have no outline markers or a table that it cannot read.
 
