@@ -96,7 +96,7 @@ Placement at the chip top
 
 .. outline begins
 
-The outline of the layout of the sign-off run of commit 9147b48 is the L below, in the block's own coordinates with the lower left corner of the die at the origin. ``make outline`` writes this paragraph and the vertices with ``scripts/outline.py`` from the DIEAREA of that layout's final DEF, and ``make handoff`` stops when they differ from the DEF of the layout that it delivers. The bounding box is 3,930.24 x 2,464.32 um, the L covers 7,297,644 um2, and the notch at the top right is 1,731.44 x 1,379.04 um.
+The outline of the layout of the sign-off run of commit 7e73d31 is the L below, in the block's own coordinates with the lower left corner of the die at the origin. ``make outline`` writes this paragraph and the vertices with ``scripts/outline.py`` from the DIEAREA of that layout's final DEF, and ``make handoff`` stops when they differ from the DEF of the layout that it delivers. The bounding box is 3,930.24 x 2,464.32 um, the L covers 7,297,644 um2, and the notch at the top right is 1,731.44 x 1,379.04 um.
 
 .. list-table::
    :header-rows: 1
@@ -151,18 +151,18 @@ Both clocks are distributed inside the block from their pins. The port budgets c
      - 12.345 ns
      - 50 ns
      - 4,955
-     - 3.506 ns
-     - 3.365 to 3.691 ns
-     - 0.326 ns
+     - 3.580 ns
+     - 3.345 to 3.831 ns
+     - 0.486 ns
    * - ``ring_clk``
      - 40 ns
      - 50 ns
      - 133
-     - 1.485 ns
-     - 1.477 to 1.492 ns
-     - 0.015 ns
+     - 1.503 ns
+     - 1.489 to 1.539 ns
+     - 0.050 ns
 
-The insertion figures are those of the project's clock tree check on sign-off's extraction at ss_100C_1v60, for the sign-off run of commit 6532c27 (run record Turned SRAMs). The 20 SRAM clock pins on ``core_clk`` are reached at a mean of 3.436 ns in the same run. The flow's own reading of the same layout, from OpenROAD's extraction in the final stage, is 3.504 ns. ``ring_clk`` is asynchronous to ``core_clk``, and every signal between the two crosses through a synchronizer inside the block.
+The insertion figures are those of the project's clock tree check on sign-off's extraction at ss_100C_1v60, for the sign-off run of commit 7e73d31 (run record Clock layers and SRAM input slew). The 20 SRAM clock pins on ``core_clk`` are reached at a mean of 3.536 ns in the same run. The flow's own reading of the same layout, from OpenROAD's extraction in the final stage, is 3.576 ns. The ECO chose the root delay at a mean of 3.508 ns, on the parasitics of the routed layout before its own changes were routed. ``ring_clk`` is asynchronous to ``core_clk``, and every signal between the two crosses through a synchronizer inside the block.
 
 Resets
 ------
@@ -289,24 +289,28 @@ Every view contains the following:
    * - ``ring_out_*``, ``scan_out[8]``
      - clock-to-output from the rising edge of ``ring_clk``, late and early
 
-The setup and hold arcs are tables over the clock slew and the data slew at the pins, from 0 to 1 ns. The clock-to-output arcs are tables over the clock slew and the output load. The load axis of each output starts at the pin's own capacitance (1.1 fF to 0.23 pF) and ends at 0.15 to 5 pF, depending on the pin and the corner. No driver is assumed at any input, and the output loads of the constraints do not enter the tables. The arcs count the clock insertion inside the block and the 5% on-chip variation of the constraints. They do not count clock uncertainty, which the top adds. The view of ``core_clk`` at ss_100C_1v60 gives a minimum period of 11.198 ns and an insertion of 3.158 to 3.572 ns at zero slew, both from OpenROAD's extraction in the final stage.
+The setup and hold arcs are tables over the clock slew and the data slew at the pins, from 0 to 1 ns. The clock-to-output arcs are tables over the clock slew and the output load. The load axis of each output starts at the pin's own capacitance (0.97 fF to 0.19 pF) and ends at 0.13 to 5 pF, depending on the pin and the corner. No driver is assumed at any input, and the output loads of the constraints do not enter the tables. The arcs count the clock insertion inside the block and the 5% on-chip variation of the constraints. They do not count clock uncertainty, which the top adds. The view of ``core_clk`` at ss_100C_1v60 gives a minimum period of 11.292 ns and an insertion of 3.175 to 3.662 ns at zero slew, both from OpenROAD's extraction in the final stage.
 
-The views of the layout of the sign-off run of commit 6532c27 agreed with the block's own timing within 0.003 ns at ss_100C_1v60 and 0.001 ns at tt_025C_1v80 and ff_n40C_1v95 on 16 port arcs at each corner (``make model-check``; the method is in the run record Timing views against the block's own timing, whose figures come from the upright layout of commit 8a6e3c9). The views leave out path exceptions given with ``-through`` or ``-to``, which in this block all lie between the two clock domains inside it.
+The views of the layout of the sign-off run of commit 7e73d31 agreed with the block's own timing within 0.005 ns at ss_100C_1v60, 0.001 ns at tt_025C_1v80 and 0.002 ns at ff_n40C_1v95 on 16 port arcs at each corner (``make model-check``; the method is in the run record Timing views against the block's own timing, whose figures come from the upright layout of commit 8a6e3c9). The views leave out path exceptions given with ``-through`` or ``-to``, which in this block all lie between the two clock domains inside it.
 
 Memory views
 ------------
 
 The ten SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``) are timed and checked with run-time copies of the kit's views, which the build writes to ``build/flow/kit``:
 
-* The Liberty view is the kit's ``TT_1p8V_25C`` view without its 0.04 ns input slew limit, which no cell of the kit can meet. The constraints bind the macro pins at 1.0 ns instead.
+* The Liberty view is the kit's ``TT_1p8V_25C`` view with every input pin, the clocks included, bound at 0.3 ns of slew (flow settings ``sram_input_slew``) in place of the kit's 0.04 ns limit on the address and write-mask pins. The view is characterized only up to 0.04 ns, which no cell of the kit can deliver. A buffer beside the pin delivers about 0.13 ns, so the 0.3 ns bound keeps the extrapolation beyond the tables small and leaves margin. It also covers the clock pins, which the clock tree drove at up to about 0.22 ns in a trial layout.
 * The LEF view gives each input pin a gate area of 0.06 um2 (``ANTENNAGATEAREA``), so that the antenna check counts the wires that end at the macro inputs.
 
-The top must use the same views when it times or checks the block flat. The kit has a typical view of the SRAM only, which the flow uses at every corner with a derate of 10% in place of 5%. Every timing figure on a macro path, in the block's views as well, is therefore an estimate.
+The bound is carried by the view, because SDC cannot set a slew limit on a pin (``set_max_transition`` takes only clocks, ports and designs). A chip top that times the block flat must read the same Liberty view or apply the same bound to the SRAM inputs, and one that checks it flat must use the same LEF view.
+
+Every SRAM input that is not tied off, other than the clocks, is driven by a ``sky130_fd_sc_hd__buf_2`` placed just outside the 8 um macro halo beside its pin. These are the data, address and chip-select inputs, 520 buffers in all, none more than 17.1 um from its pin. In the layout of the sign-off run of commit 7e73d31 the worst SRAM input slew at ss_100C_1v60 on sign-off's parasitics is 0.133 ns, at ``din0[31]`` of ``u_census_right.u_line_buffer.u_macro``. Sign-off judges the macro inputs against the kit's own limits, so its max-slew report lists only the 180 address pins, which are over 0.04 ns, the worst at 0.129 ns (``addr0[5]`` of ``u_pointer_store.u_bank_a_1.u_macro``).
+
+The kit has a typical view of the SRAM only, which the flow uses at every corner with a derate of 10% in place of 5%. Every timing figure on a macro path, in the block's views as well, is therefore an estimate.
 
 Scan
 ----
 
-Nine chains, eight on ``core_clk`` and one on ``ring_clk``, are stitched by location. ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``. No chain is longer than 700 flip-flops. In the final netlist of the sign-off run of commit 6532c27 the project's scan check found the lengths below and shifted a pattern through every chain.
+Nine chains, eight on ``core_clk`` and one on ``ring_clk``, are stitched by location. ``scan_in[i]`` and ``scan_out[i]`` belong to chain ``i``. No chain is longer than 700 flip-flops. In the final netlist of the sign-off run of commit 7e73d31 the project's scan check found the lengths below and shifted a pattern through every chain.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +333,9 @@ The 5,088 flip-flops of that run are all on a chain. At the 50 ns shift clock on
 Routing layers and reserved tracks
 ----------------------------------
 
-The block routes signals on met1 to met4 and carries only its supply straps on met5, which are its supply pins. Every fifth met4 track, at x = 0.46 + 4.6 k um from the block's left die edge, is kept free of the block's own wires, straps and pins for the chip's nets. These tracks line up with the chip's own met4 grid only if the block is placed as given under Placement at the chip top. Over the ten SRAM footprints the macros' own obstruction covers the reserved tracks, so there they are never free. Every SRAM is turned so that its met4 pins stand on its vertical edges, 0.92 um to the right of a reserved track at its left edge, and the router reaches them with met3 from outside the edge. In the layout of the sign-off run of commit 6532c27 no block shape lies on a reserved track, and all of the reserved track outside the footprints is free (manufacturability report).
+The block routes signals on met1 to met4 and carries only its supply straps on met5, which are its supply pins. Every fifth met4 track, at x = 0.46 + 4.6 k um from the block's left die edge, is kept free of the block's own wires, straps and pins for the chip's nets. These tracks line up with the chip's own met4 grid only if the block is placed as given under Placement at the chip top. Over the ten SRAM footprints the macros' own obstruction covers the reserved tracks, so there they are never free. Every SRAM is turned so that its met4 pins stand on its vertical edges, 0.92 um to the right of a reserved track at its left edge, and the router reaches them with met3 from outside the edge. In the layout of the sign-off run of commit 7e73d31 no block shape lies on a reserved track, and all of the reserved track outside the footprints is free (manufacturability report).
+
+Clock nets above the leaf level keep to met3 and met4. They use met1 and met2 only for pin access, in connected pieces of at most 10 um. In the layout of the sign-off run of commit 7e73d31 the longest such piece is 2.47 um, and 99.48% of the clock trunk lies on met3 and met4.
 
 Abstract
 --------
@@ -345,14 +351,14 @@ Each obstruction layer carries ``DESIGNRULEWIDTH`` at the layer's minimum width,
 
 met5 carries only the VDD and VSS straps, which are the block's supply pins (``USE POWER`` and ``USE GROUND``), and has no obstruction. The chip may route met5 across the block between the straps. Cut layers are not obstructed, since a via needs metal on both of its layers. The pins' antenna data are taken from the full abstract that the final stage writes.
 
-For the layout of the sign-off run of commit 6532c27 the abstract holds 1,904 obstruction rectangles (1,757 of them on met4) in 135 kB, against 24.8 MB for the full abstract, and opens 971,766 um of reserved track. 540 um stays closed: 0.3 um, the met4 spacing, at each end of the 90 reserved tracks that cross each SRAM footprint.
+For the layout of the sign-off run of commit 7e73d31 the abstract holds 1,904 obstruction rectangles (1,757 of them on met4) in 134 kB, against 24.9 MB for the full abstract, and opens 971,766 um of reserved track. 540 um stays closed: 0.3 um, the met4 spacing, at each end of the 90 reserved tracks that cross each SRAM footprint.
 
-``make abstract-trial`` routes the abstract in a top of the block's own size, with the overlap layer added to a copy of the technology LEF. It runs one net from the bottom to the top edge on three reserved tracks that are open over the whole height, and leads every pin of the notch edges out across the notch. On the layout of the sign-off run of commit 6532c27 125 reserved tracks are open over the whole height, the place-and-route tool routed each crossing (x = 0.46, 1987.66 and 3928.86 um) as one straight met4 wire on its track, and all 24 nets routed with no global-route congestion and no router violation. On the upright layout of commit 8a6e3c9 the same trial run in OpenROAD 26Q2 reported 896 congested global-route cells and 351 router violations, and its crossings wandered off the tracks in 124 to 179 wire segments. Its global router found no capacity in the one-track openings. A chip routed with OpenROAD's own global router therefore cannot use the reserved tracks through this abstract.
+``make abstract-trial`` routes the abstract in a top of the block's own size, with the overlap layer added to a copy of the technology LEF. It runs one net from the bottom to the top edge on three reserved tracks that are open over the whole height, and leads every pin of the notch edges out across the notch. On the layout of the sign-off run of commit 7e73d31 125 reserved tracks are open over the whole height, the place-and-route tool routed each crossing (x = 0.46, 1987.66 and 3928.86 um) as one straight met4 wire on its track, and all 24 nets routed with no global-route congestion and no router violation. On the upright layout of commit 8a6e3c9 the same trial run in OpenROAD 26Q2 reported 896 congested global-route cells and 351 router violations, and its crossings wandered off the tracks in 124 to 179 wire segments. Its global router found no capacity in the one-track openings. A chip routed with OpenROAD's own global router therefore cannot use the reserved tracks through this abstract.
 
 Power
 -----
 
-VDD and VSS come in on the met5 straps. The static IR drop of the block is limited to 2.5% of the supply per rail, fed at every met5 strap. Sign-off's IR analysis in the sign-off run of commit 6532c27 found the following, with 168.2 mW in all. Sign-off adds the 8 mW of the specification to each SRAM's own Liberty power, so each SRAM draws about 12.5 mW in it, more than the target asks:
+VDD and VSS come in on the met5 straps. The static IR drop of the block is limited to 2.5% of the supply per rail, fed at every met5 strap. Sign-off's IR analysis in the sign-off run of commit 7e73d31 found the following, with 168.0 mW in all. Sign-off adds the 8 mW of the specification to each SRAM's own Liberty power, so each SRAM draws about 12.5 mW in it, more than the target asks:
 
 .. list-table::
    :header-rows: 1
