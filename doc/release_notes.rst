@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 keeps the RTL frozen at commit a419a25 and fixes two defects of the release 1.0 layout, with the hand-off outline of the integration notes and the record of the worst paths. Release 1.1 is tagged ``release-1.1``. The figures below are those of the sign-off run of commit 7e73d31, whose layout the release rebuilds.
+Release 1.1 keeps the RTL frozen at commit a419a25 and fixes two defects of the release 1.0 layout, with the hand-off outline of the integration notes and the record of the worst paths. Release 1.1 is commit a4c884a (tag ``release-1.1``). ``make signoff`` from a clean clone with an empty build folder gave ``SIGNOFF PASS`` (29 checks passed, both modes, ss, tt and ff, DRC and LVS clean), and all ten of the project's own checks passed. ``signoff run signoff/kidwelly_sde.toml --release`` gave ``SIGNOFF PASS`` on the same build (run record Release 1.1). The layout is byte for byte that of the sign-off run of commit 7e73d31, whose figures are below.
 
 * Clock layers. The rule now reads as the requirement gives it: every clock net above the leaf level routes on met3 and met4, and met1 and met2 serve only for pin access, with no connected piece over 10 um. Each trunk net gets the met3 to met4 range of its own in global and detailed routing and in the ECO, since detailed routing had kept no layer range for the trunk (run record Clock layers and SRAM input slew). The clock-layer check fails any longer piece by net.
 * SRAM input slew. Every SRAM data and control input is driven by a buffer beside its pin, and every SRAM input is bound at 0.3 ns at ss_100C_1v60 in the flow's copy of the macro's view (specification, Memories). Repair keeps wires under 1,000 um, and the ECO repairs slews to 95% of their limits, because sign-off's timer reads the far end of a long wire slower than the flow's. The SRAM input slew check times every SRAM input on sign-off's parasitics.

@@ -256,3 +256,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Clock layers and SRAM input slew
+   * - release 1.1, clean clone, make signoff, --release and --record
+     - a4c884a
+     - GDS, sign-off
+     - +1.055
+     - 0
+     - +0.081 (ff)
+     - 0
+     - 0
+     -
+     - Release 1.1

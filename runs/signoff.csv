@@ -1,16 +1,16 @@
 name,figure,value
 kidwelly_sde,bench_cycles_per_column,1
 kidwelly_sde,bench_output_latency,46
-kidwelly_sde,cell_area_um2,372764
+kidwelly_sde,cell_area_um2,373613
 kidwelly_sde,core_area_um2,9.55041e+06
 kidwelly_sde,die_area_um2,9.68537e+06
 kidwelly_sde,excepted_endpoints,788
 kidwelly_sde,exceptions,14
-kidwelly_sde,hold_slack_ns,0.111605
+kidwelly_sde,hold_slack_ns,0.081123
 kidwelly_sde,max_delays_ns,12
 kidwelly_sde,period_ns,12.345
-kidwelly_sde,power_mw,168.227
-kidwelly_sde,setup_slack_ns,1.14467
+kidwelly_sde,power_mw,167.985
+kidwelly_sde,setup_slack_ns,1.05527
 kidwelly_sde,synth_cells,27992
 kidwelly_sde,timed_endpoints,22132
-kidwelly_sde,wire_length_um,2.80552e+06
+kidwelly_sde,wire_length_um,2.81931e+06

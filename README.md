@@ -4,7 +4,7 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 
 ![layout](doc/layout.png)
 
-**Status: signed off at commit 7e73d31; release 1.1 is tagged `release-1.1`.** `make signoff` on commit 7e73d31 gave `SIGNOFF PASS` from the sign-off command (30 checks passed, 4 not applicable; both modes, ss, tt and ff), and all ten of the project's own checks passed. Release 1.1 keeps every clock net above the leaf level on met3 and met4, with met1 and met2 only for pin access, and drives every SRAM input from a buffer beside its pin within a 0.3 ns slew bound (run record "Clock layers and SRAM input slew"). The figures below come from that run. The release notes (doc/release_notes.rst) list what each release contains and what stays open.
+**Status: signed off, release 1.1 (commit a4c884a, tag `release-1.1`).** `make signoff` from a clean clone of commit a4c884a gave `SIGNOFF PASS` from the sign-off command (29 checks passed, 5 not applicable; both modes, ss, tt and ff), and all ten of the project's own checks passed. `signoff run signoff/kidwelly_sde.toml --release` on the same build also gave `SIGNOFF PASS`. Release 1.1 keeps every clock net above the leaf level on met3 and met4, with met1 and met2 only for pin access, and drives every SRAM input from a buffer beside its pin within a 0.3 ns slew bound (run record "Clock layers and SRAM input slew"). The figures below come from that run (run record "Release 1.1"), which repeated those of commit 7e73d31 exactly. The release notes (doc/release_notes.rst) list what each release contains and what stays open.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
