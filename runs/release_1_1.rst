@@ -3,6 +3,8 @@ Release 1.1
 
 Release 1.1 is commit a4c884a. It was cloned into an empty folder with an empty build folder and built and signed off with ``make signoff`` at eight threads, which ran every stage from synthesis to the GDS and the hand-off set, the full sign-off and the own checks in 31 minutes. The sign-off's lock check had no lock to compare in that folder and was not applicable. The final DEF is byte for byte that of the sign-off run of commit 7e73d31 (run record Clock layers and SRAM input slew), and every figure of the sign-off record and of the own checks came out the same. The GDS differs only in the date that its header carries.
 
+The SHA-256 of the final DEF is ``f89a452f77c00b5daa1b33c953b4e3b731fa74b2f0cddb98ef352deffd768ff8``. A later ECO on this layout rebuilds it from the committed files and compares it with this figure before any edit.
+
 .. code-block:: text
 
    PASS  record       17 of 17 items passed, 0 s

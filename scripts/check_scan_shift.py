@@ -112,13 +112,24 @@ class Nets:
         self.parent = {}
         for left, right in assigns:
             self.join(left, right)
+        self.constants = {self.find(left) for left, right in assigns if isinstance(right, str) and "'" in right}
         self.sinks = {}
         self.cells = {}
         for cell, name, pins in instances:
             self.cells[name] = (cell, pins)
+            if "__conb_" in cell:
+                self.constants.update(self.find(pins[pin]) for pin in ("HI", "LO") if pins.get(pin) is not None)
             for pin, net in pins.items():
                 if net is not None and pin.split("[")[0] not in OUTPUT_PINS:
                     self.sinks.setdefault(self.find(net), []).append((name, pin))
+
+    def tied(self, net):
+        # a constant, a net assigned one, or a net driven by a tie cell
+        if net is None:
+            return False
+        if "'" in net:
+            return True
+        return self.find(net) in self.constants
 
     def find(self, net):
         while self.parent.get(net, net) != net:
@@ -270,7 +281,11 @@ def main():
             failures.append(f"chain {chain} holds {len(flops)} flops, over {limit}")
         if not flops:
             failures.append(f"chain {chain} is empty")
-    scan_flops = {name for cell, name, pins in instances if "SCD" in pins}
+    # spare flops with a tied clock never shift, so they are left off the chains by design
+    spares = {name for cell, name, pins in instances
+              if "SCD" in pins and name.lstrip("\\").startswith("spare_") and nets.tied(pins.get("CLK"))}
+    figure("scan_spares_left_out", len(spares))
+    scan_flops = {name for cell, name, pins in instances if "SCD" in pins} - spares
     unchained = scan_flops - chained
     if unchained:
         failures.append(f"{len(unchained)} scan flops on no chain, first {sorted(unchained)[0]}")

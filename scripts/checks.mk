@@ -8,9 +8,12 @@ CHECK_START_DEF ?= $(BUILD)/2_floorplan.def
 CHECK_FINAL_DEF ?= $(BUILD)/6_final.def
 # the clock tree is judged on sign-off's extraction at the slow corner, which a full sign-off run writes first
 CHECK_SPEF ?= build/signoff/full/parasitics/ss_100C_1v60.spef
+CHECK_REPORTS ?= $(BUILD)/reports
+# set for a layout that carries spare groups
+CHECK_SPARES ?=
 CHECKS_VERDICTS := $(CHECKS_DIR)/verdicts.txt
 
-.PHONY: checks checks-cases checks-placed
+.PHONY: checks checks-eco1 checks-cases checks-placed
 
 # a check passes on exit status 0 only, so a crash or a missing input counts as failed
 define run_check
@@ -20,9 +23,9 @@ define run_check
 endef
 
 checks:
-	@rm -rf $(CHECKS_LOGS) $(CHECKS_VERDICTS) && mkdir -p $(CHECKS_LOGS) $(BUILD)/reports
+	@rm -rf $(CHECKS_LOGS) $(CHECKS_VERDICTS) && mkdir -p $(CHECKS_LOGS) $(CHECK_REPORTS)
 	@python3 scripts/manufacturability_report.py --start $(CHECK_START_DEF) --final $(CHECK_FINAL_DEF) \
-	  --output $(BUILD)/reports/manufacturability.rst --logs $(CHECKS_LOGS) --verdicts $(CHECKS_VERDICTS) \
+	  --output $(CHECK_REPORTS)/manufacturability.rst --logs $(CHECKS_LOGS) --verdicts $(CHECKS_VERDICTS) \
 	  > $(CHECKS_LOGS)/manufacturability_report.log 2>&1; status=$$?; \
 	  cat $(CHECKS_LOGS)/manufacturability_report.log; \
 	  if [ $$status -eq 0 ]; then echo "manufacturability_report PASS" >> $(CHECKS_VERDICTS); \
@@ -33,9 +36,16 @@ checks:
 	@# sign-off lists only the SRAM inputs over the Liberty's limits, so every input is timed here against the flow's bound
 	$(call run_check,sram_slew,$(CHECKS_OPENROAD) scripts/check_sram_slew.py $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/max_slew.rpt \
 	  $(SIGNOFF_OUT)/timing/shift/ss_100C_1v60/max_slew.rpt --layout $(CHECK_FINAL_DEF) --spef $(CHECK_SPEF))
+	$(if $(CHECK_SPARES),$(call run_check,spares,$(CHECKS_OPENROAD) scripts/check_spares.py $(CHECK_FINAL_DEF)))
 	@cat $(CHECKS_VERDICTS)
 	@passed=$$(grep -c ' PASS$$' $(CHECKS_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CHECKS_VERDICTS)); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# the same checks on the final layout of the ECO, against its own sign-off run, with the spare check
+checks-eco1:
+	@$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks_eco1 CHECK_FINAL_DEF=$(ECO1_FINAL).def \
+	  CHECK_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
+	  CHECK_REPORTS=$(ECO1)/reports CHECK_SPARES=1
 
 # each check once on a bad input of its own, which it must fail, and on a good one where there is one
 CASES := tests/cases
@@ -60,17 +70,26 @@ checks-cases:
 	$(call run_case,clock_trunk_release_1_0,fail,$(CHECKS_OPENROAD) scripts/check_clock_layers.py $(CASES)/clock_trunk_release_1_0.def)
 	$(call run_case,padding_missing,fail,$(CHECKS_OPENROAD) scripts/check_padding.py $(CASES)/padding_missing.def)
 	$(call run_case,padding_kept,pass,$(CHECKS_OPENROAD) scripts/check_padding.py $(CASES)/padding_kept.def)
+	$(call run_case,spare_far,fail,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_far.def)
+	$(call run_case,spare_untied,fail,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_untied.def)
+	$(call run_case,spare_loaded,fail,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_loaded.def)
+	$(call run_case,spare_padding,fail,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_padding.def)
+	$(call run_case,spare_good,pass,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_good.def)
 	$(call run_case,clock_tree_short,fail,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_short.def "" $(CASES)/clock_tree.sdc)
 	$(call run_case,clock_tree_delayed,pass,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_delayed.def "" $(CASES)/clock_tree.sdc)
 	$(call run_case,scan_chain_enable_low,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_enable_low.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_enable_low)
 	$(call run_case,scan_chain_wrong_clock,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_wrong_clock.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_wrong_clock)
 	$(call run_case,scan_chain_good,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_good.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_good)
+	$(call run_case,scan_chain_off_chain,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_off_chain.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_off_chain)
+	$(call run_case,scan_chain_spare_clocked,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_spare_clocked.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_spare_clocked)
+	$(call run_case,scan_chain_spare,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_spare.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_spare)
 	$(call run_case,abstract_full_box,fail,python3 scripts/check_abstract.py $(CASES)/abstract_full_box.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
 	$(call run_case,abstract_good,pass,python3 scripts/check_abstract.py $(CASES)/abstract_good.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
 	$(call run_case,outline_upright,fail,python3 scripts/outline.py compare $(CASES)/outline_turned.def $(CASES)/outline_upright.rst)
 	$(call run_case,outline_turned,pass,python3 scripts/outline.py compare $(CASES)/outline_turned.def $(CASES)/outline_turned.rst)
 	$(call run_case,sram_slew_release_1_0,fail,python3 scripts/check_sram_slew.py $(CASES)/sram_slew_release_1_0.rpt)
 	$(call run_case,sram_slew_within_bound,pass,python3 scripts/check_sram_slew.py $(CASES)/sram_slew_within_bound.rpt)
+	$(call run_case,base_changed,fail,python3 scripts/check_base.py $(CASES)/padding_kept.def runs/release_1_1.rst)
 	$(call run_case,manufacturability_unrouted,fail,python3 scripts/manufacturability_report.py --start $(CASES)/utilization_good.def \
 	  --final $(CASES)/padding_kept.def --output $(CASES_DIR)/manufacturability.rst --logs $(CASES_DIR)/report --verdicts $(CASES_DIR)/report_verdicts.txt)
 	@passed=$$(grep -c ' PASS$$' $(CASES_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CASES_VERDICTS)); \

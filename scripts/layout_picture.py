@@ -33,19 +33,21 @@ for line in open(globals()["def"]):
         if found:
             placements.append(found.groups())
 
-units_by_prefix = [("u_acs_array", 0xe41a1c), ("u_level_argmin", 0xff7f00), ("u_pointer_store", 0x377eb8),
+units_by_prefix = [("spare_", 0x000000), ("u_acs_array", 0xe41a1c), ("u_level_argmin", 0xff7f00), ("u_pointer_store", 0x377eb8),
                    ("u_traceback", 0x4daf4a), ("u_census", 0x984ea3), ("u_video_input", 0xa65628),
                    ("u_register_ring", 0xf781bf), ("u_", 0x999999)]
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
 layers = {name: layout.layer(index + 1, 0) for index, (name, colour) in enumerate(units_by_prefix)}
+# spares drawn as squares of this size, so that the groups show on a picture of the whole block
+spare_marker = float(globals().get("spare_marker", "0"))
 other = layout.layer(20, 0)
 macro_layer = layout.layer(21, 0)
 die_layer = layout.layer(22, 0)
 top.shapes(die_layer).insert(pya.DPolygon([pya.DPoint(x, y) for x, y in outline]))
 for name, master, x, y, orient in placements:
-    if master not in sizes or "tapvpwrvgnd" in master:
+    if master not in sizes or "tapvpwrvgnd" in master or "__fill_" in master:
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
@@ -54,6 +56,9 @@ for name, master, x, y, orient in placements:
     if master.startswith("sky130_sram"):
         top.shapes(macro_layer).insert(box)
         continue
+    if name.startswith("spare_") and spare_marker:
+        centre = box.center()
+        box = pya.DBox(centre.x - spare_marker / 2, centre.y - spare_marker / 2, centre.x + spare_marker / 2, centre.y + spare_marker / 2)
     layer = other
     for prefix, colour in units_by_prefix:
         if name.startswith(prefix):
