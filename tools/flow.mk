@@ -100,11 +100,11 @@ $(BUILD)/6_1_route.odb: $(BUILD)/route.stamp
 # place-and-route tool's own extraction leaves out the coupling between parallel wires on different layers
 RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 define extraction
-$(BUILD)/%.$(1).spef: $(BUILD)/%.odb flow/extract.tcl flow/settings.tcl
-	THREADS=$(THREADS) LAYOUT=$(BUILD)/$$*.def RULES=$(RC_RULES).$(1).calibre CUT_RESISTANCE=platform SPEF=$$@ \
-	  openroad -exit flow/extract.tcl > $(LOGS)/$$*_$(1)_extraction.log 2>&1 || { tail -20 $(LOGS)/$$*_$(1)_extraction.log; exit 1; }
+$(2)/%.$(1).spef: $(2)/%.odb flow/extract.tcl flow/settings.tcl
+	THREADS=$(THREADS) LAYOUT=$(2)/$$*.def RULES=$(RC_RULES).$(1).calibre CUT_RESISTANCE=platform SPEF=$$@ \
+	  openroad -exit flow/extract.tcl > $(2)/logs/$$*_$(1)_extraction.log 2>&1 || { tail -20 $(2)/logs/$$*_$(1)_extraction.log; exit 1; }
 endef
-$(foreach rc,max nom min,$(eval $(call extraction,$(rc))))
+$(foreach rc,max nom min,$(eval $(call extraction,$(rc),$(BUILD))))
 
 # ECO on the routed layout: repair on extracted parasitics at both corners, root delay set again
 ECO_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/eco.tcl
@@ -124,15 +124,21 @@ $(FINAL).odb: $(BUILD)/6_2_eco.odb flow/final.tcl $(foreach rc,max nom min,$(BUI
 # one timing view per corner, each in a session of its own
 MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 corner_spef = $(FINAL)$(if $(filter ss_%,$(1)),,$(if $(filter tt_%,$(1)),.nom,.min)).spef
-$(FINAL)_%.lib: $(FINAL).odb flow/timing_model.tcl constraints/$(DESIGN)_model.sdc constraints/$(DESIGN)_timing.sdc
-	THREADS=$(THREADS) CORNER=$* STAGE_INPUT=$< MODEL=$@ SPEF=$(call corner_spef,$*) \
-	  $(PNR) -exit flow/timing_model.tcl > $(LOGS)/6_final_$*.log 2>&1 || { tail -30 $(LOGS)/6_final_$*.log; exit 1; }
+define timing_views
+$(1)_%.lib: $(1).odb flow/timing_model.tcl constraints/$(DESIGN)_model.sdc constraints/$(DESIGN)_timing.sdc
+	THREADS=$(THREADS) CORNER=$$* STAGE_INPUT=$$< MODEL=$$@ SPEF=$(1)$$(if $$(filter ss_%,$$*),,$$(if $$(filter tt_%,$$*),.nom,.min)).spef \
+	  $(PNR) -exit flow/timing_model.tcl > $(2)/$$(notdir $(1))_$$*.log 2>&1 || { tail -30 $(2)/$$(notdir $(1))_$$*.log; exit 1; }
+endef
+$(eval $(call timing_views,$(FINAL),$(LOGS)))
 
-# each mode's constraints as read on the final layout, for the hand-off
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL).odb flow/write_sdc.tcl $(SDC_FILES)
-	@mkdir -p $(@D)
-	$(PNR_ENV) FLOW_SDC=$< STAGE_INPUT=$(FINAL).odb SDC_OUTPUT=$@ $(PNR) -exit flow/write_sdc.tcl \
-	  > $(LOGS)/handoff_$*_sdc.log 2>&1 || { tail -30 $(LOGS)/handoff_$*_sdc.log; exit 1; }
+# each mode's constraints as read on a final layout, for its hand-off folder
+define handoff_sdc
+$(2)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(1).odb flow/write_sdc.tcl $(SDC_FILES)
+	@mkdir -p $$(@D)
+	$(PNR_ENV) FLOW_SDC=$$< STAGE_INPUT=$(1).odb SDC_OUTPUT=$$@ $(PNR) -exit flow/write_sdc.tcl \
+	  > $(3)/handoff_$$*_sdc.log 2>&1 || { tail -30 $(3)/handoff_$$*_sdc.log; exit 1; }
+endef
+$(eval $(call handoff_sdc,$(FINAL),$(HANDOFF),$(LOGS)))
 
 # each view against the block's own timing at its corner: first the block, then the view in a wrapper
 $(BUILD)/reports/model_check_%.rpt: $(FINAL)_%.lib flow/model_check.tcl
@@ -147,12 +153,15 @@ $(BUILD)/reports/model_check_%.rpt: $(FINAL)_%.lib flow/model_check.tcl
 
 # the GDS: KLayout puts the kit's cell layouts and the macro's in place of their abstracts
 CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
-$(FINAL).gds: $(FINAL).odb flow/merge_gds.py
-	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL).def -rd out=$@ \
+define layout_gds
+$(1).gds: $(1).odb flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(1).def -rd out=$$@ \
 	  -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  -rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(KIT_LEF)" \
-	  -rd cells="$(CELL_GDS)" > $(LOGS)/6_final_gds.log 2>&1 || { tail -30 $(LOGS)/6_final_gds.log; exit 1; }
-	tail -1 $(LOGS)/6_final_gds.log
+	  -rd cells="$(CELL_GDS)" > $(2)/$$(notdir $(1))_gds.log 2>&1 || { tail -30 $(2)/$$(notdir $(1))_gds.log; exit 1; }
+	tail -1 $(2)/$$(notdir $(1))_gds.log
+endef
+$(eval $(call layout_gds,$(FINAL),$(LOGS)))
 
 # placed timing at the slow corner, ideal clocks, in each mode
 $(BUILD)/timing.stamp: $(BUILD)/4_place.odb FORCE

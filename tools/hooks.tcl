@@ -3,3 +3,8 @@
 proc keep_net_layers {names layers} {
     set_net_routing -layers $layers $names
 }
+
+# global route of the placed design for its congestion map alone, with every route kept on the tracks
+proc congestion_route {report} {
+    global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $report
+}
