@@ -1,2 +1,2 @@
 source flow/setup.tcl
-global_route -allow_congestion -keep_to_tracks -verbose -congestion_report_file $::env(REPORT_FILE)
+congestion_route $::env(REPORT_FILE)
