@@ -8,19 +8,22 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture macro-edge-trial abstract-trial model-check outline worst-paths FORCE
+.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture spare-map macro-edge-trial abstract-trial model-check outline worst-paths FORCE
 FORCE:
 
 include tools/flow.mk
+include tools/eco1.mk
 -include tools/sim.mk
 include scripts/checks.mk
 include scripts/clock_extraction.mk
 
-# hand-off folder for the chip top
+# hand-off folder for the chip top, of a final layout: its stem, its hand-off folder and its log folder
 MODES := func shift
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _pins.csv) \
-    $(foreach corner,$(MODEL_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-    $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+handoff_files = $(addprefix $(2)/$(DESIGN),.gds .lef .v _pins.csv) \
+    $(foreach corner,$(MODEL_CORNERS),$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_$(corner).spef) \
+    $(foreach mode,$(MODES),$(2)/$(DESIGN)_$(mode).sdc)
+HANDOFF_FILES := $(call handoff_files,$(FINAL),$(HANDOFF))
+ECO1_HANDOFF_FILES := $(call handoff_files,$(ECO1_FINAL),$(ECO1_HANDOFF)) $(ECO1_HANDOFF)/$(DESIGN)_spares.csv
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -31,44 +34,48 @@ cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_1_route.odb
 eco: $(BUILD)/6_2_eco.odb
 gds: $(BUILD)/6_final.gds
-handoff: $(HANDOFF_FILES) $(BUILD)/reports/abstract_check.rpt $(BUILD)/reports/outline_check.rpt
+handoff: $(HANDOFF_FILES) $(BUILD)/reports/abstract_check.rpt $(BUILD)/reports/outline_check.rpt \
+    $(ECO1_HANDOFF_FILES) $(ECO1)/reports/abstract_check.rpt $(ECO1)/reports/outline_check.rpt
 
-# hand-off copies
-$(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
-	@mkdir -p $(@D)
-	cp $< $@
+define handoff_views
+$(2)/$(DESIGN).gds: $(1).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(DESIGN)_%.lib: $(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # the netlist and the parasitics come with the final database, with max RC for ss, nominal for tt and min for ff
-$(HANDOFF)/$(DESIGN).v: $(FINAL).odb
-	@mkdir -p $(@D)
-	cp $(FINAL).v $@
+$(2)/$(DESIGN).v: $(1).odb
+	@mkdir -p $$(@D)
+	cp $(1).v $$@
 
-$(HANDOFF)/$(DESIGN)_%.spef: $(FINAL).odb
-	@mkdir -p $(@D)
-	cp $(FINAL)$(if $(filter ss_%,$*),,$(if $(filter tt_%,$*),.nom,.min)).spef $@
+$(2)/$(DESIGN)_%.spef: $(1).odb
+	@mkdir -p $$(@D)
+	cp $(1)$$(if $$(filter ss_%,$$*),,$$(if $$(filter tt_%,$$*),.nom,.min)).spef $$@
 
 # abstract and pin order from the final layout, the antenna data from the full abstract of the final stage
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_pins.csv &: $(FINAL).odb scripts/write_abstract.py scripts/check_common.py flow/settings.tcl
-	@mkdir -p $(@D)
-	openroad -threads $(THREADS) -python -exit scripts/write_abstract.py $(FINAL).def $(FINAL).lef $(HANDOFF)/$(DESIGN).lef \
-	  $(HANDOFF)/$(DESIGN)_pins.csv > $(LOGS)/handoff_abstract.log 2>&1 || { tail -20 $(LOGS)/handoff_abstract.log; exit 1; }
-	grep -E '^(pins by edge|reserved tracks|obstruction rectangles)' $(LOGS)/handoff_abstract.log
+$(2)/$(DESIGN).lef $(2)/$(DESIGN)_pins.csv &: $(1).odb scripts/write_abstract.py scripts/check_common.py flow/settings.tcl
+	@mkdir -p $$(@D)
+	openroad -threads $(THREADS) -python -exit scripts/write_abstract.py $(1).def $(1).lef $(2)/$(DESIGN).lef \
+	  $(2)/$(DESIGN)_pins.csv > $(3)/handoff_abstract.log 2>&1 || { tail -20 $(3)/handoff_abstract.log; exit 1; }
+	grep -E '^(pins by edge|reserved tracks|obstruction rectangles)' $(3)/handoff_abstract.log
 
-$(BUILD)/reports/abstract_check.rpt: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v scripts/check_abstract.py scripts/check_common.py \
+$(4)/abstract_check.rpt: $(2)/$(DESIGN).lef $(2)/$(DESIGN).v scripts/check_abstract.py scripts/check_common.py \
     flow/pins.tcl flow/settings.tcl
-	@mkdir -p $(@D)
-	python3 scripts/check_abstract.py $(HANDOFF)/$(DESIGN).lef $(FINAL).def $(HANDOFF)/$(DESIGN).v > $@.new; status=$$?; \
-	  cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+	@mkdir -p $$(@D)
+	python3 scripts/check_abstract.py $(2)/$(DESIGN).lef $(1).def $(2)/$(DESIGN).v > $$@.new; status=$$$$?; \
+	  cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 
 # the outline in the integration notes against the delivered layout
-$(BUILD)/reports/outline_check.rpt: $(FINAL).odb doc/integration.rst scripts/outline.py scripts/check_common.py
-	@mkdir -p $(@D)
-	python3 scripts/outline.py compare $(FINAL).def doc/integration.rst > $@.new; status=$$?; \
-	  cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+$(4)/outline_check.rpt: $(1).odb doc/integration.rst scripts/outline.py scripts/check_common.py
+	@mkdir -p $$(@D)
+	python3 scripts/outline.py compare $(1).def doc/integration.rst > $$@.new; status=$$$$?; \
+	  cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
+endef
+$(eval $(call handoff_views,$(FINAL),$(HANDOFF),$(LOGS),$(BUILD)/reports))
+$(eval $(call handoff_views,$(ECO1_FINAL),$(ECO1_HANDOFF),$(ECO1_LOGS),$(ECO1)/reports))
 
 # the flow through global placement with its checks, then the proof of its netlist
 ci-flow: global equiv floorplan-check
@@ -91,6 +98,10 @@ early: $(BUILD)/4_place.odb
 
 picture: $(BUILD)/4_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/placed.def -rd png=$(BUILD)/placed.png
+
+# the ECO's final layout with each spare drawn as a 20 um square, for the integration notes
+spare-map: $(ECO1_FINAL).odb
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO1_FINAL).def -rd png=$(ECO1)/spare_map.png -rd spare_marker=20
 
 equiv: $(BUILD)/equiv.stamp
 
@@ -123,11 +134,16 @@ ci:
 	passed=$$(grep -c ' PASS$$' $(CI_OUT)/verdicts.txt); failed=$$(grep -c ' FAIL$$' $(CI_OUT)/verdicts.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# the whole flow from the RTL to the GDS and the hand-off views, ECO included, then sign-off and the own checks
+# the whole flow from the RTL to the GDS and the hand-off views, ECOs included, then sign-off of release 1.1 and of
+# the ECO side by side, and the own checks of both layouts
 SIGNOFF_OUT := build/signoff/full
+ECO1_SIGNOFF_OUT := build/signoff/eco1
 signoff: handoff
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); status=$$?; \
-	  $(MAKE) --no-print-directory checks || status=1; exit $$status
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
+	  signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO1_SIGNOFF_OUT) > $(ECO1_LOGS)/signoff.log 2>&1 & eco=$$!; \
+	  wait $$base; status=$$?; wait $$eco || status=1; tail -3 $(LOGS)/signoff.log $(ECO1_LOGS)/signoff.log; \
+	  $(MAKE) --no-print-directory checks || status=1; \
+	  $(MAKE) --no-print-directory checks-eco1 || status=1; exit $$status
 
 # excerpts of sign-off's timing reports for the run records; RUN_COMMIT names the commit that SIGNOFF_OUT was signed off at
 WORST_PATHS := runs/worst_paths_excerpts.rst
