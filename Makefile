@@ -8,7 +8,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture spare-map macro-edge-trial abstract-trial model-check outline worst-paths FORCE
+.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture spare-map eco1-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
 FORCE:
 
 include tools/flow.mk
@@ -125,6 +125,7 @@ ci:
 	step() { name=$$1; shift; echo "== $$name"; if "$$@" > $(CI_OUT)/$$name.log 2>&1; then echo "$$name PASS" >> $(CI_OUT)/verdicts.txt; \
 	  else echo "$$name FAIL" >> $(CI_OUT)/verdicts.txt; fi; tail -25 $(CI_OUT)/$$name.log; }; \
 	step function signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function; \
+	step eco1_function $(MAKE) --no-print-directory eco1-function; \
 	step four_state $(MAKE) --no-print-directory four-state; \
 	step check_cases $(MAKE) --no-print-directory checks-cases; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
@@ -133,6 +134,10 @@ ci:
 	cat $(CI_OUT)/verdicts.txt; \
 	passed=$$(grep -c ' PASS$$' $(CI_OUT)/verdicts.txt); failed=$$(grep -c ' FAIL$$' $(CI_OUT)/verdicts.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# the function checks of the ECO's patched copy of the RTL and bench
+eco1-function: eco1-source
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco1_function
 
 # the whole flow from the RTL to the GDS and the hand-off views, ECOs included, then sign-off of release 1.1 and of
 # the ECO side by side, and the own checks of both layouts

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15. The last column names the test or run that covers each finding.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, and a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20. The last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,28 @@ The plan was reviewed before any design work, from the requirements and the plan
      - low
      - Figures corrected in the specification's reserved-track section. The reason to turn the macros stands.
      - the specification's reserved-track section, checked against the macro's LEF by the SRAM pin-grid script
+   * - DR-16
+     - The spare scan flip-flops have scan pins but lie on no chain, so the scan-shift check of the final netlist fails with "scan flops on no chain", and release 1.2 cannot pass its own checks.
+     - high
+     - Spare registers are the one exception to full scan. The chain check leaves out scan flip-flops whose clock is tied and whose name starts with ``spare_``, and prints how many it left out. A flop that meets only one of the two conditions still counts.
+     - scan-shift check on the ECO's final netlist, and its cases: a functional flop off its chain and a clocked ``spare_`` flop off its chain (must fail), tied spares beside good chains (must pass)
+   * - DR-17
+     - A later metal-only ECO that uses a spare register or clock gate adds a sink or a gate to the clock tree, which a kept ``clock_tree`` forbids, so about half of each group's area could never be used.
+     - medium
+     - The later ECO keeps ``clock_tree`` with the used spares under ``except`` and a reason, the project's clock-tree check judges insertion and skew, and a used spare register is stitched into its domain's chain by metal (integration notes, Spare cells).
+     - spare check of each group's content; the later ECO's own sign-off run
+   * - DR-18
+     - Every logic cell within 150 um of a group needs far more groups than the 1 to 2% of the cell area first planned.
+     - medium
+     - The group count is derived from the 150 um rule on the placed cells of release 1.1, and the final utilization with the spares is reported beside the starting figure.
+     - spare check of the final layout: the largest distance from a logic cell to the nearest spare of each kind, with a case in which one logic cell stands too far (must fail)
+   * - DR-19
+     - A bench that reads the expected ``REVISION`` from the RTL's package passes with a wrong constant (0x21 for 0x12), and the proof against the patched RTL passes too.
+     - medium
+     - The interface gives 0x0012, and the bench checks the answer against that figure typed into the bench.
+     - the ring run, and sign-off's fault run of the ECO's configuration with the constant patched to 0x21 (must fail the bench)
+   * - DR-20
+     - The bench already has the twelve runs that sign-off allows, so a new ``REVISION`` run fails the design check, and the bench, gate simulation, coverage and mutants with it.
+     - medium
+     - The ``REVISION`` cases extend existing runs: the ring run reads and writes 0x04, 0x05, 0x06 and 0xFF, the resets run reads 0x05 in the first accepted ring cycle after each ring reset, and the random runs draw addresses up to 0x07.
+     - design and bench checks of the ECO's sign-off configuration

@@ -1,7 +1,7 @@
 Kidwelly-SDE integration notes
 ==============================
 
-``kidwelly_sde`` is delivered as one hard block for the chip top: the routed layout (GDS), its LEF abstract, a Liberty timing view for each corner, the final netlist, its parasitics (SPEF), the constraints of both modes and the pin order. ``make handoff`` writes them into ``build/kidwelly_sde/handoff``, as listed under Hand-off files. Every timing figure on a macro path rests on the SRAM's typical-only view and is an estimate.
+``kidwelly_sde`` is delivered as one hard block for the chip top: the routed layout (GDS), its LEF abstract, a Liberty timing view for each corner, the final netlist, its parasitics (SPEF), the constraints of both modes and the pin order. ``make handoff`` writes them into ``build/kidwelly_sde/handoff`` for release 1.1 and into ``build/kidwelly_sde_eco1/handoff`` for release 1.2, the layout of release 1.1 with the ECO eco1, as listed under Hand-off files. Release 1.2 has the same outline, pins, clocks, port budgets and power grid, and adds the revision register and the spare groups. Every timing figure on a macro path rests on the SRAM's typical-only view and is an estimate.
 
 Outline and pins
 ----------------
@@ -375,6 +375,21 @@ VDD and VSS come in on the met5 straps. The static IR drop of the block is limit
 
 The analysis takes every met5 strap as an ideal source, so the drop covers only the block's grid below met5. The rest of the 2.5%, at least 2.18% or about 39 mV per rail in that run, is the chip's budget for its own grid and the block's straps up to the bumps.
 
+Revision register
+-----------------
+
+From release 1.2 the ring register ``REVISION`` at address 0x05 reads 0x0012 (Interface, Registers), so software can tell the block's release. Its eight bits come from eight tie cells, ``u_register_ring.u_revision_tie.g_bit[i].u_cell``, each bit's net ``u_register_ring.revision[i]`` on the cell's ``HI`` output for a 1 and on ``LO`` for a 0. A later release changes a bit by moving that one via and wire from one output to the other, a change of metal alone.
+
+Spare cells
+-----------
+
+The layout of release 1.2 carries 133 spare groups in the gaps of the rows, so that every logic cell has a spare of every kind within 150 um (specification, Spare cells). Each group holds an inverter, a buffer, two-input NAND, NOR, AND, OR and XOR gates, a 2:1 mux, an AOI21, an OAI21, a scan flip-flop without reset, one with reset, a clock gate and a tie cell. ``kidwelly_sde_spares.csv`` in the hand-off folder lists every spare with its group, kind, cell and place. The picture below shows each spare as a 20 um black square on the final layout (``make spare-map``).
+
+.. image:: spare_map.png
+   :width: 100%
+
+Every spare input is on the group's tie net ``spare_GGG_low`` and every output is open. A metal-only ECO uses a spare by cutting its inputs from that net and wiring them and its output to the logic, on the metal and via layers alone. It starts from the final database of release 1.2, stacks its patch on those of eco1, and keeps ``base_layers`` in its ``[frozen]`` table, so that only metal and via layers may differ. A spare register or clock gate that it uses becomes a sink or a gate of the clock tree: that ECO keeps ``clock_tree`` with the used spares under ``except`` and the reason, and the project's clock-tree check judges insertion and skew. A used spare register is stitched into the chain of its clock domain by metal, since the scan check leaves out only spare flip-flops whose clock is still tied.
+
 Hand-off files
 --------------
 
@@ -416,6 +431,9 @@ The timing views leave the input drivers to the chip top. The constraints of eac
    * - ``kidwelly_sde_ff_n40C_1v95.spef``
      - parasitics at minimum RC
      - ff_n40C_1v95
+   * - ``kidwelly_sde_spares.csv``
+     - release 1.2 only: every spare with its group, kind, cell, place in um and orientation
+     - all
    * - ``kidwelly_sde_func.sdc``
      - constraints of mode ``func``
      - all

@@ -215,8 +215,13 @@ Registers
      - 7:0
      - 0
      - read, write 1 to clear
+   * - 0x05
+     - ``REVISION``
+     - 7:4 major, 3:0 minor
+     - 0x0012
+     - read only
 
-Unused data bits read 0 and are ignored on writes. An address above 0x04 reads 0, and a write to it changes nothing and is answered with 0. A write of ``LINE_LENGTH`` outside 1 to 960 is refused, sets ``length_refused`` and is answered with the unchanged value.
+Unused data bits read 0 and are ignored on writes. ``REVISION`` gives the release of the block, 0x0012 for release 1.2, with bits 15:8 zero. A write to it changes nothing, starts no settings push and is answered with the value. An address above 0x05 reads 0, and a write to it changes nothing and is answered with 0. Release 1.1 has no ``REVISION`` and answers 0x05 as an unused address. A write of ``LINE_LENGTH`` outside 1 to 960 is refused, sets ``length_refused`` and is answered with the unchanged value.
 
 .. list-table::
    :header-rows: 1

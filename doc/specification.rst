@@ -468,3 +468,95 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit a419a25 with ``DISPARITY_LEVELS`` at 64. At that size synthesis gives about 28,000 cells, below the planned 35,000 at every accepted level count, so 64 is the value nearest the plan. The outline that 45% starting utilization gives for this netlist is a bounding box of 3,910.0 x 2,442.6 um with a notch of 2,080.1 x 1,147.8 um, a core of 7,162,765 um2 and a die of 9,685,369 um2 (Floorplan). Turning the SRAMs later shortened the bottom strip, which moved the notch to 1,731.4 x 1,379.0 um with the same box and die and a core of 7,162,685 um2. Later changes are made as ECOs on the frozen design.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a revision register and spare logic to the routed layout of release 1.1 as the ECO eco1. Every cell of release 1.1 keeps its place, the clock tree and the pins are unchanged, and no port is added. The RTL, bench and scripts of release 1.1 stay as they are, so that make still rebuilds its layout, and the changes to the RTL, bench and model are patches in ``eco/eco1/`` that make applies to a copy.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` at ring address 0x05 reads 0x0012, bits 7:4 the major and bits 3:0 the minor release (Interface, Registers). Each of its eight bits comes from its own ``sky130_fd_sc_hd__conb_1`` in the wrapper ``revision_tie``, which synthesis keeps, so the value is not folded into the read logic. A bit's net is on the tie cell's ``HI`` output for a 1 and on ``LO`` for a 0, so a later release changes a bit by moving that one connection in metal. The RTL carries the value as the package constant ``REVISION``.
+
+In the layout the register is a read path only: the request decode of the RTL (a request to this node with address 0x05) and, for each of the eight low answer bits, an ``a21o`` that ORs the revision bit into the next state of the first data byte of the ring pipeline (``first_data``). The old next state is 0 for address 0x05, so the other addresses answer as before. The decode takes eight gates, the read 8 ``a21o`` cells and the value 8 tie cells, 24 cells in all, placed beside the ring's pipeline registers.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stand in groups in the gaps of the rows of release 1.1. A group holds one cell of each kind below and its own tie cell. The drive of each kind is the commonest drive of its function in the netlist of release 1.1. The netlist has one 2:1 mux of each of three drives, so the spare mux takes the smallest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Area (um2)
+     - Cells of the function in release 1.1, at this drive
+   * - inverter
+     - ``inv_1``
+     - 3.75
+     - 6,778, 3,118
+   * - buffer
+     - ``buf_2``
+     - 5.00
+     - 3,475, 1,646
+   * - two-input NAND
+     - ``nand2_1``
+     - 3.75
+     - 2,801, 2,656
+   * - two-input NOR
+     - ``nor2_1``
+     - 3.75
+     - 2,002, 1,769
+   * - two-input AND
+     - ``and2_0``
+     - 6.26
+     - 380, 163
+   * - two-input OR
+     - ``or2_0``
+     - 6.26
+     - 103, 44
+   * - two-input XOR
+     - ``xor2_1``
+     - 8.76
+     - 908, 862
+   * - 2:1 mux
+     - ``mux2_1``
+     - 11.26
+     - 3, 1
+   * - AOI21
+     - ``a21oi_1``
+     - 5.00
+     - 1,057, 952
+   * - OAI21
+     - ``o21ai_0``
+     - 5.00
+     - 1,819, 1,068
+   * - scan flip-flop without reset
+     - ``sdfxtp_1``
+     - 26.28
+     - 4,788, 3,776
+   * - scan flip-flop with reset
+     - ``sdfrtp_1``
+     - 31.28
+     - 270, 254
+   * - clock gate
+     - ``sdlclkp_4``
+     - 22.52
+     - 22, 12
+   * - tie
+     - ``conb_1``
+     - 3.75
+     - 52, 52
+
+A group takes 142.6 um2. Every input of a spare is on the ``LO`` output of its group's tie cell, which keeps every output still: a register's clock is low, the reset of the flip-flop with reset is held, and the clock gate's clock and enable are low. Every output is open. The spares are in no scan chain, keep the padding rule like every other cell (the flip-flop with reset and the tie cell keep a free site on each side), and are marked so that no repair moves, sizes or removes them. Their instance names are ``spare_GGG_KIND`` (for example ``spare_017_flop_reset``), and the group's tie net is ``spare_GGG_low``.
+
+Every logic cell must have a spare of every kind within 150 um, Manhattan distance between cell centres. The groups are found on the placed cells of release 1.1: the logic cells are counted in 10 um bins, and groups are chosen one at a time, each where it covers the most bins not yet covered within 130 um, among the bins that hold free sites. The 20 um held back leaves room for the spread of a group's cells around its centre. Each group's cells are then placed on the free sites nearest its centre, largest first, and a further group is placed at any logic cell that is still farther than 150 um from a spare of some kind. On release 1.1 this gives 130 groups and 3 further ones, 133 groups of 1,862 cells and 18,971 um2, which is 5.1% of the standard-cell area. The estimate of about 80 groups counted the main logic regions only. The buffers that stand beside every SRAM input since release 1.1, along all the macros' edges, and the port buffers along the die's edges need groups of their own.
+
+The change on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Make rebuilds the final layout of release 1.1 and stops unless its DEF has the SHA-256 that the run record of release 1.1 gives. The ECO then removes the fill under the spare groups, places them at the planned sites, places the revision cells beside the cells that they connect, with every cell of release 1.1 locked, and connects the new nets. Nets of release 1.1 that gain a pin lose their wires. Global and detailed routing then run incrementally, with the clock trunk nets on their met3 to met4 range and the reserved-track obstruction of the floorplan in place, and the rows are filled again. Repair runs on the extracted parasitics of that layout at both corners. It fixes slew, capacitance and fanout, and setup or hold only where they fail, and never sets the root delay again, which belongs to the frozen clock tree.
+
+No cell of release 1.1 moves, because every one of them is locked while the revision cells are legalized, the spares take only sites that fill held, and repair may add or size only new cells. The timing, clock tree and pin places of release 1.1 therefore carry over, and only the nets that gain a pin and the neighbours that the router moves aside are routed again. The core_clk insertion delay moves by a few picoseconds where the router reroutes clock nets beside the new cells, and the project's clock-tree check judges it on the ECO's own extraction.

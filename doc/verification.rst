@@ -36,9 +36,20 @@ The push that follows a core reset cannot reach the pending copy early. Ready ri
 
 The fourth ``random`` run sets the core clock to 14.2 ns. The settings handshake does not depend on the ratio of the two clocks, but at the functional period the core always captures a push within one ring period of the request. Only a core period above a third of the ring period shows whether the transfer register holds still while the request is high.
 
+Release 1.2
+~~~~~~~~~~~
+
+The ECO eco1 patches the bench and the model as it patches the RTL, and sign-off's function checks of its configuration run on the patched copy. The twelve runs stay twelve, and the ``REVISION`` cases extend three of them. The bench checks every answer to address 0x05 against 0x0012, the figure of the interface typed into the bench, as well as against the model, since the model takes the value from the RTL's package and would follow a wrong constant. Answers to addresses above 0x05 are checked against 0 in the same way.
+
+* ``ring`` writes 0x04, 0x05, 0x06, 0x07, 0x80 and 0xFF, reads 0x00 to 0x07 and 0xFF, and checks that no register changed. A push cannot be seen at the ports, so the run times a status clear written right behind a write to 0x05, 0x06 or 0xFF: a read one ring cycle later must show the bit already cleared, as it does after idle, while behind a ``PENALTY_LEFT`` write, whose push holds the clear back, it must still show the bit set.
+* ``resets`` reads 0x05 with its header on the first accepted edge after each of the three ring resets, and once after a core reset alone.
+* ``random`` draws addresses from 0x00 to 0x07.
+
+On the patched copy sign-off's bench, coverage (100% of lines, 99.1% of branches), gate simulation and mutants (29 of 30, and 20 of 20 in control logic) passed. The release 1.1 bench fails the patched RTL in the ``ring`` run and the four ``random`` runs. With the package constant set to 0x21 the bench fails in ``ring``, ``resets`` and the four ``random`` runs, every error being the typed check (``REVISION answered 0021, expected 0012``). Sign-off's fault run of the ECO's configuration plants that constant and requires the bench to fail. The push check depends on the handshake's timing rather than on a bound of the interface, with a margin of about one ring edge on each side, and a push started by a read of 0x05 is not seen.
+
 The four-state simulation runs the RTL from unknown state and checks that no control output (``disp_valid``, ``disp_frame_start``, ``disp_line_start``, ``ring_out_valid``, ``ring_out_start``) is unknown after reset. It was seen to fail on a copy whose ``ring_out_valid`` was left undriven.
 
-Two mutants of the sign-off draw cannot be seen at the ports. A ``pointer_valid`` of ``acs_array`` without its reset keeps its value only up to the first clock edge inside the core reset, which loads 0 from flags that are themselves reset. In that time the pointer store's write strobe and the argmin's last flag are held low by their own resets, and the next line sets the write address and data again before its first write. A push started by a ring read carries the values that the last push already carried. It can only delay a later write by one handshake, as a write that follows another write is delayed, so the write still arrives within about 8 ring cycles, well inside the 20 that the interface allows.
+Two mutants of the sign-off draw cannot be seen at the ports. A ``pointer_valid`` of ``acs_array`` without its reset keeps its value only up to the first clock edge inside the core reset, which loads 0 from flags that are themselves reset. In that time the pointer store's write strobe and the argmin's last flag are held low by their own resets, and the next line sets the write address and data again before its first write. A push started by a ring read carries the values that the last push already carried. It can only delay a later write by one handshake, as a write that follows another write is delayed, so the write still arrives within about 8 ring cycles, well inside the 20 that the interface allows. The push check of the release 1.2 bench sees that delay behind a status clear, so the patched bench catches this mutant.
 
 Own checks
 ----------
@@ -67,14 +78,20 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - mean 3.5 ns within 0.1 ns, skew at most 0.6 ns
      - a clock driven by one buffer
    * - scan shift
-     - every chain shifts a pattern through in exactly its length
-     - a flop with its scan enable tied low, a flop on the wrong clock
+     - every chain shifts a pattern through in exactly its length, and every scan flop is on a chain but spare flip-flops with a tied clock
+     - a flop with its scan enable tied low, a flop on the wrong clock, a functional flop off its chain, a ``spare_`` flop with a real clock off its chain
    * - manufacturability report
      - every figure measured
      - an unrouted design
    * - SRAM input slew
      - every SRAM input pin within the bound of the flow settings (0.3 ns) at ss_100C_1v60, in sign-off's reports of both modes and timed on the final layout
      - the release 1.0 report, with ``addr0[5]`` of ``u_pointer_store.g_column_3.u_bank_a_3.u_macro`` at 0.995 ns
+   * - spare groups (release 1.2)
+     - a spare of every kind within 150 um of every logic cell, every spare input on its group's tie net, no load on a spare output, no spare on a chain, padding kept
+     - a logic cell 150 um from every spare of one kind, a spare input on a logic net, a spare output driving a gate, a spare flip-flop abutting its neighbour
+   * - rebuilt base of the ECO
+     - the final DEF of release 1.1, rebuilt, has the SHA-256 of the run record of release 1.1
+     - any other DEF
    * - hand-off abstract
      - no obstruction or pin in the notch, every port at the die edge on the layer and inset of the pin placement, size and outline equal to the die, supply pins on met5 and no met5 obstruction, met1 to met4 obstructed over at least 99% of the L (on met4, away from the reserved tracks)
      - an obstruction over the whole bounding box
@@ -94,6 +111,8 @@ Each check prints its figures, exits non-zero when its target is missed or its i
 ``make checks`` runs the first eight checks of the table on the final layout and sign-off's output. With the final utilization and the netlist written for the scan check it records ten verdicts, and all ten passed in the sign-off run of commit 7e73d31.
 
 The clock-layer check joins the met1 and met2 wires of every clock net above the leaf level into connected pieces, reports their count, total length and the longest, and fails any piece longer than 10 um, because such a net may use met1 and met2 only to reach its pins. It keeps the share of at least 95% of the trunk on met3 and met4 as a limit as well, as the requirement states it. Its bad inputs are a trunk routed on met2 (``tests/cases/clock_trunk_met2.def``) and a cut of the release 1.0 layout made by ``scripts/cut_clock_case.py`` (``tests/cases/clock_trunk_release_1_0.def``), which fails with the 456.7 um piece of ``clknet_leaf_3_core_clk``. In the sign-off run of commit 7e73d31 the trunk has 324 um of pin access on met1 and met2 in 1,063 pieces, the longest 2.47 um, and 99.48% of it lies on met3 and met4.
+
+``make checks-eco1`` runs the same checks on the final layout of the ECO eco1 and its own sign-off output, and the spare check with them. The spare check measures, for each kind, the largest Manhattan distance from a logic cell to the nearest spare of that kind, and reports the group count, the spare area and its share of the standard-cell area. The scan check leaves out a scan flip-flop only when its name starts with ``spare_`` and its clock is tied, and prints how many it left out. The base check runs before the ECO's first stage and stops the ECO when the rebuilt layout of release 1.1 differs from the recorded one.
 
 The scan shift check follows buffers, inverters and delay cells between two flops of a chain. On the first layout with turned SRAMs, hold repair put a ``clkdlybuf4s50_1`` on chain 5, which the check did not yet follow, and it stopped as unable to run. It follows that cell now.
 

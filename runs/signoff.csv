@@ -14,3 +14,18 @@ kidwelly_sde,setup_slack_ns,1.05527
 kidwelly_sde,synth_cells,27992
 kidwelly_sde,timed_endpoints,22132
 kidwelly_sde,wire_length_um,2.81931e+06
+kidwelly_sde_eco1,bench_cycles_per_column,1
+kidwelly_sde_eco1,bench_output_latency,46
+kidwelly_sde_eco1,cell_area_um2,392740
+kidwelly_sde_eco1,core_area_um2,9.55041e+06
+kidwelly_sde_eco1,die_area_um2,9.68537e+06
+kidwelly_sde_eco1,excepted_endpoints,788
+kidwelly_sde_eco1,exceptions,14
+kidwelly_sde_eco1,hold_slack_ns,0.080403
+kidwelly_sde_eco1,max_delays_ns,12
+kidwelly_sde_eco1,period_ns,12.345
+kidwelly_sde_eco1,power_mw,168.014
+kidwelly_sde_eco1,setup_slack_ns,1.05261
+kidwelly_sde_eco1,synth_cells,27563
+kidwelly_sde_eco1,timed_endpoints,22132
+kidwelly_sde_eco1,wire_length_um,2.83349e+06
