@@ -559,4 +559,4 @@ The change on the routed layout
 
 Make rebuilds the final layout of release 1.1 and stops unless its DEF has the SHA-256 that the run record of release 1.1 gives. The ECO then removes the fill under the spare groups, places them at the planned sites, places the revision cells beside the cells that they connect, with every cell of release 1.1 locked, and connects the new nets. Nets of release 1.1 that gain a pin lose their wires. Global and detailed routing then run incrementally, with the clock trunk nets on their met3 to met4 range and the reserved-track obstruction of the floorplan in place, and the rows are filled again. Repair runs on the extracted parasitics of that layout at both corners. It fixes slew, capacitance and fanout, and setup or hold only where they fail, and never sets the root delay again, which belongs to the frozen clock tree.
 
-No cell of release 1.1 moves, because every one of them is locked while the revision cells are legalized, the spares take only sites that fill held, and repair may add or size only new cells. The timing, clock tree and pin places of release 1.1 therefore carry over, and only the nets that gain a pin and the neighbours that the router moves aside are routed again. The core_clk insertion delay moves by a few picoseconds where the router reroutes clock nets beside the new cells, and the project's clock-tree check judges it on the ECO's own extraction.
+No cell of release 1.1 moves, because every one of them is locked while the revision cells are legalized, the spares take only sites that fill held, and repair adds cells but moves none. The timing, clock tree and pin places of release 1.1 therefore carry over, and only the nets that gain a pin and the neighbours that the router moves aside are routed again. The core_clk insertion delay moves by a few picoseconds where the router reroutes clock nets beside the new cells, and the project's clock-tree check judges it on the ECO's own extraction.
