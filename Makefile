@@ -143,7 +143,7 @@ eco1-function: eco1-source
 # the ECO side by side, and the own checks of both layouts
 SIGNOFF_OUT := build/signoff/full
 ECO1_SIGNOFF_OUT := build/signoff/eco1
-signoff: handoff
+signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
 	  signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO1_SIGNOFF_OUT) > $(ECO1_LOGS)/signoff.log 2>&1 & eco=$$!; \
 	  wait $$base; status=$$?; wait $$eco || status=1; tail -3 $(LOGS)/signoff.log $(ECO1_LOGS)/signoff.log; \
