@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of release 1.1 with the ECO eco1, which adds the revision register and 133 spare groups and moves, resizes or removes no cell of release 1.1 (specification, Release 1.2). Release 1.2 is commit 4819bc5 (tag ``release-1.2``). ``make signoff`` from a clean clone with an empty build folder rebuilt release 1.1, checked it against its recorded checksum, ran the ECO, and signed off both configurations: ``SIGNOFF PASS`` for release 1.1 and for the ECO, and every own check of both layouts passed. ``signoff run signoff/kidwelly_sde_eco1.toml --release`` gave ``SIGNOFF PASS`` on the same build (run record Release 1.2).
+
+* Revision register. ``REVISION`` at address 0x05 reads 0x0012 (interface, Registers). Each bit comes from its own tie cell, so a later release changes it in metal. The bench checks the answer against the interface's figure, and fails with the constant at 0x21.
+* Spare groups. 133 groups of 14 cells (inverter, buffer, NAND2, NOR2, AND2, OR2, XOR2, MUX2, AOI21, OAI21, scan flip-flops with and without reset, clock gate and tie), every input tied low, every output open, placed in the gaps of the rows so that every logic cell has a spare of every kind within 150 um. The hand-off lists every spare with its kind and place (integration notes, Spare cells).
+* ECO method. Make rebuilds release 1.1 and stops unless its final DEF has the recorded SHA-256, then edits, routes and repairs the layout incrementally (run record ECO eco1). The ECO has its own sign-off configuration, ``signoff/kidwelly_sde_eco1.toml``, with the locked limits, a ``[frozen]`` table against the rebuilt layout and the goals of no cell moved or removed.
+* Checks. The spare check and the base check are new, and the scan check leaves out spare flip-flops whose clock is tied.
+* Flow comments. The power grid script states where the met4 straps stand (centred 1.5 um right of a reserved track), and the congestion map's router-only option moved into the tool hooks. Release 1.1's layout is unchanged by both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - placed cells (taps and fill left out)
+     - 37,665
+     - 39,552
+   * - standard-cell area, taps included
+     - 373,613 um2
+     - 392,740 um2
+   * - final utilization (starting 44.984%)
+     - 45.894%
+     - 46.161%
+   * - setup slack, ss_100C_1v60
+     - +1.055 ns
+     - +1.053 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.081 ns
+     - +0.080 ns
+   * - ``core_clk`` insertion and skew on sign-off's SPEF
+     - 3.580 ns, 0.486 ns
+     - 3.583 ns, 0.488 ns
+   * - power
+     - 167.98 mW
+     - 168.01 mW
+   * - spare groups, cells and area
+     - none
+     - 133, 1,862, 18,971 um2 (5.1%)
+   * - largest distance to the nearest spare of a kind
+     - none
+     - 149.98 um (scan flip-flop without reset)
+   * - frozen check: cells added, moved, removed, resized
+     -
+     - 1,887, 0, 0, 0
+   * - frozen check: nets rerouted
+     -
+     - 851
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 20 of 20
+   * - own checks passed
+     - 10 of 10
+     - 10 of 10 on release 1.1 and 11 of 11 on release 1.2
+
+The 1,887 added cells are the 1,862 spares, the 24 cells of the revision register and one buffer that repair added on the decode's ``nor3_1`` output. The frozen check counts 851 nets as rerouted. Of the nets of release 1.1, 31 gained a pin and were routed again, and the others were moved aside by the detailed router around the new cells' pins, 32 clock nets among them, which moved the ``core_clk`` insertion by 3 ps.
+
+Open items of release 1.2:
+
+* The spare groups take 5.1% of the standard-cell area, above the estimate of 3 to 4%, because the buffers beside the SRAM inputs and the ports need groups of their own along every macro edge and the die's edges (run record ECO eco1).
+* The ``core_clk`` insertion of 3.583 ns lies 0.017 ns inside its limit.
+* The frozen check lists the spare flip-flops and clock gates as added clock-tree cells although their clocks are tied low. They stand under ``except`` with that reason.
+* The other open items of release 1.1 stand.
+
 Release 1.1
 -----------
 

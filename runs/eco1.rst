@@ -64,3 +64,18 @@ Sign-off
 The first sign-off run stopped at reading the final netlist: each new net had the name of the cell that drives it, which Verilog does not allow. The nets are now named ``revision_*``. The frozen check then listed the 399 spare flip-flops and clock gates as added to the clock tree, although their clock pins are on their group's tie net. They stand under ``except`` in the ECO's configuration with that reason, and the project's clock-tree check judges insertion and skew. The fill cells that gave way to new cells are not counted as changes by the frozen check, so no fill cell is listed.
 
 The figures of the final layout are those of Release 1.2 (run record Release 1.2).
+
+Base check
+----------
+
+Make stops before the ECO's first stage when the rebuilt layout of release 1.1 differs from the recorded one. It was run once on a copy of the final DEF with one fill cell moved by a site, given to the ECO's rules as its base:
+
+.. code-block:: text
+
+   FIGURE base_def_sha256 56547b66ddd391e4fed4b0a2dd86137f2039c7bdfa0edb712915399aaa5a0092
+   FIGURE base_def_sha256_recorded f89a452f77c00b5daa1b33c953b4e3b731fa74b2f0cddb98ef352deffd768ff8
+   MISS base: /tmp/basedemo/6_final.def is not the recorded final layout of runs/release_1_1.rst
+   CHECK base FAIL
+   make: *** [tools/eco1.mk:36: /tmp/basedemo/eco1/reports/base_check.rpt] Error 1
+
+No plan, edit or later stage ran. The check's case in ``make checks-cases`` gives it another DEF as well.

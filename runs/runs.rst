@@ -266,3 +266,23 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Release 1.1
+   * - ECO eco1 trials: spare plan radius, revision decode placement, repair only where timing fails
+     - 4d2491d
+     - GDS, sign-off without function checks
+     - +1.053
+     - 0
+     - +0.080 (ff)
+     - 0
+     - 0
+     -
+     - ECO eco1
+   * - release 1.2, clean clone, make signoff of both configurations, --release
+     - 4819bc5
+     - GDS, sign-off
+     - +1.053
+     - 0
+     - +0.080 (ff)
+     - 0
+     - 0
+     -
+     - Release 1.2
