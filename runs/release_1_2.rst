@@ -15,6 +15,8 @@ Release 1.2 is commit 4819bc5. It was cloned into an empty folder with an empty 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS kidwelly_sde_eco1: 31 passed; not applicable: lock, rebuilt, levels
 
+A first clean-clone run of commit a831fbf had built every stage and signed off release 1.1, but the ECO's configuration stopped on every check with ``there is no file build/kidwelly_sde_eco1/design.json``, because ``make signoff`` built the hand-off folders and not the patched copy and its synthesis, which that configuration reads. The working tree had them from earlier runs. Commit 4819bc5 adds both to the prerequisites of ``make signoff``, and the release run above started again from an empty build folder.
+
 The own checks passed on both layouts, 10 of 10 on release 1.1 and 11 of 11 on release 1.2 with the spare check.
 
 .. list-table::
