@@ -13,22 +13,25 @@ BASE_RECORD := runs/release_1_1.rst
 eco1: $(ECO1_FINAL).gds
 eco1-source: $(ECO1)/design.json
 
-# the patched copy of the RTL, the bench and the model, and its description with paths from the project's root
-$(ECO1)/source.stamp: FORCE
-	$(call stamp,$(ECO1_PATCHES) eco/eco1/source_design.py design.json rtl/files.f $(RTL_FILES) tb/kidwelly_sde_tb.sv \
+# the patched copy of the RTL, the bench and the model in an ECO's folder, with its description naming paths from the
+# project's root, and that copy synthesized as release 1.1 was, for the proof of the final netlist
+define patched_copy
+$(1)/source.stamp: FORCE
+	$$(call stamp,$(2) eco/eco1/source_design.py design.json rtl/files.f $$(RTL_FILES) tb/kidwelly_sde_tb.sv \
 	  tb/four_state_tb.sv model/kidwelly_sde_model.sv,source)
-$(ECO1)/design.json: $(ECO1)/source.stamp
-	rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE) $(ECO1_LOGS)
-	cp -r rtl tb model design.json $(ECO1_SOURCE)/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SOURCE) < $$patch || exit 1; done
-	python3 eco/eco1/source_design.py $(ECO1_SOURCE)/design.json $(ECO1_SOURCE) > $@.new && mv $@.new $@
+$(1)/design.json: $(1)/source.stamp
+	rm -rf $(1)/source && mkdir -p $(1)/source $(1)/logs
+	cp -r rtl tb model design.json $(1)/source/
+	for patch in $(2); do patch -s -p1 -d $(1)/source < $$$$patch || exit 1; done
+	python3 eco/eco1/source_design.py $(1)/source/design.json $(1)/source > $$@.new && mv $$@.new $$@
 
-# the patched RTL synthesized as release 1.1 was, for the proof of the final netlist
-$(ECO1)/1_synth.v: $(ECO1)/design.json tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(KIT_LIB) $(KIT_LEF)
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $< > $(ECO1)/rtl_files.txt
-	THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_PERIOD="$(SYNTH_PERIOD)" \
-	  $(SYNTH) tools/synth.tcl $(DESIGN) $(ECO1)/rtl_files.txt $(FLOW_SDC) $(ECO1) > $(ECO1_LOGS)/1_synth.log 2>&1 \
-	  || { tail -30 $(ECO1_LOGS)/1_synth.log; exit 1; }
+$(1)/1_synth.v: $(1)/design.json tools/synth.tcl flow/settings.tcl $$(SDC_FILES) $$(KIT_LIB) $$(KIT_LEF)
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $$< > $(1)/rtl_files.txt
+	THREADS=$$(THREADS) DONT_USE_CELLS="$$(DONT_USE_CELLS)" SYNTH_PARAMETERS="$$(SYNTH_PARAMETERS)" SYNTH_GOAL=$$(SYNTH_GOAL) SYNTH_PERIOD="$$(SYNTH_PERIOD)" \
+	  $$(SYNTH) tools/synth.tcl $$(DESIGN) $(1)/rtl_files.txt $$(FLOW_SDC) $(1) > $(1)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(1)/logs/1_synth.log; exit 1; }
+endef
+$(eval $(call patched_copy,$(ECO1),$(ECO1_PATCHES)))
 
 # the rebuilt release 1.1 layout against its recorded checksum, before any edit
 $(ECO1)/reports/base_check.rpt: $(FINAL).odb $(BASE_RECORD) scripts/check_base.py
