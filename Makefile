@@ -8,11 +8,12 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture spare-map eco1-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
+.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture spare-map eco1-function eco2-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
 FORCE:
 
 include tools/flow.mk
 include tools/eco1.mk
+include tools/eco2.mk
 -include tools/sim.mk
 include scripts/checks.mk
 include scripts/clock_extraction.mk
@@ -24,6 +25,8 @@ handoff_files = $(addprefix $(2)/$(DESIGN),.gds .lef .v _pins.csv) \
     $(foreach mode,$(MODES),$(2)/$(DESIGN)_$(mode).sdc)
 HANDOFF_FILES := $(call handoff_files,$(FINAL),$(HANDOFF))
 ECO1_HANDOFF_FILES := $(call handoff_files,$(ECO1_FINAL),$(ECO1_HANDOFF)) $(ECO1_HANDOFF)/$(DESIGN)_spares.csv
+ECO2_HANDOFF_FILES := $(call handoff_files,$(ECO2_FINAL),$(ECO2_HANDOFF)) $(ECO2_HANDOFF)/$(DESIGN)_spares.csv \
+    $(ECO2_HANDOFF)/$(DESIGN)_mask_changes.rst
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -35,7 +38,8 @@ route: $(BUILD)/6_1_route.odb
 eco: $(BUILD)/6_2_eco.odb
 gds: $(BUILD)/6_final.gds
 handoff: $(HANDOFF_FILES) $(BUILD)/reports/abstract_check.rpt $(BUILD)/reports/outline_check.rpt \
-    $(ECO1_HANDOFF_FILES) $(ECO1)/reports/abstract_check.rpt $(ECO1)/reports/outline_check.rpt
+    $(ECO1_HANDOFF_FILES) $(ECO1)/reports/abstract_check.rpt $(ECO1)/reports/outline_check.rpt \
+    $(ECO2_HANDOFF_FILES) $(ECO2)/reports/abstract_check.rpt $(ECO2)/reports/outline_check.rpt
 
 define handoff_views
 $(2)/$(DESIGN).gds: $(1).gds
@@ -76,6 +80,7 @@ $(4)/outline_check.rpt: $(1).odb doc/integration.rst scripts/outline.py scripts/
 endef
 $(eval $(call handoff_views,$(FINAL),$(HANDOFF),$(LOGS),$(BUILD)/reports))
 $(eval $(call handoff_views,$(ECO1_FINAL),$(ECO1_HANDOFF),$(ECO1_LOGS),$(ECO1)/reports))
+$(eval $(call handoff_views,$(ECO2_FINAL),$(ECO2_HANDOFF),$(ECO2_LOGS),$(ECO2)/reports))
 
 # the flow through global placement with its checks, then the proof of its netlist
 ci-flow: global equiv floorplan-check
@@ -126,6 +131,7 @@ ci:
 	  else echo "$$name FAIL" >> $(CI_OUT)/verdicts.txt; fi; tail -25 $(CI_OUT)/$$name.log; }; \
 	step function signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function; \
 	step eco1_function $(MAKE) --no-print-directory eco1-function; \
+	step eco2_function $(MAKE) --no-print-directory eco2-function; \
 	step four_state $(MAKE) --no-print-directory four-state; \
 	step check_cases $(MAKE) --no-print-directory checks-cases; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
@@ -135,20 +141,27 @@ ci:
 	passed=$$(grep -c ' PASS$$' $(CI_OUT)/verdicts.txt); failed=$$(grep -c ' FAIL$$' $(CI_OUT)/verdicts.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# the function checks of the ECO's patched copy of the RTL and bench
+# the function checks of each ECO's patched copy of the RTL and bench
 eco1-function: eco1-source
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco1_function
 
+eco2-function: eco2-source
+	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco2_function
+
 # the whole flow from the RTL to the GDS and the hand-off views, ECOs included, then sign-off of release 1.1 and of
-# the ECO side by side, and the own checks of both layouts
+# both ECOs side by side, and the own checks of the three layouts
 SIGNOFF_OUT := build/signoff/full
 ECO1_SIGNOFF_OUT := build/signoff/eco1
-signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v
+ECO2_SIGNOFF_OUT := build/signoff/eco2
+signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v $(ECO2)/design.json $(ECO2)/1_synth.v
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
-	  signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO1_SIGNOFF_OUT) > $(ECO1_LOGS)/signoff.log 2>&1 & eco=$$!; \
-	  wait $$base; status=$$?; wait $$eco || status=1; tail -3 $(LOGS)/signoff.log $(ECO1_LOGS)/signoff.log; \
+	  signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO1_SIGNOFF_OUT) > $(ECO1_LOGS)/signoff.log 2>&1 & eco1=$$!; \
+	  signoff run signoff/$(DESIGN)_eco2.toml --out $(ECO2_SIGNOFF_OUT) > $(ECO2_LOGS)/signoff.log 2>&1 & eco2=$$!; \
+	  wait $$base; status=$$?; wait $$eco1 || status=1; wait $$eco2 || status=1; \
+	  tail -3 $(LOGS)/signoff.log $(ECO1_LOGS)/signoff.log $(ECO2_LOGS)/signoff.log; \
 	  $(MAKE) --no-print-directory checks || status=1; \
-	  $(MAKE) --no-print-directory checks-eco1 || status=1; exit $$status
+	  $(MAKE) --no-print-directory checks-eco1 || status=1; \
+	  $(MAKE) --no-print-directory checks-eco2 || status=1; exit $$status
 
 # excerpts of sign-off's timing reports for the run records; RUN_COMMIT names the commit that SIGNOFF_OUT was signed off at
 WORST_PATHS := runs/worst_paths_excerpts.rst

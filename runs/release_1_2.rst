@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 4819bc5. It was cloned into an empty folder with an empty build folder and built and signed off with ``make signoff`` at eight threads in 43 minutes. The run synthesized and laid out release 1.1 from its committed files, found its final DEF equal to the recorded SHA-256 (``f89a452f77c00b5daa1b33c953b4e3b731fa74b2f0cddb98ef352deffd768ff8``, run record Release 1.1), ran the ECO eco1 on it, wrote both hand-off folders, and signed off the two configurations side by side. The lock check had no lock to compare in that folder and was not applicable. The ECO's final DEF has the SHA-256 ``e68fe2d3eaffc8930c23937bd3496f2aacafe84c7d97e2b80f318f7a642e0fef``, the same as in the runs of the working tree (run record ECO eco1).
+Release 1.2 is commit 4819bc5. It was cloned into an empty folder with an empty build folder and built and signed off with ``make signoff`` at eight threads in 43 minutes. The run synthesized and laid out release 1.1 from its committed files, found its final DEF equal to the recorded SHA-256 (``f89a452f77c00b5daa1b33c953b4e3b731fa74b2f0cddb98ef352deffd768ff8``, run record Release 1.1), ran the ECO eco1 on it, wrote both hand-off folders, and signed off the two configurations side by side. The lock check had no lock to compare in that folder and was not applicable. The ECO's final DEF is the same as in the runs of the working tree (run record ECO eco1). The SHA-256 of the final DEF is ``e68fe2d3eaffc8930c23937bd3496f2aacafe84c7d97e2b80f318f7a642e0fef``. A later ECO on this layout rebuilds it from the committed files and compares it with this figure before any edit.
 
 .. code-block:: text
 
