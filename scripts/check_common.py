@@ -22,6 +22,16 @@ def verdict(check, failures):
     sys.exit(0)
 
 
+def rst_table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
+    for row in rows[1:]:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
 def cannot_run(check, reason):
     print(f"CHECK {check} FAIL: cannot run ({reason})")
     sys.exit(2)

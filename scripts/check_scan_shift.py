@@ -273,6 +273,7 @@ def main():
     chained = set()
     for chain in range(len(clock_of)):
         flops, inversions = trace_chain(nets, chain)
+        figure(f"chain_length_{clock_of[chain]}_{chain}", len(flops))
         lengths.append(len(flops))
         chained.update(flops)
         if inversions % 2:

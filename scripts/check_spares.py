@@ -1,3 +1,4 @@
+import argparse
 import os
 import re
 import subprocess
@@ -57,6 +58,25 @@ def tie_driven(net):
             and outputs[0].getMTerm().getName() in ("HI", "LO"))
 
 
+def read_used(path):
+    with open(path, newline="") as file:
+        lines = [line.strip() for line in file.read().lstrip("\ufeff").splitlines()]
+    if not lines or lines[0] != "instance,kind,became":
+        raise ValueError(f"{path}: header is not instance,kind,became")
+    used = {}
+    for number, line in enumerate(lines[1:], start=2):
+        if not line:
+            continue
+        fields = [field.strip() for field in line.split(",")]
+        if len(fields) != 3 or not all(fields):
+            raise ValueError(f"{path} line {number}: not three fields")
+        name, kind, became = fields
+        if name in used:
+            raise ValueError(f"{path} line {number}: {name} listed twice")
+        used[name] = (kind, became)
+    return used
+
+
 def nearest_farthest(logic, spares):
     # nearest spare of every logic cell in blocks of rows, so memory stays bounded
     nearest = numpy.empty(len(logic))
@@ -69,7 +89,12 @@ def nearest_farthest(logic, spares):
 
 
 def main():
-    design, block, settings = load_layout(sys.argv[1])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("layout")
+    parser.add_argument("--used", help="CSV of the spares that an ECO has put to use")
+    arguments = parser.parse_args()
+    used = read_used(arguments.used) if arguments.used else {}
+    design, block, settings = load_layout(arguments.layout)
     limit = reach_limit()
     units = block.getDbUnitsPerMicron()
     rows = block.getRows()
@@ -115,11 +140,25 @@ def main():
         if inst.isPlaced():
             logic_names.append(name)
             logic_centres.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+    failures = []
+
+    # spares put to use, which count as logic
+    spare_by_name = {inst.getName(): inst for inst in spares}
+    for name, (kind, became) in used.items():
+        inst = spare_by_name.get(name)
+        if inst is None:
+            failures.append(f"{name}: listed as used, but no such spare in the layout")
+            continue
+        master = inst.getMaster()
+        if kind not in (function(master), master.getName(), SPARE_NAME.sub("", name)):
+            failures.append(f"{name}: listed as {kind}, but is a {master.getName()}")
+        if inst.isPlaced():
+            box = inst.getBBox()
+            logic_names.append(name)
+            logic_centres.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
     if not logic_centres:
         raise RuntimeError("no placed logic cell")
     logic = numpy.array(logic_centres, dtype=float) / units
-
-    failures = []
 
     # spares by kind and group
     by_kind = {kind: [] for kind in KINDS}
@@ -138,15 +177,23 @@ def main():
         if not inst.isPlaced():
             failures.append(f"{name}: not placed")
             continue
+        if name in used:
+            continue
         by_kind.setdefault(kind, []).append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
 
-    # reach of every kind
+    # reach of every kind from the unused spares
+    placed_by_kind = {}
+    for inst in spares:
+        if inst.isPlaced():
+            kind = function(inst.getMaster())
+            placed_by_kind[kind] = placed_by_kind.get(kind, 0) + 1
     for kind in list(KINDS) + sorted(set(by_kind) - set(KINDS)):
         centres = by_kind[kind]
-        figure(f"spare_{kind}_count", len(centres))
+        figure(f"spare_{kind}_count", placed_by_kind.get(kind, 0))
+        figure(f"spare_{kind}_left", len(centres))
         if not centres:
             figure(f"spare_{kind}_reach_um", "none")
-            failures.append(f"kind missing: no placed {kind} spare")
+            failures.append(f"kind missing: no placed {kind} spare left unused")
             continue
         nearest = nearest_farthest(logic, numpy.array(centres, dtype=float) / units)
         worst = int(nearest.argmax())
@@ -162,11 +209,13 @@ def main():
         if TIE not in kinds:
             failures.append(f"group {group}: no tie cell of its own")
 
-    # pins of every spare
+    # pins of every unused spare
     tied_nets = {}
     spare_names = {inst.getName() for inst in spares}
     for inst in spares:
         name = inst.getName()
+        if name in used:
+            continue
         tie = function(inst.getMaster()) == TIE
         for iterm in signal_iterms(inst):
             pin = iterm.getMTerm().getName()
@@ -200,6 +249,45 @@ def main():
                 failures.append(f"{name}: in a chain, Q on net {net.getName()} reaches {', '.join(loads[:3])}")
             else:
                 failures.append(f"{name}: output {pin} on net {net.getName()} reaches {', '.join(loads[:3])}")
+
+    # pins of every used spare
+    group_ties = {}
+    for inst in spares:
+        if function(inst.getMaster()) == TIE:
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getName() == "LO" and iterm.getNet() is not None:
+                    group_ties[iterm.getNet().getName()] = inst.getName()
+    unused_names = spare_names - set(used)
+    for name, (kind, became) in used.items():
+        inst = spare_by_name.get(name)
+        if inst is None:
+            continue
+        outputs = []
+        loaded = False
+        for iterm in signal_iterms(inst):
+            pin = iterm.getMTerm().getName()
+            net = iterm.getNet()
+            if iterm.getIoType() == "INPUT":
+                if net is None:
+                    failures.append(f"{name}: used, but input {pin} is open")
+                elif net.getName() in group_ties:
+                    failures.append(f"{name}: used, but input {pin} is still tied, on net {net.getName()} "
+                                    f"of {group_ties[net.getName()]}")
+                elif not drivers(net):
+                    failures.append(f"{name}: used, but input {pin} on net {net.getName()} has no driver")
+                continue
+            if net is None:
+                continue
+            outputs.append(net.getName())
+            # an unused spare on the net fails on its own, so it is no load here
+            loads = [other for other in net.getITerms()
+                     if other.getInst().getName() != name and other.getInst().getName() not in unused_names
+                     and other.getIoType() == "INPUT"]
+            if loads or any(bterm.getIoType() in ("OUTPUT", "INOUT") for bterm in net.getBTerms()):
+                loaded = True
+        if not loaded:
+            failures.append(f"{name}: used, but its output has no load")
+        print(f"USED {name} {inst.getMaster().getName()} {' '.join(outputs) or 'open'} {became}")
 
     # padding beside every spare
     padded = {}
@@ -238,6 +326,7 @@ def main():
                 unpadded.add(name)
 
     square = units * units
+    figure("spares_used", len(used))
     figure("spare_reach_limit_um", limit)
     figure("logic_cells", len(logic_names))
     figure("spare_cells", len(spares))

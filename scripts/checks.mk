@@ -9,16 +9,17 @@ CHECK_FINAL_DEF ?= $(BUILD)/6_final.def
 # the clock tree is judged on sign-off's extraction at the slow corner, which a full sign-off run writes first
 CHECK_SPEF ?= build/signoff/full/parasitics/ss_100C_1v60.spef
 CHECK_REPORTS ?= $(BUILD)/reports
-# set for a layout that carries spare groups
+# set for a layout that carries spare groups, and the list of the spares that an ECO has used
 CHECK_SPARES ?=
+CHECK_SPARES_USED ?=
 CHECKS_VERDICTS := $(CHECKS_DIR)/verdicts.txt
 
-.PHONY: checks checks-eco1 checks-cases checks-placed
+.PHONY: checks checks-eco1 checks-eco2 checks-cases checks-placed
 
 # a check passes on exit status 0 only, so a crash or a missing input counts as failed
 define run_check
 	@$(2) > $(CHECKS_LOGS)/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(FIGURE|MISS|CHECK) ' $(CHECKS_LOGS)/$(1).log; \
+	  grep -E '^(FIGURE|MISS|CHECK|USED) ' $(CHECKS_LOGS)/$(1).log; \
 	  if [ $$status -eq 0 ]; then echo "$(1) PASS" >> $(CHECKS_VERDICTS); else echo "$(1) FAIL" >> $(CHECKS_VERDICTS); fi
 endef
 
@@ -36,7 +37,7 @@ checks:
 	@# sign-off lists only the SRAM inputs over the Liberty's limits, so every input is timed here against the flow's bound
 	$(call run_check,sram_slew,$(CHECKS_OPENROAD) scripts/check_sram_slew.py $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/max_slew.rpt \
 	  $(SIGNOFF_OUT)/timing/shift/ss_100C_1v60/max_slew.rpt --layout $(CHECK_FINAL_DEF) --spef $(CHECK_SPEF))
-	$(if $(CHECK_SPARES),$(call run_check,spares,$(CHECKS_OPENROAD) scripts/check_spares.py $(CHECK_FINAL_DEF)))
+	$(if $(CHECK_SPARES),$(call run_check,spares,$(CHECKS_OPENROAD) scripts/check_spares.py $(CHECK_FINAL_DEF)$(if $(CHECK_SPARES_USED), --used $(CHECK_SPARES_USED))))
 	@cat $(CHECKS_VERDICTS)
 	@passed=$$(grep -c ' PASS$$' $(CHECKS_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CHECKS_VERDICTS)); \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -46,6 +47,12 @@ checks-eco1:
 	@$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks_eco1 CHECK_FINAL_DEF=$(ECO1_FINAL).def \
 	  CHECK_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
 	  CHECK_REPORTS=$(ECO1)/reports CHECK_SPARES=1
+
+# the metal-only ECO, whose spare check reads the list of the spares it used
+checks-eco2:
+	@$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks_eco2 CHECK_FINAL_DEF=$(ECO2_FINAL).def \
+	  CHECK_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
+	  CHECK_REPORTS=$(ECO2)/reports CHECK_SPARES=1 CHECK_SPARES_USED=$(ECO2)/reports/used_spares.csv
 
 # each check once on a bad input of its own, which it must fail, and on a good one where there is one
 CASES := tests/cases
@@ -75,6 +82,11 @@ checks-cases:
 	$(call run_case,spare_loaded,fail,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_loaded.def)
 	$(call run_case,spare_padding,fail,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_padding.def)
 	$(call run_case,spare_good,pass,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_good.def)
+	$(call run_case,spare_used_tied,fail,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_used_tied.def --used $(CASES)/spare_used.csv)
+	$(call run_case,spare_used_open,fail,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_used_open.def --used $(CASES)/spare_used.csv)
+	$(call run_case,spare_used_loaded,fail,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_used_loaded.def --used $(CASES)/spare_used.csv)
+	$(call run_case,spare_used_unlisted,fail,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_used_good.def)
+	$(call run_case,spare_used_good,pass,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_used_good.def --used $(CASES)/spare_used.csv)
 	$(call run_case,clock_tree_short,fail,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_short.def "" $(CASES)/clock_tree.sdc)
 	$(call run_case,clock_tree_delayed,pass,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_delayed.def "" $(CASES)/clock_tree.sdc)
 	$(call run_case,scan_chain_enable_low,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_enable_low.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_enable_low)
@@ -83,6 +95,7 @@ checks-cases:
 	$(call run_case,scan_chain_off_chain,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_off_chain.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_off_chain)
 	$(call run_case,scan_chain_spare_clocked,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_spare_clocked.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_spare_clocked)
 	$(call run_case,scan_chain_spare,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_spare.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_spare)
+	$(call run_case,scan_chain_spare_chained,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_spare_chained.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_spare_chained)
 	$(call run_case,abstract_full_box,fail,python3 scripts/check_abstract.py $(CASES)/abstract_full_box.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
 	$(call run_case,abstract_good,pass,python3 scripts/check_abstract.py $(CASES)/abstract_good.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
 	$(call run_case,outline_upright,fail,python3 scripts/outline.py compare $(CASES)/outline_turned.def $(CASES)/outline_upright.rst)
@@ -90,6 +103,7 @@ checks-cases:
 	$(call run_case,sram_slew_release_1_0,fail,python3 scripts/check_sram_slew.py $(CASES)/sram_slew_release_1_0.rpt)
 	$(call run_case,sram_slew_within_bound,pass,python3 scripts/check_sram_slew.py $(CASES)/sram_slew_within_bound.rpt)
 	$(call run_case,base_changed,fail,python3 scripts/check_base.py $(CASES)/padding_kept.def runs/release_1_1.rst)
+	$(call run_case,base_changed_release_1_2,fail,python3 scripts/check_base.py $(CASES)/padding_kept.def runs/release_1_2.rst)
 	$(call run_case,manufacturability_unrouted,fail,python3 scripts/manufacturability_report.py --start $(CASES)/utilization_good.def \
 	  --final $(CASES)/padding_kept.def --output $(CASES_DIR)/manufacturability.rst --logs $(CASES_DIR)/report --verdicts $(CASES_DIR)/report_verdicts.txt)
 	@passed=$$(grep -c ' PASS$$' $(CASES_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CASES_VERDICTS)); \

@@ -6,7 +6,7 @@ import sys
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import tcl_settings
+from check_common import rst_table, tcl_settings
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OPENROAD = ["openroad", "-threads", "4", "-python", "-exit"]
@@ -38,16 +38,6 @@ def outcome(result, reported=False):
     if reported:
         return "reported"
     return "met" if result["status"] == 0 else "missed"
-
-
-def table(rows):
-    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
-    rule = "  ".join("=" * width for width in widths)
-    text = [rule, "  ".join(cell.ljust(width) for cell, width in zip(rows[0], widths)).rstrip(), rule]
-    for row in rows[1:]:
-        text.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-    text.append(rule)
-    return "\n".join(text)
 
 
 def main():
@@ -155,7 +145,7 @@ def main():
             f"and the starting utilization on ``{os.path.basename(start)}``. "
             "The macros obstruct met1 to met4 over their whole area, so the reserved tracks over their footprints are "
             "never free, and the free length is given both over the whole core and outside the footprints.",
-            "", table(rows), "",
+            "", rst_table(rows), "",
             f"The clock trunk runs on {trunk_layers}. Signal wires run on {signal_layers}.", ""]
     if number("reserved_tracks", "reserved_track_sram_access_shapes") > 0:
         text += [f"The router reaches the SRAM pins with {count('reserved_tracks', 'reserved_track_sram_access_shapes')} "
@@ -164,7 +154,7 @@ def main():
     text += ["How the flow applies the rules", "------------------------------", "",
              "The setup script of every stage after synthesis applies the rules to the kit that is installed "
              "when the stage runs, with the values of the flow settings below.", "",
-             table([("Rule", "Applied as"),
+             rst_table([("Rule", "Applied as"),
                     ("Routing layers",
                      f"signal nets on {signal_range[0]} to {signal_range[-1]}, set once the routing tracks exist"),
                     ("Clock layers", f"clock nets above the leaf level on {layers[0]} and {layers[-1]}, in global and detailed "
