@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, and a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20. The last column names the test or run that covers each finding.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20, and a review of the plan of release 1.3 (the metal-only ECO eco2) gave DR-21 and DR-22. The last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,13 @@ The plan was reviewed before any design work, from the requirements and the plan
      - medium
      - The ``REVISION`` cases extend existing runs: the ring run reads and writes 0x04, 0x05, 0x06 and 0xFF, the resets run reads 0x05 in the first accepted ring cycle after each ring reset, and the random runs draw addresses up to 0x07.
      - design and bench checks of the ECO's sign-off configuration
+   * - DR-21
+     - The bit's flip-flop on the ring's register gate gets no clock edge on a read of 0x06, because that gate opens only on ``write_request`` or in reset, so the bit stays 0 and the next ``STATUS`` read answers 0. The patched RTL and the layout would carry the same fault, so the equivalence proof would not see it.
+     - medium
+     - The flip-flop is on an ungated ``ring_clk`` leaf net, and its next state holds the bit when nothing sets or clears it.
+     - ring run: a read of 0x06, 0x07, 0x80 and 0xFF, each followed by a ``STATUS`` read that shows bit 6, and the same after a write of each; sign-off's fault run of the ECO's configuration with the flip-flop on the register gate (must fail the bench); gate simulation of the ECO's netlist
+   * - DR-22
+     - The base check reads a checksum only in the sentence form of the release 1.1 run record, and the release 1.2 record gave the ECO's final DEF checksum in another form, so the rebuilt release 1.2 layout fails the check and make stops before the first edit.
+     - low
+     - The release 1.2 run record states the checksum in the base check's form and is the base record of the metal-only ECO.
+     - base check on the rebuilt release 1.2 layout, and on a DEF with one cell moved (must stop)

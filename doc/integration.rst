@@ -378,7 +378,12 @@ The analysis takes every met5 strap as an ideal source, so the drop covers only 
 Revision register
 -----------------
 
-From release 1.2 the ring register ``REVISION`` at address 0x05 reads 0x0012 (Interface, Registers), so software can tell the block's release. Its eight bits come from eight tie cells, ``u_register_ring.u_revision_tie.g_bit[i].u_cell``, each bit's net ``u_register_ring.revision[i]`` on the cell's ``HI`` output for a 1 and on ``LO`` for a 0. A later release changes a bit by moving that one via and wire from one output to the other, a change of metal alone.
+From release 1.2 the ring register ``REVISION`` at address 0x05 gives the block's release (Interface, Registers): 0x0012 in release 1.2 and 0x0013 in release 1.3. Its eight bits come from eight tie cells, ``u_register_ring.u_revision_tie.g_bit[i].u_cell``, each bit's net ``u_register_ring.revision[i]`` on the cell's ``HI`` output for a 1 and on ``LO`` for a 0. A later release changes a bit by moving that one via and wire from one output to the other, a change of metal alone.
+
+Unknown-address status
+----------------------
+
+From release 1.3 ``STATUS`` bit 6, ``unknown_address``, is set by a request to this node for an address above 0x05, read or write, and is cleared by a ``STATUS`` write with bit 6 set or by a ring reset (Interface, Registers). Bring-up software that reads it after its first accesses learns whether its driver or node map sent requests that the block does not decode. The bit lives in the ring domain, so it adds no crossing, and no port, timing view figure or constraint changes with it.
 
 Spare cells
 -----------
@@ -389,6 +394,8 @@ The layout of release 1.2 carries 133 spare groups in the gaps of the rows, so t
    :width: 100%
 
 Every spare input is on the group's tie net ``spare_GGG_low`` and every output is open. A metal-only ECO uses a spare by cutting its inputs from that net and wiring them and its output to the logic, on the metal and via layers alone. It starts from the final database of release 1.2, stacks its patch on those of eco1, and keeps ``base_layers`` in its ``[frozen]`` table, so that only metal and via layers may differ. A spare register or clock gate that it uses becomes a sink or a gate of the clock tree: that ECO keeps ``clock_tree`` with the used spares under ``except`` and the reason, and the project's clock-tree check judges insertion and skew. A used spare register is stitched into the chain of its clock domain by metal, since the scan check leaves out only spare flip-flops whose clock is still tied.
+
+Release 1.3 is such an ECO. It uses nine spares of groups 110, 112 and 114 near the ring registers (specification, Release 1.3), and the ring chain, ``scan_in[8]`` to ``scan_out[8]``, is one flip-flop longer (134). The spare list of release 1.3 marks each used spare with what it became. The change needs new masks of the interconnect layers only. The mask list in the hand-off folder (``kidwelly_sde_mask_changes.rst``) compares the GDS of release 1.3 with that of release 1.2 layer by layer and gives the shapes removed and added on each.
 
 Hand-off files
 --------------
@@ -432,7 +439,10 @@ The timing views leave the input drivers to the chip top. The constraints of eac
      - parasitics at minimum RC
      - ff_n40C_1v95
    * - ``kidwelly_sde_spares.csv``
-     - release 1.2 only: every spare with its group, kind, cell, place in um and orientation
+     - from release 1.2: every spare with its group, kind, cell, place in um and orientation; from release 1.3 also whether it is used and what it became
+     - all
+   * - ``kidwelly_sde_mask_changes.rst``
+     - release 1.3 only: the mask layers that differ from release 1.2, with the shapes removed and added on each
      - all
    * - ``kidwelly_sde_func.sdc``
      - constraints of mode ``func``

@@ -218,10 +218,10 @@ Registers
    * - 0x05
      - ``REVISION``
      - 7:4 major, 3:0 minor
-     - 0x0012
+     - 0x0013
      - read only
 
-Unused data bits read 0 and are ignored on writes. ``REVISION`` gives the release of the block, 0x0012 for release 1.2, with bits 15:8 zero. A write to it changes nothing, starts no settings push and is answered with the value. An address above 0x05 reads 0, and a write to it changes nothing and is answered with 0. Release 1.1 has no ``REVISION`` and answers 0x05 as an unused address. A write of ``LINE_LENGTH`` outside 1 to 960 is refused, sets ``length_refused`` and is answered with the unchanged value.
+Unused data bits read 0 and are ignored on writes. ``REVISION`` gives the release of the block, 0x0013 for release 1.3 (0x0012 for release 1.2), with bits 15:8 zero. A write to it changes nothing, starts no settings push and is answered with the value. An address above 0x05 reads 0, and a write to it is answered with 0. Such a request, read or write, sets ``unknown_address`` (``STATUS`` bit 6), changes nothing else and starts no settings push. Release 1.1 has no ``REVISION`` and answers 0x05 as an unused address, and releases 1.1 and 1.2 read ``STATUS`` bit 6 as 0. A write of ``LINE_LENGTH`` outside 1 to 960 is refused, sets ``length_refused`` and is answered with the unchanged value.
 
 .. list-table::
    :header-rows: 1
@@ -248,11 +248,13 @@ Unused data bits read 0 and are ignored on writes. ``REVISION`` gives the releas
      - ``unframed``
      - a line start came before the first frame start after a core reset
    * - 6
-     -
-     - reads 0
+     - ``unknown_address``
+     - a request to this node, read or write, had an address above 0x05
    * - 7
      - ``length_refused``
      - a ring write of ``LINE_LENGTH`` was refused
+
+Bits 7 and 6 live in the ring domain. Each is cleared by a ``STATUS`` write with the bit set and by a ring reset, and a core reset leaves them. ``unknown_address`` is set on the ring edge that samples the last byte of the request, so every later request sees it: a ``STATUS`` read whose header arrives at least one ring cycle after that byte (the next packet at the earliest) answers bit 6 set. A request to another node, a response packet and a byte sequence that is not a well-formed packet never set it, whatever their address byte. A ``STATUS`` write is answered with bit 6 after the write, so a write with bit 6 set answers 0 there.
 
 Bits 5:0 are set in the core and reach ``STATUS`` through two-flop synchronizers, so a read shows an event at most 3 ring cycles after it. Clearing them takes effect when the core captures the push that follows the write, and a read can show them for up to 20 ring cycles after the write.
 
@@ -291,6 +293,12 @@ Order where requests meet
      - every line but the last is dropped as short
    * - a response packet addressed to this node
      - forwarded unchanged
+   * - a request that sets ``unknown_address`` in the packet before a ``STATUS`` write with bit 6 set
+     - the write clears the bit and answers bit 6 as 0
+   * - a ``STATUS`` write with bit 6 set in the packet before a request that sets ``unknown_address``
+     - the bit is set after the request
+   * - a request to an address above 0x05 in the first accepted ring cycle after a ring reset
+     - the request sets ``unknown_address``, as in any later cycle
 
 Resets
 ------

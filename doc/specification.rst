@@ -560,3 +560,87 @@ The change on the routed layout
 Make rebuilds the final layout of release 1.1 and stops unless its DEF has the SHA-256 that the run record of release 1.1 gives. The ECO then removes the fill under the spare groups, places them at the planned sites, places the revision cells beside the cells that they connect, with every cell of release 1.1 locked, and connects the new nets. Nets of release 1.1 that gain a pin lose their wires. Global and detailed routing then run incrementally, with the clock trunk nets on their met3 to met4 range and the reserved-track obstruction of the floorplan in place, and the rows are filled again. Repair runs on the extracted parasitics of that layout at both corners. It fixes slew, capacitance and fanout, and setup or hold only where they fail, and never sets the root delay again, which belongs to the frozen clock tree.
 
 No cell of release 1.1 moves, because every one of them is locked while the revision cells are legalized, the spares take only sites that fill held, and repair adds cells but moves none. The timing, clock tree and pin places of release 1.1 therefore carry over, and only the nets that gain a pin and the neighbours that the router moves aside are routed again. The core_clk insertion delay moves by a few picoseconds where the router reroutes clock nets beside the new cells, and the project's clock-tree check judges it on the ECO's own extraction.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the status bit ``unknown_address`` (``STATUS`` bit 6) and raises ``REVISION`` to 0x0013, as the metal-only ECO eco2 on the routed layout of release 1.2. Spare cells of release 1.2 and new wires and vias make the whole change. No cell is added, moved, removed or resized, and the base layers of release 1.2 are kept, fill included. The patches of the RTL, bench and model are in ``eco/eco2/`` and make applies them after those of eco1 to a copy of its own.
+
+Unknown-address bit
+~~~~~~~~~~~~~~~~~~~
+
+A request to this node with an address above 0x05 sets the bit, a ``STATUS`` write with data bit 6 set and a ring reset clear it, and every other cycle holds it (Interface, Registers). In the RTL it is the register ``unknown_address`` of ``register_ring``, whose next state is
+
+.. code-block:: text
+
+   unknown_address_next = unknown_request | (unknown_address & ~(status_write & ring_in_data[6]))
+   unknown_request      = node_request & (address > 0x05)
+
+and the ``STATUS`` answer carries ``unknown_address_next`` in bit 6, the value after the request as for every register. A set and a clear can never meet, because each needs a request and requests are at least four ring cycles apart.
+
+The bit's register needs a clock edge on every request that can set it. The ring's register gate opens only on ``write_request`` and in reset, so a register behind it would miss a read of an unknown address (design review DR-21). The register therefore takes an ungated ``ring_clk`` leaf net, and its next state holds the bit between requests. It is reset asynchronously by the ring domain's reset, the net that resets the ring pipeline registers, so that a core reset leaves it. It is a scan register of the ring chain like the others.
+
+The change in metal
+~~~~~~~~~~~~~~~~~~~
+
+The ECO starts from the rebuilt final layout of release 1.2, which make compares with the SHA-256 recorded in the run record of release 1.2 before any edit (design review DR-22). A plan script finds every object by name or by query. The ring registers are found by name. The decode nets of release 1.2 that the change reuses are found by their function: the script simulates the combinational logic of the netlist on 2,048 random requests, each with one of the request's conditions broken in about a third of them, and takes the nets that equal the node request, its complement, the ``STATUS`` write, the address 0x04 and the OR of address bits 7 to 4. The proof of the final netlist against the resynthesized RTL then stands for the choice. The spares are taken from the groups nearest the answer register ``first_data[6]``, each only where the unused spares of its kind keep every logic cell within 150 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Spare
+     - Cell
+     - Inputs
+     - Output
+   * - address bits 7 to 3 zero
+     - ``spare_114_nor2``
+     - ``nor2_1``
+     - ``second_data[3]``, OR of address bits 7 to 4
+     - ``unknown_address_upper``
+   * - address bits 2 and 1 not both set
+     - ``spare_112_nand2``
+     - ``nand2_1``
+     - ``second_data[2]``, ``second_data[1]``
+     - ``unknown_address_pair``
+   * - request to an address above 0x05
+     - ``spare_112_aoi21``
+     - ``a21oi_1``
+     - the two above, complement of the node request
+     - ``unknown_request``
+   * - clear, inverted
+     - ``spare_110_nand2``
+     - ``nand2_1``
+     - ``STATUS`` write, ``ring_in_data[6]``
+     - ``unknown_clear_n``
+   * - bit kept
+     - ``spare_112_and2``
+     - ``and2_0``
+     - ``unknown_address``, ``unknown_clear_n``
+     - ``unknown_hold``
+   * - next state
+     - ``spare_114_or2``
+     - ``or2_0``
+     - ``unknown_request``, ``unknown_hold``
+     - ``unknown_address_next``
+   * - register
+     - ``spare_112_flop_reset``
+     - ``sdfrtp_1``
+     - ``unknown_address_next``, ring clock leaf, ring reset, ring chain
+     - ``unknown_address``
+   * - request to ``STATUS``
+     - ``spare_110_and2``
+     - ``and2_0``
+     - address 0x04, node request
+     - ``unknown_status_select``
+   * - answer bit 6
+     - ``spare_112_mux2``
+     - ``mux2_1``
+     - ``revision_read[6]``, ``unknown_address_next``, select
+     - ``unknown_answer``, into ``first_data[6]``
+
+Nine of the 1,862 spares are used, from groups 110, 112 and 114. The address decode is ``(a7 | a6 | a5 | a4 | a3) | (a2 & a1)``, which within the node request gives every address above 0x05, because 0x06 and 0x07 are the only ones below 0x08 with bits 2 and 1 both set. For a request to ``STATUS`` the answer's bit 6 is the next state, and otherwise the mux passes the answer of release 1.2, whose bit 6 is 0 for ``STATUS``. ``REVISION`` bit 0 moves from the ``LO`` to the ``HI`` output of its own tie cell ``u_revision_tie.g_bit[0].u_cell``.
+
+The register's clock pin moves from its group's tie net to ``clknet_leaf_2_ring_clk``, its reset pin to the ring reset net of the nearest ring register, and its scan pins into the ring chain between ``transfer_clear_mask[2]`` and ``transfer_clear_mask[3]``, the link on the ungated ring clock that the register lengthens least (by 110 um), away from the synchronizers so that no first stage drives more than its second. Its scan enable is that of the next flip-flop of the chain. The ring chain grows from 133 to 134 flip-flops. Every other spare keeps each input on its group's tie net and its output open.
+
+The connections change on 27 nets: 9 new ones and 18 of release 1.2 that gain or lose a pin (among them the three groups' tie nets, the ring clock leaf, the reset and scan-enable nets and the chain link). Those 27 are routed on met1 to met4 in a scratch copy of the edited layout, in which each of the other 40,392 nets is a special net with its wires as fixed shapes, so that the router can move none of them. The routed nets are then spliced into the edited layout, whose other lines stay as they were, so that every other net, clock nets included, keeps its wires. The reserved-track obstructions are part of the layout and stay in place. No cell changes, so the repair is by metal and spare buffers alone, and timing through every used spare met without one.

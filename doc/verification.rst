@@ -47,9 +47,54 @@ The ECO eco1 patches the bench and the model as it patches the RTL, and sign-off
 
 On the patched copy sign-off's bench, coverage (100% of lines, 99.1% of branches), gate simulation and mutants (29 of 30, and 20 of 20 in control logic) passed. The release 1.1 bench fails the patched RTL in the ``ring`` run and the four ``random`` runs. With the package constant set to 0x21 the bench fails in ``ring``, ``resets`` and the four ``random`` runs, every error being the typed check (``REVISION answered 0021, expected 0012``). Sign-off's fault run of the ECO's configuration plants that constant and requires the bench to fail. The push check depends on the handshake's timing rather than on a bound of the interface, with a margin of about one ring edge on each side, and a push started by a read of 0x05 is not seen.
 
+Release 1.3
+~~~~~~~~~~~
+
+The ECO eco2 patches the bench and the model after eco1's patches. The model predicts ``STATUS`` bit 6, and the bench compares every ``STATUS`` answer with it byte by byte. Each directed case also checks the sequence of bit 6 in its ``STATUS`` answers against the sequence that the interface gives (for example 0, 0, 1), and counts the sets and clears that it saw. ``REVISION`` is checked against 0x0013 typed into the bench. The runs stay twelve.
+
+* ``ring`` has thirteen bit 6 cases: reads and writes of 0x06, 0x07, 0x80 and 0xFF each set the bit, and a ``STATUS`` read after each shows it (design review DR-21). Reads and writes of 0x00 to 0x05, among them a refused ``LINE_LENGTH`` write, a ``STATUS`` write with bit 6 clear and a ``REVISION`` write, leave it as it was, set or clear. A request to another node, a response packet and five malformed sequences, each with an address byte of 0x06, never set it. A ``STATUS`` write with bit 6 set clears it and answers 0 there. The meeting rows run as back-to-back packets: a set then a clear, a clear then a set, and a ``STATUS`` read right behind a set.
+* ``resets`` keeps the bit set through a core reset, with two ``STATUS`` reads on each side, and clears it with a ring reset, after which a read of 0x06 whose header is the first accepted byte sets it again.
+* ``random`` fails unless it saw at least one set and one clear.
+
+The push check now covers reads. A push started by a read carries the values that the last push carried, so only its timing shows: the handshake holds back a status clear written right behind it. The ``ring`` run writes such a clear one ring cycle behind a read of each of 0x00 to 0x07, 0x80 and 0xFF and behind writes of 0x07 and 0x80, and the next read must show the bit cleared, as it does after idle. On copies of the RTL in which a read of 0x05, a read of 0x06 or every read starts a push, the run fails ("a clear behind a read of 05 was held back") in each of four rounds, and the release 1.2 bench passed all three copies. A sweep of the gap between the clear and the read over 24 clock phases showed the clear after idle at every gap and behind a push only from the third ring cycle, so the check has one ring cycle of margin on each side.
+
+On the patched copy sign-off's bench passed 16 of 16 items, coverage was 100% of lines (592 of 592) and 99.07% of branches (212 of 214, the same two branches as in release 1.2), and mutants were 29 of 30 with 20 of 20 in control logic. Sign-off's draw has no mutant on the new bit, so six more were run on ``register_ring`` by hand, and the bench failed each: the decode as ``>=`` (so that ``REVISION`` sets the bit), the clear left out, the answer tied to 0, any node setting the bit, the answer giving the value before the request, and the register without its ring reset. Sign-off's fault runs of the ECO's configuration plant the revision constant of release 1.2 (the bench fails with "REVISION answered 0012, expected 0013") and the bit's register on the register gate (it fails on the first read of 0x06), and both must fail the bench.
+
 The four-state simulation runs the RTL from unknown state and checks that no control output (``disp_valid``, ``disp_frame_start``, ``disp_line_start``, ``ring_out_valid``, ``ring_out_start``) is unknown after reset. It was seen to fail on a copy whose ``ring_out_valid`` was left undriven.
 
-Two mutants of the sign-off draw cannot be seen at the ports. A ``pointer_valid`` of ``acs_array`` without its reset keeps its value only up to the first clock edge inside the core reset, which loads 0 from flags that are themselves reset. In that time the pointer store's write strobe and the argmin's last flag are held low by their own resets, and the next line sets the write address and data again before its first write. A push started by a ring read carries the values that the last push already carried. It can only delay a later write by one handshake, as a write that follows another write is delayed, so the write still arrives within about 8 ring cycles, well inside the 20 that the interface allows. The push check of the release 1.2 bench sees that delay behind a status clear, so the patched bench catches this mutant.
+Two mutants of the sign-off draw cannot be seen at the ports. A ``pointer_valid`` of ``acs_array`` without its reset (mutant 29) keeps its value only up to the first clock edge inside the core reset, which loads 0 from flags that are themselves reset. In that time the pointer store's write strobe and the argmin's last flag are held low by their own resets, and the next line sets the write address and data again before its first write. A copy of the RTL with that mutant was run through 242 core resets of one and three cycles, placed at every cycle of a 24-column line, its flush and its traceback, from a zero and from an all-ones start. ``pointer_valid`` was high at 48 of the resets, and every port was equal to the original's in each of 160,682 core cycles. One such reset, at a core period of 12.345 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (ns)
+     - Event
+     - RTL
+     - Mutant
+   * - 619997.601
+     - rising edge, first real column at the pointer stage
+     - ``pointer_valid`` and ``pointer_first`` are 1
+     - the same
+   * - 620000.687
+     - ``core_rst_n`` falls, the internal reset asserts
+     - ``pointer_valid``, ``pointer_first``, ``cost_step``, ``column_real`` and ``write_pending`` are 0
+     - ``pointer_valid`` stays 1, the others are 0
+   * - 620009.947
+     - first rising edge in reset
+     - no pulse of the staging clock, ``write_address`` stays 0x017
+     - the staging clock pulses, ``write_address`` goes to 0x018 and ``write_word`` reloads, ``pointer_valid`` loads 0
+   * - 620022.293
+     - release, two more edges in reset
+     - only ``write_address`` and ``write_word`` differ
+     - the same
+   * - 622121.113
+     - first column of the next line
+     - ``pointer_first`` loads ``write_address`` with 0x000
+     - the same
+   * - 622133.459
+     - first write (``write_pending`` 1, address 0x000)
+     - equal from here on
+     - the same A push started by a ring read carries the values that the last push already carried. It can only delay a later write by one handshake, as a write that follows another write is delayed, so the write still arrives within about 8 ring cycles, well inside the 20 that the interface allows. The push check of the release 1.2 bench sees that delay behind a status clear, so the patched bench catches this mutant.
 
 Own checks
 ----------
@@ -86,12 +131,12 @@ Each check prints its figures, exits non-zero when its target is missed or its i
    * - SRAM input slew
      - every SRAM input pin within the bound of the flow settings (0.3 ns) at ss_100C_1v60, in sign-off's reports of both modes and timed on the final layout
      - the release 1.0 report, with ``addr0[5]`` of ``u_pointer_store.g_column_3.u_bank_a_3.u_macro`` at 0.995 ns
-   * - spare groups (release 1.2)
-     - a spare of every kind within 150 um of every logic cell, every spare input on its group's tie net, no load on a spare output, no spare on a chain, padding kept
-     - a logic cell 150 um from every spare of one kind, a spare input on a logic net, a spare output driving a gate, a spare flip-flop abutting its neighbour
-   * - rebuilt base of the ECO
-     - the final DEF of release 1.1, rebuilt, has the SHA-256 of the run record of release 1.1
-     - any other DEF
+   * - spare groups (from release 1.2)
+     - an unused spare of every kind within 150 um of every logic cell, every unused spare input on its group's tie net, no load on an unused spare output, no unused spare on a chain, padding kept; from release 1.3 every spare in the ECO's list of used spares off its tie net, with driven inputs and a loaded output
+     - a logic cell 150 um from every spare of one kind, a spare input on a logic net, a spare output driving a gate, a spare flip-flop abutting its neighbour, a listed spare with an input still tied, a listed spare with no load, an unlisted spare with a load
+   * - rebuilt base of an ECO
+     - the final DEF of release 1.1 (1.2), rebuilt, has the SHA-256 of the run record of release 1.1 (1.2)
+     - any other DEF against either record
    * - hand-off abstract
      - no obstruction or pin in the notch, every port at the die edge on the layer and inset of the pin placement, size and outline equal to the die, supply pins on met5 and no met5 obstruction, met1 to met4 obstructed over at least 99% of the L (on met4, away from the reserved tracks)
      - an obstruction over the whole bounding box
@@ -111,6 +156,8 @@ Each check prints its figures, exits non-zero when its target is missed or its i
 ``make checks`` runs the first eight checks of the table on the final layout and sign-off's output. With the final utilization and the netlist written for the scan check it records ten verdicts, and all ten passed in the sign-off run of commit 7e73d31.
 
 The clock-layer check joins the met1 and met2 wires of every clock net above the leaf level into connected pieces, reports their count, total length and the longest, and fails any piece longer than 10 um, because such a net may use met1 and met2 only to reach its pins. It keeps the share of at least 95% of the trunk on met3 and met4 as a limit as well, as the requirement states it. Its bad inputs are a trunk routed on met2 (``tests/cases/clock_trunk_met2.def``) and a cut of the release 1.0 layout made by ``scripts/cut_clock_case.py`` (``tests/cases/clock_trunk_release_1_0.def``), which fails with the 456.7 um piece of ``clknet_leaf_3_core_clk``. In the sign-off run of commit 7e73d31 the trunk has 324 um of pin access on met1 and met2 in 1,063 pieces, the longest 2.47 um, and 99.48% of it lies on met3 and met4.
+
+``make checks-eco2`` runs them on the final layout of the ECO eco2 with the list of the spares it used (``reports/used_spares.csv`` of its build folder), which the ECO's plan writes. The base check of eco2 was also run on a copy of the rebuilt release 1.2 DEF with ``third_valid`` of the ring moved one site to the right, and failed (``is not the recorded final layout``), so make stops there before the edit.
 
 ``make checks-eco1`` runs the same checks on the final layout of the ECO eco1 and its own sign-off output, and the spare check with them. The spare check measures, for each kind, the largest Manhattan distance from a logic cell to the nearest spare of that kind, and reports the group count, the spare area and its share of the standard-cell area. The scan check leaves out a scan flip-flop only when its name starts with ``spare_`` and its clock is tied, and prints how many it left out. The base check runs before the ECO's first stage and stops the ECO when the rebuilt layout of release 1.1 differs from the recorded one.
 
