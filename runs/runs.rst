@@ -286,3 +286,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      -
      - Release 1.2
+   * - ECO eco2: first sign-off (bench of release 1.2, except name), keep-out trials of the core_clk coupling, sign-off with --record
+     - 70ab6e2
+     - GDS, sign-off
+     - +1.053
+     - 0
+     - +0.080 (ff)
+     - 0
+     - 0
+     - 392,740
+     - ECO eco2

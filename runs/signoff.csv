@@ -29,3 +29,18 @@ kidwelly_sde_eco1,setup_slack_ns,1.05261
 kidwelly_sde_eco1,synth_cells,27563
 kidwelly_sde_eco1,timed_endpoints,22132
 kidwelly_sde_eco1,wire_length_um,2.83349e+06
+kidwelly_sde_eco2,bench_cycles_per_column,1
+kidwelly_sde_eco2,bench_output_latency,46
+kidwelly_sde_eco2,cell_area_um2,392740
+kidwelly_sde_eco2,core_area_um2,9.55041e+06
+kidwelly_sde_eco2,die_area_um2,9.68537e+06
+kidwelly_sde_eco2,excepted_endpoints,790
+kidwelly_sde_eco2,exceptions,14
+kidwelly_sde_eco2,hold_slack_ns,0.080403
+kidwelly_sde_eco2,max_delays_ns,12
+kidwelly_sde_eco2,period_ns,12.345
+kidwelly_sde_eco2,power_mw,168.019
+kidwelly_sde_eco2,setup_slack_ns,1.05261
+kidwelly_sde_eco2,synth_cells,27398
+kidwelly_sde_eco2,timed_endpoints,22138
+kidwelly_sde_eco2,wire_length_um,2.83533e+06
