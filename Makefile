@@ -148,16 +148,18 @@ eco1-function: eco1-source
 eco2-function: eco2-source
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco2_function
 
-# the whole flow from the RTL to the GDS and the hand-off views, ECOs included, then sign-off of release 1.1 and of
-# both ECOs side by side, and the own checks of the three layouts
+# the whole flow from the RTL to the GDS and the hand-off views, ECOs included, then sign-off of the three
+# configurations and the own checks of the three layouts; two sign-off runs at a time, since three side by side ran out
+# of memory on a 47 GB machine
 SIGNOFF_OUT := build/signoff/full
 ECO1_SIGNOFF_OUT := build/signoff/eco1
 ECO2_SIGNOFF_OUT := build/signoff/eco2
 signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v $(ECO2)/design.json $(ECO2)/1_synth.v
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
 	  signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO1_SIGNOFF_OUT) > $(ECO1_LOGS)/signoff.log 2>&1 & eco1=$$!; \
+	  wait $$base; status=$$?; \
 	  signoff run signoff/$(DESIGN)_eco2.toml --out $(ECO2_SIGNOFF_OUT) > $(ECO2_LOGS)/signoff.log 2>&1 & eco2=$$!; \
-	  wait $$base; status=$$?; wait $$eco1 || status=1; wait $$eco2 || status=1; \
+	  wait $$eco1 || status=1; wait $$eco2 || status=1; \
 	  tail -3 $(LOGS)/signoff.log $(ECO1_LOGS)/signoff.log $(ECO2_LOGS)/signoff.log; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  $(MAKE) --no-print-directory checks-eco1 || status=1; \
