@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the layout of release 1.2 with the metal-only ECO eco2, which adds ``STATUS`` bit 6 ``unknown_address`` and raises ``REVISION`` to 0x0013 with nine spare cells and new wires and vias. No cell is added, moved, removed or resized, and the base layers of release 1.2 are unchanged (specification, Release 1.3). Release 1.3 is commit d3cd9ad (tag ``release-1.3``). Builds from clean clones with empty build folders rebuilt releases 1.1 and 1.2, checked each against its recorded checksum, ran the ECO, and signed off the three configurations: ``SIGNOFF PASS`` for each, and every own check of the three layouts passed. ``signoff run signoff/kidwelly_sde_eco2.toml --release`` gave ``SIGNOFF PASS`` (run record Release 1.3, which also gives the first run's memory fault and its fix in ``make signoff``).
+
+* Unknown-address bit. A request to this node for an address above 0x05, read or write, sets ``STATUS`` bit 6. A ``STATUS`` write with bit 6 set and a ring reset clear it, and a core reset leaves it (interface, Registers). The bit's register is on an ungated ring clock leaf, so that reads set it too (design review DR-21), and it is the 134th flip-flop of the ring chain.
+* Revision. ``REVISION`` reads 0x0013. Bit 0 moved from the ``LO`` to the ``HI`` output of its own tie cell.
+* Metal-only ECO. The plan finds the ring's decode nets by their function and takes the spares nearest the ring that keep every kind's 150 um reach. Only the 27 nets whose connections change are routed, in a copy of the layout in which every other net is held as fixed shapes, and they are spliced back, so no other wire moves (run record ECO eco2). Timing through every used spare met without a spare buffer. The change needs new masks of mcon, met1, via, met2, via2, met3, via3 and met4. Drawn li1 shapes changed too (32 removed, 41 added, the landing pads of the contacts on cell pins), but the li1 mask is unchanged, since each lies inside a pin's li1.
+* Base check. The run record of release 1.2 states its checksum in the base check's form (design review DR-22), and make stops before any edit of eco2 unless the rebuilt release 1.2 DEF has it.
+* Testbench. The patched bench checks bit 6 in the ``ring``, ``resets`` and ``random`` runs and ``REVISION`` against 0x0013, and its push check now sees a push started by a read. Two faults of the ECO's configuration must fail it: the revision constant of release 1.2 and the bit's register on the register gate.
+* Checks. The spare check reads the ECO's list of used spares, judges the unused ones as before and the used ones as connected, and gives the reach of the unused spares of each kind. The hand-off's spare list marks each used spare with what it became, and the hand-off gains the mask list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup slack, ss_100C_1v60
+     - +1.053 ns
+     - +1.053 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.080 ns
+     - +0.080 ns
+   * - ``core_clk`` insertion and skew on sign-off's SPEF
+     - 3.583 ns, 0.488 ns
+     - 3.584 ns, 0.483 ns
+   * - power
+     - 168.01 mW
+     - 168.02 mW
+   * - spares used and left
+     - 0, 1,862
+     - 9, 1,853
+   * - largest distance to the nearest unused spare of a kind
+     - 149.98 um (scan flip-flop without reset)
+     - 149.98 um (scan flip-flop without reset), with nor2 at 149.68 um
+   * - frozen check: cells added, removed, moved, resized
+     - 1,887, 0, 0, 0
+     - 0, 0, 0, 0
+   * - frozen check: nets rerouted
+     - 851
+     - 27 (the 27 nets whose connections changed)
+   * - mask layers changed
+     - front end and interconnect (cells added)
+     - 8: mcon, met1, via, met2, via2, met3, via3, met4
+   * - ring chain length
+     - 133
+     - 134
+   * - mutants caught, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - own checks passed
+     - 10 of 10 on release 1.1 and 11 of 11 on release 1.2
+     - 10 of 10, 11 of 11 and 11 of 11 on release 1.3
+
+Open items of release 1.3:
+
+* The ``core_clk`` mean insertion moved by 1 ps (3.583 to 3.584 ns) and the earliest register by 5 ps, through the coupling of the new wires to the tree's branch beside the ring. No clock wire moved. Two keep-out routings did not remove it (run record ECO eco2).
+* Mutant 29 (``pointer_valid`` without reset) still survives. Its difference lasts one clock edge inside a core reset and reaches no port, shown by 242 resets of a copy with the mutant (verification notes, Testbench).
+* The spares' reach is nearly used up: after eco2 the nor2 spares reach 149.68 um, and most single spares of some kinds could not be used without leaving a logic cell beyond 150 um.
+* The push check rests on the handshake's timing, with a margin of one ring cycle on each side.
+* The other open items of release 1.2 stand.
+
 Release 1.2
 -----------
 

@@ -296,3 +296,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 392,740
      - ECO eco2
+   * - release 1.3, clean clones of e917ad2 and d3cd9ad, make signoff of three configurations, --release
+     - d3cd9ad
+     - GDS, sign-off
+     - +1.053
+     - 0
+     - +0.080 (ff)
+     - 0
+     - 0
+     - 392,740
+     - Release 1.3

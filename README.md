@@ -4,7 +4,7 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 
 ![layout](doc/layout.png)
 
-**Status: signed off, release 1.2 (commit 4819bc5, tag `release-1.2`).** Release 1.2 is the routed layout of release 1.1 with the ECO eco1, which adds a read-only `REVISION` register (0x0012 at ring address 0x05, one tie cell a bit) and 133 spare-cell groups, and moves, resizes or removes no cell of release 1.1 (specification, Release 1.2). `make signoff` from a clean clone of commit 4819bc5 rebuilt release 1.1, found its final DEF equal to the recorded one, ran the ECO and gave `SIGNOFF PASS` for both configurations, `signoff/kidwelly_sde.toml` (release 1.1) and `signoff/kidwelly_sde_eco1.toml` (release 1.2), and all own checks of both layouts passed. `signoff run signoff/kidwelly_sde_eco1.toml --release` on the same build also gave `SIGNOFF PASS`. The figures below are those of release 1.2 from that run (run record "Release 1.2"). The release notes (doc/release_notes.rst) list what each release contains and what stays open.
+**Status: signed off, release 1.3 (commit d3cd9ad, tag `release-1.3`).** Release 1.3 is the routed layout of release 1.2 with the metal-only ECO eco2, which adds `STATUS` bit 6 `unknown_address` (set by a request for an address above 0x05) and raises `REVISION` to 0x0013 with nine spare cells and new wires and vias, and adds, moves, removes or resizes no cell (specification, Release 1.3). Clean-clone builds rebuilt releases 1.1 and 1.2, found each final DEF equal to its recorded one, ran the ECO and gave `SIGNOFF PASS` for the three configurations, `signoff/kidwelly_sde.toml` (release 1.1), `signoff/kidwelly_sde_eco1.toml` (release 1.2) and `signoff/kidwelly_sde_eco2.toml` (release 1.3), and all own checks of the three layouts passed. `signoff run signoff/kidwelly_sde_eco2.toml --release` also gave `SIGNOFF PASS`. The figures below are those of release 1.3 from the clean-clone run of commit e917ad2, whose layouts are those of d3cd9ad (run record "Release 1.3", which gives each run). The release notes (doc/release_notes.rst) list what each release contains and what stays open.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -14,9 +14,9 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 | Hold, ff_n40C_1v95 | no negative slack | +0.080 ns | sign-off |
 | Starting utilization | 45% | 44.984% (final 46.161% with the spares) | own check, floorplan |
 | Die area | 9,640,000 to 9,730,000 um2 | 9,685,369 um2 | sign-off |
-| Cells after synthesis | about 35,000 (64 levels) | 27,992 (release 1.1; the patched RTL resynthesized for the proof gives 27,563) | sign-off size |
-| core_clk insertion delay, ss | 3.5 ns within 0.1 ns | 3.583 ns | own check on sign-off's SPEF |
-| core_clk skew, ss | at most 0.6 ns | 0.488 ns | own check on sign-off's SPEF |
+| Cells after synthesis | about 35,000 (64 levels) | 27,992 (release 1.1; the RTL of release 1.3 resynthesized for the proof gives 27,398) | sign-off size |
+| core_clk insertion delay, ss | 3.5 ns within 0.1 ns | 3.584 ns | own check on sign-off's SPEF |
+| core_clk skew, ss | at most 0.6 ns | 0.483 ns | own check on sign-off's SPEF |
 | Clock nets above the leaf level: met1/met2 pieces over 10 um | none | 0 (longest 2.5 um) | own check |
 | Clock trunk on met3 and met4 | at least 95% | 99.49% | own check |
 | SRAM input slew, ss, all 590 inputs | at most 0.3 ns | 0.133 ns | own check on sign-off's SPEF and reports |
@@ -25,12 +25,14 @@ Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adj
 | Router violations, DRC, LVS | none | 0, clean, clean | sign-off |
 | Static IR drop per rail, SRAMs at 8 mW | at most 2.5% | 0.02% VDD, 0.32% VSS | sign-off ir |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off mutants, patched copy |
-| `REVISION` answer | 0x0012 | 0x0012, and the bench fails with the constant at 0x21 | testbench, sign-off faults |
-| Spare of every kind within 150 um of every logic cell | at most 150 um | 149.98 um (scan flip-flop), 133 groups, 18,971 um2, 5.1% of the cell area | own check |
-| Cells of release 1.1 moved, removed, resized | 0 | 0, 0, 0 (1,887 added, 851 nets rerouted) | sign-off frozen |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both configurations | `signoff run signoff/kidwelly_sde_eco1.toml` and `signoff/kidwelly_sde.toml` |
+| `REVISION` answer | 0x0013 | 0x0013, and the bench fails with the constant of release 1.2 | testbench, sign-off faults |
+| `STATUS` bit 6 on an unknown address, read or write | set | set, and the bench fails with the bit's register on the register gate | testbench, sign-off faults |
+| Unused spare of every kind within 150 um of every logic cell | at most 150 um | 149.98 um (scan flip-flop), 1,853 of 1,862 spares unused, 133 groups | own check |
+| Cells added, moved, removed, resized against release 1.2 | 0 | 0, 0, 0, 0 (27 nets rerouted, the 27 whose connections changed) | sign-off frozen |
+| Mask layers changed against release 1.2 | metal and vias | mcon, met1, via, met2, via2, met3, via3, met4 | hand-off mask list |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, three configurations | `signoff run` of `signoff/kidwelly_sde_eco2.toml`, `_eco1.toml` and `signoff/kidwelly_sde.toml` |
 
-Open weaknesses: the core_clk insertion of 3.583 ns lies 0.017 ns inside its limit, because the routed layout's own ECO chooses the root delay before its edits are routed (specification, Clock tree), and the ECO eco1's rerouting added 3 ps. The spare groups take 5.1% of the standard-cell area, more than the estimate of 3 to 4%, since the buffers along every macro edge need groups of their own. Sign-off's max-slew report lists only the SRAM address pins, against the view's 0.04 ns, so the 0.3 ns bound on every SRAM input is judged by the project's own check; an SDC cannot carry a slew limit on pins. Sign-off's IR run adds the 8 mW of the target to each SRAM's own Liberty power, so each SRAM draws about 12.5 mW in it. The hand-off abstract's reserved-track openings are one track wide, which OpenROAD's own global router cannot use (integration notes, Abstract).
+Open weaknesses: the core_clk insertion of 3.584 ns lies 0.016 ns inside its limit, because the routed layout's own ECO chooses the root delay before its edits are routed (specification, Clock tree), the ECO eco1's rerouting added 3 ps, and the new wires of eco2 couple to the tree's branch beside the ring (1 ps on the mean, 5 ps at the earliest register; no clock wire moved). Mutant 29 (`pointer_valid` without reset) survives and is shown unobservable at the ports (verification notes, Testbench). The spares' reach is nearly used up (nor2 at 149.68 um after eco2). The spare groups take 5.1% of the standard-cell area, more than the estimate of 3 to 4%, since the buffers along every macro edge need groups of their own. Sign-off's max-slew report lists only the SRAM address pins, against the view's 0.04 ns, so the 0.3 ns bound on every SRAM input is judged by the project's own check; an SDC cannot carry a slew limit on pins. Sign-off's IR run adds the 8 mW of the target to each SRAM's own Liberty power, so each SRAM draws about 12.5 mW in it. The hand-off abstract's reserved-track openings are one track wide, which OpenROAD's own global router cannot use (integration notes, Abstract).
 
 With 64 disparity levels, the most the specification allows, synthesis gives 27,992 cells against the estimate of about 35,000.
 
@@ -48,6 +50,7 @@ Every macro path is timed with the SRAM's typical-only view plus a 10% derate, s
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
 | `eco/eco1/` | the ECO of release 1.2: RTL and bench patches, spare plan, edit and repair scripts |
+| `eco/eco2/` | the metal-only ECO of release 1.3: RTL and bench patches, plan, edit, routing, splice and timing scripts |
 | `scripts/` | the project's own checks and the layout picture |
 | `signoff/` | sign-off configuration and locked limits |
 | `runs/` | table of runs and their records |
@@ -62,11 +65,12 @@ The flow needs the installed synthesis, place-and-route, simulation and equivale
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing test: function sign-off checks (lock, design, bench, coverage, mutants) of the RTL and of the ECO's patched copy, four-state simulation, the own checks on their test inputs, synthesis through placement with the equivalence proof, the early sign-off and the placed-design checks |
+| `make ci` | the landing test: function sign-off checks (lock, design, bench, coverage, mutants) of the RTL and of each ECO's patched copy, four-state simulation, the own checks on their test inputs, synthesis through placement with the equivalence proof, the early sign-off and the placed-design checks |
 | `make timing` | synthesis through detailed placement and the placed timing report |
-| `make handoff` | the hand-off folders of release 1.1 and of release 1.2 (with the list of spares), with the abstract and the integration notes' outline checked (integration notes, Hand-off files) |
+| `make handoff` | the hand-off folders of releases 1.1, 1.2 and 1.3 (with the list of spares, and for 1.3 the mask list), with the abstract and the integration notes' outline checked (integration notes, Hand-off files) |
 | `make eco1` | the ECO eco1 on the rebuilt release 1.1 layout, after the check of its recorded checksum |
-| `make signoff` | every stage from a clean checkout to GDS, the ECO included, sign-off of both configurations and the own checks of both layouts |
+| `make eco2` | the ECO eco2 on the rebuilt release 1.2 layout, after the check of its recorded checksum |
+| `make signoff` | every stage from a clean checkout to GDS, both ECOs included, sign-off of the three configurations and the own checks of the three layouts |
 | `make spare-map` | the picture of the ECO's layout with its spares marked |
 | `make model-check` | the timing views of each corner compared with the block's own timing, port by port |
 | `make outline OUTLINE_RUN=<commit>` | the outline's paragraph and vertices written into the integration notes from the final DEF of the sign-off run of that commit |
