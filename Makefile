@@ -1,4 +1,7 @@
-DESIGN := kidwelly_sde
+# the block: kidwelly_sde (releases 1.1 to 1.3) or kidwelly_sde48 (the derivative), each with its settings in blocks/
+DESIGN ?= kidwelly_sde
+DERIVATIVE := kidwelly_sde48
+include blocks/$(DESIGN).mk
 THREADS := 8
 BUILD := build/$(DESIGN)
 FLOW_BUILD := build/flow
@@ -11,10 +14,12 @@ export PDK_ROOT FLOW_HOME
 .PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture spare-map eco1-function eco2-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
 FORCE:
 
+-include tools/sim.mk
 include tools/flow.mk
+ifeq ($(DESIGN),kidwelly_sde)
 include tools/eco1.mk
 include tools/eco2.mk
--include tools/sim.mk
+endif
 include scripts/checks.mk
 include scripts/clock_extraction.mk
 
@@ -24,9 +29,19 @@ handoff_files = $(addprefix $(2)/$(DESIGN),.gds .lef .v _pins.csv) \
     $(foreach corner,$(MODEL_CORNERS),$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_$(corner).spef) \
     $(foreach mode,$(MODES),$(2)/$(DESIGN)_$(mode).sdc)
 HANDOFF_FILES := $(call handoff_files,$(FINAL),$(HANDOFF))
+ifeq ($(DESIGN),kidwelly_sde)
 ECO1_HANDOFF_FILES := $(call handoff_files,$(ECO1_FINAL),$(ECO1_HANDOFF)) $(ECO1_HANDOFF)/$(DESIGN)_spares.csv
 ECO2_HANDOFF_FILES := $(call handoff_files,$(ECO2_FINAL),$(ECO2_HANDOFF)) $(ECO2_HANDOFF)/$(DESIGN)_spares.csv \
     $(ECO2_HANDOFF)/$(DESIGN)_mask_changes.rst
+ECO_HANDOFF := $(ECO1_HANDOFF_FILES) $(ECO1)/reports/abstract_check.rpt $(ECO1)/reports/outline_check.rpt \
+    $(ECO2_HANDOFF_FILES) $(ECO2)/reports/abstract_check.rpt $(ECO2)/reports/outline_check.rpt
+else
+# the derivative's hand-off carries its spare list
+ECO_HANDOFF := $(HANDOFF)/$(DESIGN)_spares.csv
+$(HANDOFF)/$(DESIGN)_spares.csv: $(FINAL).odb scripts/list_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/list_spares.py $(FINAL).def $@
+endif
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -37,9 +52,7 @@ cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_1_route.odb
 eco: $(BUILD)/6_2_eco.odb
 gds: $(BUILD)/6_final.gds
-handoff: $(HANDOFF_FILES) $(BUILD)/reports/abstract_check.rpt $(BUILD)/reports/outline_check.rpt \
-    $(ECO1_HANDOFF_FILES) $(ECO1)/reports/abstract_check.rpt $(ECO1)/reports/outline_check.rpt \
-    $(ECO2_HANDOFF_FILES) $(ECO2)/reports/abstract_check.rpt $(ECO2)/reports/outline_check.rpt
+handoff: $(HANDOFF_FILES) $(BUILD)/reports/abstract_check.rpt $(BUILD)/reports/outline_check.rpt $(ECO_HANDOFF)
 
 define handoff_views
 $(2)/$(DESIGN).gds: $(1).gds
@@ -72,15 +85,17 @@ $(4)/abstract_check.rpt: $(2)/$(DESIGN).lef $(2)/$(DESIGN).v scripts/check_abstr
 	python3 scripts/check_abstract.py $(2)/$(DESIGN).lef $(1).def $(2)/$(DESIGN).v > $$@.new; status=$$$$?; \
 	  cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 
-# the outline in the integration notes against the delivered layout
-$(4)/outline_check.rpt: $(1).odb doc/integration.rst scripts/outline.py scripts/check_common.py
+# the outline in the block's integration notes against the delivered layout
+$(4)/outline_check.rpt: $(1).odb $(BLOCK_INTEGRATION) scripts/outline.py scripts/check_common.py
 	@mkdir -p $$(@D)
-	python3 scripts/outline.py compare $(1).def doc/integration.rst > $$@.new; status=$$$$?; \
+	python3 scripts/outline.py compare $(1).def $(BLOCK_INTEGRATION) > $$@.new; status=$$$$?; \
 	  cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 endef
 $(eval $(call handoff_views,$(FINAL),$(HANDOFF),$(LOGS),$(BUILD)/reports))
+ifeq ($(DESIGN),kidwelly_sde)
 $(eval $(call handoff_views,$(ECO1_FINAL),$(ECO1_HANDOFF),$(ECO1_LOGS),$(ECO1)/reports))
 $(eval $(call handoff_views,$(ECO2_FINAL),$(ECO2_HANDOFF),$(ECO2_LOGS),$(ECO2)/reports))
+endif
 
 # the flow through global placement with its checks, then the proof of its netlist
 ci-flow: global equiv floorplan-check
@@ -121,7 +136,7 @@ model-check: $(foreach corner,$(MODEL_CORNERS),$(BUILD)/reports/model_check_$(co
 OUTLINE_DEF ?= $(BUILD)/6_final.def
 outline:
 	$(if $(OUTLINE_RUN),,$(error OUTLINE_RUN must give the commit of the sign-off run whose layout $(OUTLINE_DEF) is))
-	python3 scripts/outline.py write $(OUTLINE_DEF) doc/integration.rst --run $(OUTLINE_RUN)
+	python3 scripts/outline.py write $(OUTLINE_DEF) $(BLOCK_INTEGRATION) --run $(OUTLINE_RUN)
 
 # the landing test: function and sign-off's early checks, the flow through placement with its proof and checks
 CI_OUT := build/signoff/ci
@@ -132,11 +147,17 @@ ci:
 	step function signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function; \
 	step eco1_function $(MAKE) --no-print-directory eco1-function; \
 	step eco2_function $(MAKE) --no-print-directory eco2-function; \
+	step main_function signoff run signoff/kidwelly_sde_main.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/main_function; \
+	step derivative_function signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/derivative_function; \
 	step four_state $(MAKE) --no-print-directory four-state; \
+	step derivative_four_state $(MAKE) --no-print-directory four-state TB_DEFINES=KIDWELLY_SDE48; \
 	step check_cases $(MAKE) --no-print-directory checks-cases; \
 	step flow $(MAKE) --no-print-directory ci-flow; \
 	step early signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(CI_OUT)/early; \
 	step placed_checks $(MAKE) --no-print-directory checks-placed; \
+	step derivative_flow $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) ci-flow; \
+	step derivative_early signoff run signoff/$(DERIVATIVE).toml --early build/$(DERIVATIVE)/placed.def --out $(CI_OUT)/derivative_early; \
+	step derivative_placed_checks $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) checks-placed; \
 	cat $(CI_OUT)/verdicts.txt; \
 	passed=$$(grep -c ' PASS$$' $(CI_OUT)/verdicts.txt); failed=$$(grep -c ' FAIL$$' $(CI_OUT)/verdicts.txt); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
@@ -148,22 +169,26 @@ eco1-function: eco1-source
 eco2-function: eco2-source
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco2_function
 
-# the whole flow from the RTL to the GDS and the hand-off views, ECOs included, then sign-off of the three
-# configurations and the own checks of the three layouts; two sign-off runs at a time, since three side by side ran out
-# of memory on a 47 GB machine
-SIGNOFF_OUT := build/signoff/full
+# the whole flow from the RTL to the GDS and the hand-off views of both blocks, ECOs included, then sign-off of the
+# four configurations and the own checks of the four layouts; two sign-off runs at a time, since three side by side ran
+# out of memory on a 47 GB machine
 ECO1_SIGNOFF_OUT := build/signoff/eco1
 ECO2_SIGNOFF_OUT := build/signoff/eco2
+DERIVATIVE_LOGS := build/$(DERIVATIVE)/logs
 signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v $(ECO2)/design.json $(ECO2)/1_synth.v
+	$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) handoff
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
 	  signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO1_SIGNOFF_OUT) > $(ECO1_LOGS)/signoff.log 2>&1 & eco1=$$!; \
 	  wait $$base; status=$$?; \
 	  signoff run signoff/$(DESIGN)_eco2.toml --out $(ECO2_SIGNOFF_OUT) > $(ECO2_LOGS)/signoff.log 2>&1 & eco2=$$!; \
-	  wait $$eco1 || status=1; wait $$eco2 || status=1; \
-	  tail -3 $(LOGS)/signoff.log $(ECO1_LOGS)/signoff.log $(ECO2_LOGS)/signoff.log; \
+	  wait $$eco1 || status=1; \
+	  signoff run signoff/$(DERIVATIVE).toml --out build/signoff/$(DERIVATIVE) > $(DERIVATIVE_LOGS)/signoff.log 2>&1 & derivative=$$!; \
+	  wait $$eco2 || status=1; wait $$derivative || status=1; \
+	  tail -3 $(LOGS)/signoff.log $(ECO1_LOGS)/signoff.log $(ECO2_LOGS)/signoff.log $(DERIVATIVE_LOGS)/signoff.log; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  $(MAKE) --no-print-directory checks-eco1 || status=1; \
-	  $(MAKE) --no-print-directory checks-eco2 || status=1; exit $$status
+	  $(MAKE) --no-print-directory checks-eco2 || status=1; \
+	  $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) checks || status=1; exit $$status
 
 # excerpts of sign-off's timing reports for the run records; RUN_COMMIT names the commit that SIGNOFF_OUT was signed off at
 WORST_PATHS := runs/worst_paths_excerpts.rst

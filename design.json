@@ -6,6 +6,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/sram_512x32.sv",
+    "rtl/revision_tie.sv",
     "rtl/register_ring.sv",
     "rtl/video_input.sv",
     "rtl/census.sv",

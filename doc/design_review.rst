@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20, and a review of the plan of release 1.3 (the metal-only ECO eco2) gave DR-21 and DR-22. The last column names the test or run that covers each finding.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20, a review of the plan of release 1.3 (the metal-only ECO eco2) gave DR-21 and DR-22, and a review of the plan of the derivative ``kidwelly_sde48`` gave DR-23 to DR-26. The last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,23 @@ The plan was reviewed before any design work, from the requirements and the plan
      - low
      - The release 1.2 run record states the checksum in the base check's form and is the base record of the metal-only ECO.
      - base check on the rebuilt release 1.2 layout, and on a DEF with one cell moved (must stop)
+   * - DR-23
+     - With the ECO changes folded into the main line, the patched copies (the main line with ``eco/eco1/rtl.patch`` applied) stop on "previously applied", the function checks of both ECOs fail, release 1.3's patched copy cannot be built as the reference of the fold's proof, and the release 1.1 configuration judges the release 1.1 layout against the release 1.3 RTL, whose ring run expects a ``REVISION`` that the layout does not have. Reverse patches break once the ``REVISION`` lines differ by block, and a flow step added for the derivative moves the release 1.1 layout.
+     - high
+     - The release 1.1 RTL, bench, model and design description stay as a frozen tree, which the release 1.1 configuration names and both patched copies start from. Steps added for the derivative run only under the derivative's block settings.
+     - clean-clone ``make signoff`` of the four configurations with the three recorded DEF checksums equal; CI's function checks of release 1.1, both ECOs and both blocks of the main line
+   * - DR-24
+     - A wrapper ``kidwelly_sde48`` around ``kidwelly_sde #(48)`` puts ``u_core.`` in front of every instance, so the floorplan's macro and lane queries find nothing, the synchronizer exceptions and the sign-off crossings match nothing, and ``REVISION`` stays at the package's value. The model and bench would still take 64 levels.
+     - medium
+     - One define chooses the block. The top module's name, ``DISPARITY_LEVELS`` and ``REVISION`` follow from it, so instance paths are the same in both blocks.
+     - the derivative's flow through global placement in CI, which stops on a constraint that matches nothing; the derivative's ring run against the typed 0x0020
+   * - DR-25
+     - The derivative's own checks as first listed leave out the scan chain check, the scan-shift simulation and the four-state simulation, and the four-state testbench names ``kidwelly_sde``, so it would simulate the 64-level block or fail to elaborate.
+     - medium
+     - Every own check of release 1.3 runs on the derivative, the chain check with the spare exception, and the four-state testbench takes the block from the same define.
+     - the derivative's own checks on its final netlist (eight ``core_clk`` chains and one ``ring_clk`` chain of at most 700 flip-flops), four-state runs of ``kidwelly_sde48``, and the bad-chain cases, which still fail
+   * - DR-26
+     - The hand-off outline check reads exactly one outline from the integration notes, which hold the outline of release 1.x, so the derivative's check fails, and a second outline in the same notes breaks the check of the three older layouts.
+     - low
+     - The derivative has integration notes of its own, with its outline, pins, power and spare map, which its hand-off check reads.
+     - ``make handoff`` of the four layouts, and a case with the other block's outline, which must fail

@@ -1,7 +1,7 @@
 Kidwelly-SDE interface
 ======================
 
-This is what is seen at the ports and registers of ``kidwelly_sde``. The function behind it is in the specification. Every output is registered, and every output other than a valid strobe is 0 in a cycle in which its valid strobe is low.
+This is what is seen at the ports and registers of ``kidwelly_sde`` (64 disparity levels) and of its derivative ``kidwelly_sde48`` (48 levels). Both blocks have the same ports, clocks, modes and register map, and differ only in the level count, the disparity range and ``REVISION``. The function behind it is in the specification. Every output is registered, and every output other than a valid strobe is 0 in a cycle in which its valid strobe is low.
 
 Ports
 -----
@@ -218,10 +218,34 @@ Registers
    * - 0x05
      - ``REVISION``
      - 7:4 major, 3:0 minor
-     - 0x0013
+     - 0x0013 (``kidwelly_sde``), 0x0020 (``kidwelly_sde48``)
      - read only
 
-Unused data bits read 0 and are ignored on writes. ``REVISION`` gives the release of the block, 0x0013 for release 1.3 (0x0012 for release 1.2), with bits 15:8 zero. A write to it changes nothing, starts no settings push and is answered with the value. An address above 0x05 reads 0, and a write to it is answered with 0. Such a request, read or write, sets ``unknown_address`` (``STATUS`` bit 6), changes nothing else and starts no settings push. Release 1.1 has no ``REVISION`` and answers 0x05 as an unused address, and releases 1.1 and 1.2 read ``STATUS`` bit 6 as 0. A write of ``LINE_LENGTH`` outside 1 to 960 is refused, sets ``length_refused`` and is answered with the unchanged value.
+Unused data bits read 0 and are ignored on writes. ``REVISION`` gives the block and its release, with bits 15:8 zero. The major number tells the blocks apart, and software takes the level count from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Major
+     - Block
+     - Levels
+     - Disparity before the offset
+     - ``disp_value`` range
+     - Releases
+   * - 1
+     - ``kidwelly_sde``
+     - 64
+     - -32 to +31
+     - -64 to +62
+     - 0x0012 (release 1.2), 0x0013 (release 1.3)
+   * - 2
+     - ``kidwelly_sde48``
+     - 48
+     - -24 to +23
+     - -56 to +54
+     - 0x0020 (release 2.0)
+
+A write to ``REVISION`` changes nothing, starts no settings push and is answered with the value. An address above 0x05 reads 0, and a write to it is answered with 0. Such a request, read or write, sets ``unknown_address`` (``STATUS`` bit 6), changes nothing else and starts no settings push. Release 1.1 has no ``REVISION`` and answers 0x05 as an unused address, and releases 1.1 and 1.2 read ``STATUS`` bit 6 as 0. A write of ``LINE_LENGTH`` outside 1 to 960 is refused, sets ``length_refused`` and is answered with the unchanged value.
 
 .. list-table::
    :header-rows: 1

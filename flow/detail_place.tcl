@@ -63,6 +63,11 @@ foreach name $edge_buffers {
     }
 }
 puts [format "SRAM input buffers: farthest %.1f um from its pin" $farthest]
+
+# spare groups of the derivative
+if {[info exists ::env(BLOCK_SPARES)] && $::env(BLOCK_SPARES) eq "1"} {
+    source flow/spares.tcl
+}
 check_placement -verbose
 set legal_placement 1
 

@@ -1,4 +1,9 @@
+// the block's name follows the define that chooses its level count, so that every instance below keeps its path
+`ifdef KIDWELLY_SDE48
+module kidwelly_sde48 #(
+`else
 module kidwelly_sde #(
+`endif
   parameter int DISPARITY_LEVELS = kidwelly_sde_pkg::DISPARITY_LEVELS
 ) (
   input  logic        core_clk,
@@ -66,7 +71,8 @@ module kidwelly_sde #(
   logic [5:0] status_events;
 
   register_ring #(
-    .RING_NODE(kidwelly_sde_pkg::RING_NODE)
+    .RING_NODE(kidwelly_sde_pkg::RING_NODE),
+    .REVISION(kidwelly_sde_pkg::REVISION)
   ) u_register_ring (
     .ring_clk(ring_clk),
     .ring_reset_n(ring_reset_n),

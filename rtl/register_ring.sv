@@ -1,5 +1,6 @@
 module register_ring #(
-  parameter logic [5:0] RING_NODE = 6'h15
+  parameter logic [5:0] RING_NODE = 6'h15,
+  parameter logic [7:0] REVISION = 8'h00
 ) (
   input  logic       ring_clk,
   input  logic       ring_reset_n,
@@ -30,6 +31,7 @@ module register_ring #(
   localparam logic [7:0] ADDRESS_DISPARITY_OFFSET = 8'h02;
   localparam logic [7:0] ADDRESS_LINE_LENGTH = 8'h03;
   localparam logic [7:0] ADDRESS_STATUS = 8'h04;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h05;
 
   // byte pipeline
   logic       first_valid;
@@ -50,6 +52,8 @@ module register_ring #(
   logic       length_allowed;
   logic       push_write;
   logic [15:0] response;
+  logic [7:0] revision;
+  logic       unknown_request;
 
   // ring registers
   logic       register_enable;
@@ -64,6 +68,8 @@ module register_ring #(
   logic [5:0] disparity_offset_next;
   logic [9:0] line_length_next;
   logic       length_refused_next;
+  logic       unknown_address;
+  logic       unknown_address_next;
   logic [5:0] clear_mask;
   logic [5:0] clear_mask_next;
   logic [5:0] status_ring;
@@ -106,6 +112,7 @@ module register_ring #(
   assign address = second_data;
   assign write_value = {first_data[1:0], ring_in_data};
   assign length_allowed = write_value != 10'd0 && write_value <= MAX_LINE_LENGTH;
+  assign unknown_request = node_request && address > ADDRESS_REVISION;
 
   always_comb begin
     penalty_left_next = penalty_left;
@@ -113,6 +120,7 @@ module register_ring #(
     disparity_offset_next = disparity_offset;
     line_length_next = line_length;
     length_refused_next = length_refused;
+    unknown_address_next = unknown_address || unknown_request;
     clear_mask_next = clear_mask;
     push_write = 1'b0;
     if (write_request) begin
@@ -139,6 +147,7 @@ module register_ring #(
         end
         ADDRESS_STATUS: begin
           length_refused_next = length_refused && !ring_in_data[7];
+          unknown_address_next = unknown_address && !ring_in_data[6];
           clear_mask_next = clear_mask | ring_in_data[5:0];
           push_write = 1'b1;
         end
@@ -148,6 +157,13 @@ module register_ring #(
     end
   end
 
+  // revision, one tie cell a bit so that metal alone can change it
+  revision_tie #(
+    .VALUE(REVISION)
+  ) u_revision_tie (
+    .value(revision)
+  );
+
   // answer with the value after the request
   always_comb begin
     case (address)
@@ -155,7 +171,8 @@ module register_ring #(
       ADDRESS_PENALTY_RIGHT: response = {10'd0, penalty_right_next};
       ADDRESS_DISPARITY_OFFSET: response = {10'd0, disparity_offset_next};
       ADDRESS_LINE_LENGTH: response = {6'd0, line_length_next};
-      ADDRESS_STATUS: response = {8'd0, length_refused_next, 1'b0, status_ring};
+      ADDRESS_STATUS: response = {8'd0, length_refused_next, unknown_address_next, status_ring};
+      ADDRESS_REVISION: response = {8'd0, revision};
       default: response = 16'd0;
     endcase
   end
@@ -212,6 +229,16 @@ module register_ring #(
       disparity_offset <= disparity_offset_next;
       line_length <= line_length_next;
       length_refused <= length_refused_next;
+    end
+  end
+
+  // unknown-address status, on the ungated ring clock because a read sets it too and the register gate opens only on
+  // writes; it holds its value when nothing sets or clears it
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      unknown_address <= 1'b0;
+    end else begin
+      unknown_address <= unknown_address_next;
     end
   end
 

@@ -1,16 +1,16 @@
 # project checks of the targets that sign-off does not measure
 
 BUILD ?= build/kidwelly_sde
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BLOCK_CHECKS)
 CHECKS_LOGS := $(CHECKS_DIR)/logs
 CHECKS_OPENROAD := openroad -threads 4 -python -exit
 CHECK_START_DEF ?= $(BUILD)/2_floorplan.def
 CHECK_FINAL_DEF ?= $(BUILD)/6_final.def
 # the clock tree is judged on sign-off's extraction at the slow corner, which a full sign-off run writes first
-CHECK_SPEF ?= build/signoff/full/parasitics/ss_100C_1v60.spef
+CHECK_SPEF ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
 CHECK_REPORTS ?= $(BUILD)/reports
 # set for a layout that carries spare groups, and the list of the spares that an ECO has used
-CHECK_SPARES ?=
+CHECK_SPARES ?= $(BLOCK_SPARES)
 CHECK_SPARES_USED ?=
 CHECKS_VERDICTS := $(CHECKS_DIR)/verdicts.txt
 

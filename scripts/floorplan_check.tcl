@@ -333,8 +333,21 @@ proc clock_port {iterm} {
         if {$iterm eq ""} { return "" }
     }
 }
+# spare flops with their clock on a tie cell never shift, so no chain holds them
+proc tied_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *__conb_* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set scan_flops 0
-foreach inst [$block getInsts] { if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm Q] ne "NULL"} { incr scan_flops } }
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]] && [tied_clock $inst]} continue
+    incr scan_flops
+}
 set chained 0
 set domains {}
 if {$stage eq "placed"} {

@@ -1,5 +1,5 @@
 include = ["signoff/kidwelly_sde.limits.toml", "signoff/kidwelly_sde_common.toml"]
-design = "design.json"
+design = "release_1_1/design.json"
 
 [files]
 synth = "build/kidwelly_sde/1_synth.v"
