@@ -34,7 +34,13 @@ ECO1_HANDOFF_FILES := $(call handoff_files,$(ECO1_FINAL),$(ECO1_HANDOFF)) $(ECO1
 ECO2_HANDOFF_FILES := $(call handoff_files,$(ECO2_FINAL),$(ECO2_HANDOFF)) $(ECO2_HANDOFF)/$(DESIGN)_spares.csv \
     $(ECO2_HANDOFF)/$(DESIGN)_mask_changes.rst
 ECO_HANDOFF := $(ECO1_HANDOFF_FILES) $(ECO1)/reports/abstract_check.rpt $(ECO1)/reports/outline_check.rpt \
-    $(ECO2_HANDOFF_FILES) $(ECO2)/reports/abstract_check.rpt $(ECO2)/reports/outline_check.rpt
+    $(ECO2_HANDOFF_FILES) $(ECO2)/reports/abstract_check.rpt $(ECO2)/reports/outline_check.rpt $(ECO2)/reports/release_check.rpt
+
+# the rebuilt release 1.3 layout against the checksum of its run record, as releases 1.1 and 1.2 are checked before
+# the ECOs that start from them
+$(ECO2)/reports/release_check.rpt: $(ECO2_FINAL).odb runs/release_1_3.rst scripts/check_base.py
+	@mkdir -p $(@D)
+	python3 scripts/check_base.py $(ECO2_FINAL).def runs/release_1_3.rst > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 else
 # the derivative's hand-off carries its spare list
 ECO_HANDOFF := $(HANDOFF)/$(DESIGN)_spares.csv
@@ -119,9 +125,15 @@ early: $(BUILD)/4_place.odb
 picture: $(BUILD)/4_place.odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD)/placed.def -rd png=$(BUILD)/placed.png
 
-# the ECO's final layout with each spare drawn as a 20 um square, for the integration notes
+# the final layout with each spare drawn as a 20 um square, for the integration notes: the ECO eco1's, or the
+# derivative's own
+ifeq ($(DESIGN),kidwelly_sde)
 spare-map: $(ECO1_FINAL).odb
 	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO1_FINAL).def -rd png=$(ECO1)/spare_map.png -rd spare_marker=20
+else
+spare-map: $(FINAL).odb
+	klayout -zz -r scripts/layout_picture.py -rd def=$(FINAL).def -rd png=$(BUILD)/spare_map.png -rd spare_marker=20
+endif
 
 equiv: $(BUILD)/equiv.stamp
 

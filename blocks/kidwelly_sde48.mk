@@ -7,3 +7,6 @@ BLOCK_SPARES := 1
 SIGNOFF_CONFIG := signoff/kidwelly_sde48.toml
 SIGNOFF_OUT := build/signoff/kidwelly_sde48
 BLOCK_CHECKS := build/checks_kidwelly_sde48
+# the traceback's read word holds 48 of the 64 lanes that its 6-bit level can name; the traceback never leaves lanes 0
+# to 47, and a read past the word is left open by the RTL, so the equivalence check takes it as a don't-care
+BLOCK_OPEN_READS := 1

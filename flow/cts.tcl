@@ -6,6 +6,7 @@ source flow/setup.tcl
 set units [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     insert_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
         -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name gate_clock -net_name gate_clock
