@@ -13,15 +13,17 @@ BASE_RECORD := runs/release_1_1.rst
 eco1: $(ECO1_FINAL).gds
 eco1-source: $(ECO1)/design.json
 
-# the patched copy of the RTL, the bench and the model in an ECO's folder, with its description naming paths from the
-# project's root, and that copy synthesized as release 1.1 was, for the proof of the final netlist
+# the patched copy of the frozen release 1.1 tree (RTL, bench, model, description) in an ECO's folder, with its
+# description naming paths from the project's root, and that copy synthesized as release 1.1 was, for the proof of
+# the final netlist
+RELEASE_1_1 := release_1_1
 define patched_copy
 $(1)/source.stamp: FORCE
-	$$(call stamp,$(2) eco/eco1/source_design.py design.json rtl/files.f $$(RTL_FILES) tb/kidwelly_sde_tb.sv \
-	  tb/four_state_tb.sv model/kidwelly_sde_model.sv,source)
+	$$(call stamp,$(2) eco/eco1/source_design.py $$(shell find $$(RELEASE_1_1) -type f | sort),source)
 $(1)/design.json: $(1)/source.stamp
 	rm -rf $(1)/source && mkdir -p $(1)/source $(1)/logs
-	cp -r rtl tb model design.json $(1)/source/
+	cp -r $$(RELEASE_1_1)/rtl $$(RELEASE_1_1)/tb $$(RELEASE_1_1)/model $(1)/source/
+	sed 's|"$$(RELEASE_1_1)/|"|' $$(RELEASE_1_1)/design.json > $(1)/source/design.json
 	for patch in $(2); do patch -s -p1 -d $(1)/source < $$$$patch || exit 1; done
 	python3 eco/eco1/source_design.py $(1)/source/design.json $(1)/source > $$@.new && mv $$@.new $$@
 
@@ -57,7 +59,7 @@ $(ECO1)/7_2_repair.odb: $(ECO1)/7_1_edit.odb $(ECO1)/7_1_edit.max.spef $(ECO1)/7
 	grep -E '^eco1|^worst|^tns|DRT-0199|^antenna' $(ECO1_LOGS)/7_2_repair.log | tail -14
 
 $(ECO1_FINAL).odb: $(ECO1)/7_2_repair.odb flow/final.tcl $(foreach rc,max nom min,$(ECO1)/7_2_repair.$(rc).spef)
-	$(PNR_ENV) FLOW_SDC=constraints/$(DESIGN)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ SPEF_STEM=$(ECO1)/7_2_repair \
+	$(PNR_ENV) FLOW_SDC=$(SDC_STEM)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ SPEF_STEM=$(ECO1)/7_2_repair \
 	  $(PNR) -exit flow/final.tcl > $(ECO1_LOGS)/7_final.log 2>&1 || { tail -30 $(ECO1_LOGS)/7_final.log; exit 1; }
 
 $(foreach rc,max nom min,$(eval $(call extraction,$(rc),$(ECO1))))

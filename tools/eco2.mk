@@ -54,7 +54,7 @@ $(ECO2)/reports/timing.rpt: $(ECO2)/7_2_route.odb $(ECO2)/7_2_route.max.spef $(E
 	cat $@
 
 $(ECO2_FINAL).odb: $(ECO2)/7_2_route.odb $(ECO2)/reports/timing.rpt flow/final.tcl $(foreach rc,max nom min,$(ECO2)/7_2_route.$(rc).spef)
-	$(PNR_ENV) FLOW_SDC=constraints/$(DESIGN)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ SPEF_STEM=$(ECO2)/7_2_route \
+	$(PNR_ENV) FLOW_SDC=$(SDC_STEM)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ SPEF_STEM=$(ECO2)/7_2_route \
 	  $(PNR) -exit flow/final.tcl > $(ECO2_LOGS)/7_final.log 2>&1 || { tail -30 $(ECO2_LOGS)/7_final.log; exit 1; }
 
 $(foreach rc,max nom min,$(eval $(call extraction,$(rc),$(ECO2))))

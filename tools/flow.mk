@@ -7,15 +7,16 @@ SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_LEF := $(FLOW_BUILD)/kit/$(SRAM).lef
 KIT_LIB := $(FLOW_BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SDC_STEM := constraints/kidwelly_sde
+FLOW_SDC := $(SDC_STEM)_flow.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlclkp*
 SYNTH_PARAMETERS ?=
 SYNTH_GOAL ?= balanced
 SYNTH_PERIOD ?= 10.0
-PNR_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(FLOW_SDC)
+PNR_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(FLOW_SDC) BLOCK_SPARES=$(BLOCK_SPARES)
 LOGS := $(BUILD)/logs
 
 # a stamp is rewritten only when the content of its inputs or its words change
@@ -41,13 +42,13 @@ $(KIT_LEF): $(SRAM_VIEWS)/lef/$(SRAM).lef
 
 # synthesis
 $(BUILD)/synth.stamp: $(KIT_LIB) $(KIT_LEF) FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib,$(SYNTH_GOAL) $(SYNTH_PERIOD) $(SYNTH_PARAMETERS) $(DONT_USE_CELLS) $(shell $(SYNTH) --version))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib,$(SYNTH_GOAL) $(SYNTH_PERIOD) $(SYNTH_PARAMETERS) $(BLOCK_DEFINES) $(DONT_USE_CELLS) $(shell $(SYNTH) --version))
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp $(KIT_LIB) $(KIT_LEF)
 	@mkdir -p $(LOGS)
 	printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl_files.txt
 	rm -rf $(BUILD)/stages
-	THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_PERIOD="$(SYNTH_PERIOD)" \
-	  $(SYNTH) tools/synth.tcl $(DESIGN) $(BUILD)/rtl_files.txt $(FLOW_SDC) $(BUILD) > $(LOGS)/1_synth.log 2>&1 \
+	THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_DEFINES="$(BLOCK_DEFINES)" \
+	  SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_PERIOD="$(SYNTH_PERIOD)" $(SYNTH) tools/synth.tcl $(DESIGN) $(BUILD)/rtl_files.txt $(FLOW_SDC) $(BUILD) > $(LOGS)/1_synth.log 2>&1 \
 	  || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-042' $(LOGS)/1_synth.log || true
 
@@ -70,7 +71,8 @@ $(BUILD)/3_global.odb: $(BUILD)/global.stamp
 	  || { echo "a constraint matches nothing"; rm -f $@; exit 1; }
 
 # repair and detailed placement
-DETAIL_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/detail_place.tcl flow/flow_checks.tcl
+DETAIL_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/detail_place.tcl flow/flow_checks.tcl \
+    $(if $(BLOCK_SPARES),flow/spares.tcl eco/eco1/settings.tcl)
 $(BUILD)/detail.stamp: $(BUILD)/3_global.odb FORCE
 	$(call stamp,$(BUILD)/3_global.odb $(DETAIL_SCRIPTS) $(SDC_FILES) $(FLOW_SDC),$(shell $(PNR) -version))
 $(BUILD)/4_place.odb: $(BUILD)/detail.stamp
@@ -118,14 +120,14 @@ $(BUILD)/6_2_eco.odb: $(BUILD)/eco.stamp $(BUILD)/6_1_route.max.spef $(BUILD)/6_
 # final layout and hand-off views: database, DEF, netlist, parasitics at three RC corners, functional SDC, abstract
 FINAL := $(BUILD)/6_final
 $(FINAL).odb: $(BUILD)/6_2_eco.odb flow/final.tcl $(foreach rc,max nom min,$(BUILD)/6_2_eco.$(rc).spef)
-	$(PNR_ENV) FLOW_SDC=constraints/$(DESIGN)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ SPEF_STEM=$(BUILD)/6_2_eco $(PNR) -exit flow/final.tcl \
+	$(PNR_ENV) FLOW_SDC=$(SDC_STEM)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ SPEF_STEM=$(BUILD)/6_2_eco $(PNR) -exit flow/final.tcl \
 	  > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }
 
 # one timing view per corner, each in a session of its own
 MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 corner_spef = $(FINAL)$(if $(filter ss_%,$(1)),,$(if $(filter tt_%,$(1)),.nom,.min)).spef
 define timing_views
-$(1)_%.lib: $(1).odb flow/timing_model.tcl constraints/$(DESIGN)_model.sdc constraints/$(DESIGN)_timing.sdc
+$(1)_%.lib: $(1).odb flow/timing_model.tcl $(SDC_STEM)_model.sdc $(SDC_STEM)_timing.sdc
 	THREADS=$(THREADS) CORNER=$$* STAGE_INPUT=$$< MODEL=$$@ SPEF=$(1)$$(if $$(filter ss_%,$$*),,$$(if $$(filter tt_%,$$*),.nom,.min)).spef \
 	  $(PNR) -exit flow/timing_model.tcl > $(2)/$$(notdir $(1))_$$*.log 2>&1 || { tail -30 $(2)/$$(notdir $(1))_$$*.log; exit 1; }
 endef
@@ -133,7 +135,7 @@ $(eval $(call timing_views,$(FINAL),$(LOGS)))
 
 # each mode's constraints as read on a final layout, for its hand-off folder
 define handoff_sdc
-$(2)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(1).odb flow/write_sdc.tcl $(SDC_FILES)
+$(2)/$(DESIGN)_%.sdc: $(SDC_STEM)_%.sdc $(1).odb flow/write_sdc.tcl $(SDC_FILES)
 	@mkdir -p $$(@D)
 	$(PNR_ENV) FLOW_SDC=$$< STAGE_INPUT=$(1).odb SDC_OUTPUT=$$@ $(PNR) -exit flow/write_sdc.tcl \
 	  > $(3)/handoff_$$*_sdc.log 2>&1 || { tail -30 $(3)/handoff_$$*_sdc.log; exit 1; }
@@ -169,7 +171,7 @@ $(BUILD)/timing.stamp: $(BUILD)/4_place.odb FORCE
 $(BUILD)/reports/placed_timing.rpt: $(BUILD)/timing.stamp
 	@mkdir -p $(@D)
 	for mode in flow func shift; do \
-	  THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=constraints/$(DESIGN)_$$mode.sdc STAGE_INPUT=$(BUILD)/4_place.odb \
+	  THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(SDC_STEM)_$$mode.sdc STAGE_INPUT=$(BUILD)/4_place.odb \
 	    REPORT_FILE=$(@D)/placed_timing_$$mode.rpt $(PNR) -exit flow/report_timing.tcl > $(LOGS)/5_timing_$$mode.log 2>&1 \
 	    || { tail -30 $(LOGS)/5_timing_$$mode.log; exit 1; }; \
 	done
@@ -188,16 +190,18 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 # equivalence of the last netlist of the checked flow with the RTL, in functional mode with the scan outputs left out
 EQUIV_DIR := $(BUILD)/equiv
 $(BUILD)/equiv_inputs.stamp: $(BUILD)/3_global.v FORCE
-	$(call stamp,$(BUILD)/3_global.v $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.sed,$(shell $(EQUIV) --version))
+	$(call stamp,$(BUILD)/3_global.v $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.sed,$(DESIGN) $(BLOCK_DEFINES) $(BLOCK_OPEN_READS) $(shell $(EQUIV) --version))
 $(BUILD)/equiv.stamp: $(BUILD)/equiv_inputs.stamp
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(KIT_LIB) --remove-port scan_out \
+	$(SYNTH) ref --top $(DESIGN) $(addprefix -D ,$(BLOCK_DEFINES)) --lib $(SLOW_LIB) --lib $(KIT_LIB) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(LOGS)/equiv_reference.log 2>&1 || { tail -20 $(LOGS)/equiv_reference.log; exit 1; }
 	sed -f tools/equiv_netlist.sed $(BUILD)/3_global.v > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
 	cp $(SLOW_LIB) $(EQUIV_DIR)/in/cells.lib
 	cp $(KIT_LIB) $(EQUIV_DIR)/in/sram.lib
-	cp tools/equiv.yaml $(EQUIV_DIR)/job.yaml
+	sed -e "s/'kidwelly_sde'/'$(DESIGN)'/" $(if $(BLOCK_OPEN_READS),-e 's/^golden_x: free$$/golden_x: dont_care/') tools/equiv.yaml \
+	  > $(EQUIV_DIR)/job.yaml
+	@grep -q "^verilog_design1_top: '$(DESIGN)'$$" $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
 	touch $@
 
@@ -259,3 +263,27 @@ $(FLOW_BUILD)/abstract_trial/result.txt: $(HANDOFF)/$(DESIGN).lef flow/abstract_
 	@mkdir -p $(@D)
 	THREADS=$(THREADS) DESIGN=$(DESIGN) TRIAL_TECH_LEF=$(TRIAL_TECH_LEF) ABSTRACT=$< TRIAL_DIR=$(@D) $(PNR) -exit flow/abstract_trial.tcl \
 	  > $(@D)/trial.log 2>&1; status=$$?; sed -n '/^trial/,$$p' $(@D)/trial.log | tee $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# the main line at 64 levels, which carries the ECOs of releases 1.2 and 1.3: its synthesis is proved equal to the
+# synthesis of release 1.3's patched copy, read as the reference
+FOLD := build/kidwelly_sde_main
+FOLD_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+$(FOLD)/1_synth.v: $(FOLD_FILES) design.json tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(KIT_LIB) $(KIT_LEF)
+	@mkdir -p $(FOLD)/logs
+	printf '%s\n' $(FOLD_FILES) > $(FOLD)/rtl_files.txt
+	rm -rf $(FOLD)/stages
+	THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_GOAL=$(SYNTH_GOAL) \
+	  SYNTH_PERIOD="$(SYNTH_PERIOD)" $(SYNTH) tools/synth.tcl kidwelly_sde $(FOLD)/rtl_files.txt $(FLOW_SDC) $(FOLD) \
+	  > $(FOLD)/logs/1_synth.log 2>&1 || { tail -30 $(FOLD)/logs/1_synth.log; exit 1; }
+	grep -E 'FLOW-040' $(FOLD)/logs/1_synth.log
+$(FOLD)/equiv.stamp: $(FOLD)/1_synth.v build/kidwelly_sde_eco2/1_synth.v tools/equiv.yaml
+	rm -rf $(FOLD)/equiv && mkdir -p $(FOLD)/equiv/in
+	$(SYNTH) ref --top kidwelly_sde --lib $(SLOW_LIB) --lib $(KIT_LIB) -o $(FOLD)/equiv/in/reference.v \
+	  build/kidwelly_sde_eco2/1_synth.v > $(FOLD)/logs/equiv_reference.log 2>&1 || { tail -20 $(FOLD)/logs/equiv_reference.log; exit 1; }
+	cp $(FOLD)/1_synth.v $(FOLD)/equiv/in/netlist.v
+	cp -r $(FOLD)/stages $(FOLD)/equiv/in/stages
+	cp $(SLOW_LIB) $(FOLD)/equiv/in/cells.lib
+	cp $(KIT_LIB) $(FOLD)/equiv/in/sram.lib
+	cp tools/equiv.yaml $(FOLD)/equiv/job.yaml
+	cd $(FOLD)/equiv && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
+	touch $@

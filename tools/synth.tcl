@@ -16,6 +16,10 @@ set sources [lsearch -all -inline -not [split [string trim [read [open $file_lis
 foreach parameter $::env(SYNTH_PARAMETERS) {
     read_rtl -parameter $parameter
 }
+# the define that chooses the block
+foreach name [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}] {
+    read_rtl -define $name
+}
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
