@@ -20,7 +20,7 @@ The testbench drives the video and ring ports as the interface description state
    * - ``settings``
      - penalty and offset extremes, line-length changes between 960 and 8 and back, line length 1
    * - ``levels``
-     - images whose best paths run through every level, ties and both ends of the row
+     - images whose best paths run through every level, ties and both ends of the row, short segments one or two levels off every level at low and high penalties
    * - ``video``
      - short, long and early lines, traceback overrun, missing and repeated flags, flags without valid, lines before the first frame start
    * - ``resets``
@@ -94,7 +94,68 @@ Two mutants of the sign-off draw cannot be seen at the ports. A ``pointer_valid`
    * - 622133.459
      - first write (``write_pending`` 1, address 0x000)
      - equal from here on
-     - the same A push started by a ring read carries the values that the last push already carried. It can only delay a later write by one handshake, as a write that follows another write is delayed, so the write still arrives within about 8 ring cycles, well inside the 20 that the interface allows. The push check of the release 1.2 bench sees that delay behind a status clear, so the patched bench catches this mutant.
+     - the same
+
+A push started by a ring read carries the values that the last push already carried. It can only delay a later write by one handshake, as a write that follows another write is delayed, so the write still arrives within about 8 ring cycles, well inside the 20 that the interface allows. The push check of the release 1.2 bench sees that delay behind a status clear, so the patched bench catches this mutant.
+
+Both blocks
+~~~~~~~~~~~
+
+The 64-level block ``kidwelly_sde`` and the 48-level block ``kidwelly_sde48`` are checked by one testbench, one model and one four-state bench. The define ``KIDWELLY_SDE48`` chooses the block for them as it does for the RTL. It sets the module instantiated as ``dut``, and the level count is taken from ``DISPARITY_LEVELS`` of the RTL's package. Every figure that follows the count is derived from it:
+
+* the disparities from ``-DISPARITY_LEVELS/2`` to ``DISPARITY_LEVELS/2 - 1`` before the offset, and the region disparities of the textured images (-20 to +20 at 64 levels, -15 to +15 at 48),
+* the levels swept by the ``levels`` run, its step images that must stay inside the row, and the number of disparities that it must check (every line that it sends),
+* the output latency. The bench requires the first disparity of every line to be sampled exactly ``14 + DISPARITY_LEVELS/2`` edges after the line's last pixel pair (46 at 64 levels, 38 at 48), as the specification derives in section Pipeline and latency, besides the limit of 48.
+
+The offset register keeps its range of -32 to +31 in both blocks, because it is a register field. ``REVISION`` is typed into the bench for each block, 0x0013 for the 64-level block and 0x0020 for the 48-level block, and is not taken from the package, so that a wrong constant in the RTL fails the bench. Each block runs the twelve runs of its design description, and each must pass the coverage and mutant bars alone.
+
+At 48 levels the ``levels`` run with the earlier images left two mutants of the sign-off draw alive in the upper lanes, each an error in the sum of a lane's side-step cost (bit 1 of the right penalty in lane 46, bit 5 of the left sum in lane 42). The lane's own choice does not use that sum, so the error only shifts the cost of the lane, and it shows at the ports only where a later choice on the traced path is close. The run therefore adds images whose disparity changes by one or two levels every 4 to 12 columns around every level, once at penalties 3 and 2 and once at 37 and 43. The first pass catches the lane 46 mutant. Whether the lane 42 mutant is caught depends on the image. It was caught with four of nine choices of seeds and segment widths and survives the committed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Bench
+     - Lines
+     - Branches
+     - Mutants
+     - Control mutants
+     - Output latency
+   * - ``kidwelly_sde`` (64 levels)
+     - 16 of 16 items
+     - 100% (592 of 592)
+     - 99.07% (212 of 214)
+     - 29 of 30
+     - 20 of 20
+     - 46
+   * - ``kidwelly_sde48`` (48 levels)
+     - 16 of 16 items
+     - 100% (592 of 592)
+     - 99.07% (212 of 214)
+     - 28 of 30
+     - 20 of 20
+     - 38
+
+The two branches left are those of release 1.3. The survivors are ``pointer_valid`` of ``acs_array`` without its reset in both blocks, which cannot be seen at the ports as traced above, and at 48 levels bit 5 of ``hamming_left`` stuck at 0 in lane 42.
+
+Two faults of the 48-level block must fail its bench. Both patch the RTL, and the bench reads the sources, so they need no build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Failing runs
+     - First error
+   * - ``REVISION`` of the 48-level block left at 0x13
+     - ``ring``, ``resets`` and the four ``random`` runs
+     - ``REVISION answered 0013, expected 0020``
+   * - ``HALF_LEVELS`` of ``traceback`` left at 32
+     - all but ``ring``
+     - every disparity 8 below the model's (``seen value -6 ... expected 2`` in ``workload``)
+
+Note that ``census_align`` with the 32 pad steps of the 64-level block was tried first and passes every run at 48 levels, with the latency unchanged at 38, so the extra steps are not seen at the ports and that constant does not serve as a fault. A copy of the RTL with one more register on the disparity outputs fails every run but ``ring`` on the latency (``latency 39 differs from the pipeline's 38 at 48 levels``).
+
+``make four-state TB_DEFINES=KIDWELLY_SDE48`` runs the four-state simulation on the 48-level block. It passes on both blocks (six pointer macros are simulated at 48 levels and eight at 64), and ``make four-state-selftest`` fails the undriven copy of each.
 
 Own checks
 ----------

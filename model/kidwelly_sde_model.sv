@@ -25,6 +25,7 @@ package kidwelly_sde_model;
   localparam int TRACEBACK_OVERRUN = 3;
   localparam int FLAG_ERROR = 4;
   localparam int UNFRAMED = 5;
+  localparam int UNKNOWN_ADDRESS = 6;
   localparam int LENGTH_REFUSED = 7;
 
   // register addresses
@@ -33,6 +34,7 @@ package kidwelly_sde_model;
   localparam int ADDRESS_OFFSET = 2;
   localparam int ADDRESS_LINE_LENGTH = 3;
   localparam int ADDRESS_STATUS = 4;
+  localparam int ADDRESS_REVISION = 5;
 
   typedef struct {
     int penalty_left;
@@ -672,6 +674,7 @@ package kidwelly_sde_model;
     int data;
     bit status_byte;
     real window_ns;
+    int answer;
   } ring_byte_t;
 
   class ring_model;
@@ -679,6 +682,7 @@ package kidwelly_sde_model;
     status_model status;
     settings_t registers;
     bit refused = 0;
+    bit unknown_address = 0;
     ring_byte_t schedule[8];
     bit history_valid[4] = '{default: 0};
     bit history_start[4] = '{default: 0};
@@ -688,6 +692,8 @@ package kidwelly_sde_model;
     int requests = 0;
     int writes = 0;
     int forwarded_packets = 0;
+    int unknown_address_sets = 0;
+    int unknown_address_clears = 0;
 
     function new(settings_link link, status_model status);
       this.link = link;
@@ -702,8 +708,10 @@ package kidwelly_sde_model;
       none.data = 0;
       none.status_byte = 0;
       none.window_ns = 0.0;
+      none.answer = -1;
       registers = default_settings();
       refused = 0;
+      unknown_address = 0;
       foreach (schedule[i])
         schedule[i] = none;
       foreach (history_valid[i]) begin
@@ -720,8 +728,9 @@ package kidwelly_sde_model;
         ADDRESS_PENALTY_RIGHT: return registers.penalty_right;
         ADDRESS_OFFSET: return registers.offset & 6'h3f;
         ADDRESS_LINE_LENGTH: return registers.length;
+        ADDRESS_REVISION: return int'(REVISION);
         ADDRESS_STATUS: begin
-          int value = refused << LENGTH_REFUSED;
+          int value = (refused << LENGTH_REFUSED) | (unknown_address << UNKNOWN_ADDRESS);
           for (int b = 0; b < 6; b++)
             if (status.current(b) == 1)
               value |= 1 << b;
@@ -747,6 +756,10 @@ package kidwelly_sde_model;
         ADDRESS_STATUS: begin
           if ((data >> LENGTH_REFUSED) & 1)
             refused = 0;
+          if (((data >> UNKNOWN_ADDRESS) & 1) && unknown_address) begin
+            unknown_address = 0;
+            unknown_address_clears++;
+          end
           if (data & 6'h3f)
             status.clear(data & 6'h3f, time_ns);
         end
@@ -764,6 +777,7 @@ package kidwelly_sde_model;
       byte_out.data = (accepted && valid) ? data : 0;
       byte_out.status_byte = 0;
       byte_out.window_ns = 0.0;
+      byte_out.answer = -1;
       schedule[(clock_edge + 4) % 8] = byte_out;
 
       for (int i = 0; i < 3; i++) begin
@@ -790,10 +804,15 @@ package kidwelly_sde_model;
             writes++;
             write_register(address, (history_data[2] << 8) | history_data[3], time_ns);
           end
+          if (address > ADDRESS_REVISION && !unknown_address) begin
+            unknown_address = 1;
+            unknown_address_sets++;
+          end
           value = read_register(address);
           schedule[(clock_edge + 1) % 8].data = header | 8'h40;
           schedule[(clock_edge + 3) % 8].data = (value >> 8) & 8'hff;
           schedule[(clock_edge + 4) % 8].data = value & 8'hff;
+          schedule[(clock_edge + 4) % 8].answer = address;
           if (address == ADDRESS_STATUS) begin
             schedule[(clock_edge + 4) % 8].status_byte = 1;
             schedule[(clock_edge + 4) % 8].window_ns = history_time[0];
@@ -804,17 +823,20 @@ package kidwelly_sde_model;
       end
     endfunction
 
-    // what must be on ring_out at this edge; the mask leaves out status bits in transit
+    // what must be on ring_out at this edge; the mask leaves out status bits in transit, and answer
+    // names the register whose value ends with this byte, or is -1
     function void expected_at(longint clock_edge, real time_ns, output bit valid, output bit start,
-                              output int data, output int mask);
+                              output int data, output int mask, output int answer);
       ring_byte_t byte_out = schedule[clock_edge % 8];
       schedule[clock_edge % 8].valid = 0;
       schedule[clock_edge % 8].start = 0;
       schedule[clock_edge % 8].data = 0;
       schedule[clock_edge % 8].status_byte = 0;
+      schedule[clock_edge % 8].answer = -1;
       valid = byte_out.valid;
       start = byte_out.start;
       data = byte_out.data;
+      answer = byte_out.answer;
       mask = 8'hff;
       if (byte_out.status_byte)
         for (int b = 0; b < 6; b++) begin

@@ -5,3 +5,13 @@ design = "design48.json"
 synth = "build/kidwelly_sde48/1_synth.v"
 def = "build/kidwelly_sde48/6_final.def"
 gds = "build/kidwelly_sde48/6_final.gds"
+
+# the derivative built with the 64-level block's revision must fail the bench, which checks the typed 0x0020
+[[fault]]
+patch = "tests/faults/derivative_revision_0013.patch"
+fails = "bench"
+
+# the traceback's half level count left at the 64-level block's 32 must fail the bench
+[[fault]]
+patch = "tests/faults/derivative_level_constant.patch"
+fails = "bench"

@@ -29,7 +29,11 @@ module four_state_tb;
   logic [8:0] scan_in = 0;
   logic [8:0] scan_out;
 
+`ifdef KIDWELLY_SDE48
+  kidwelly_sde48 dut (
+`else
   kidwelly_sde dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .vid_valid(vid_valid),

@@ -2,6 +2,11 @@
 
 package kidwelly_sde_tb_support;
 
+  import kidwelly_sde_pkg::DISPARITY_LEVELS;
+
+  // region disparities keep clear of the row's ends (-20 to +20 at 64 levels)
+  localparam int REGION_REACH = DISPARITY_LEVELS * 5 / 16;
+
   class random_source;
     int unsigned state;
 
@@ -28,7 +33,7 @@ package kidwelly_sde_tb_support;
     endfunction
   endclass
 
-  typedef enum int {TEXTURE, FLAT, STRIPES, NOISE, STEP} scene_kind_t;
+  typedef enum int {TEXTURE, FLAT, STRIPES, NOISE, STEP, BUMPS} scene_kind_t;
 
   // left and right luma of a test image, the right view a shifted and noisy copy of the left
   class scene;
@@ -38,12 +43,14 @@ package kidwelly_sde_tb_support;
     int near_disparity = 0;
     int far_disparity = 0;
     int step_column = 0;
+    int bump_base = 0;
+    int bump_width = 8;
 
     function new(int unsigned seed, scene_kind_t kind);
       this.seed = seed;
       this.kind = kind;
       foreach (region_disparity[i])
-        region_disparity[i] = int'(mix(seed, i, 77) % 41) - 20;
+        region_disparity[i] = int'(mix(seed, i, 77) % (2 * REGION_REACH + 1)) - REGION_REACH;
     endfunction
 
     static function int unsigned mix(int unsigned a, int unsigned b, int unsigned c);
@@ -65,6 +72,8 @@ package kidwelly_sde_tb_support;
     function int disparity(int image_row, int column);
       if (kind == STEP)
         return (column < step_column) ? near_disparity : far_disparity;
+      if (kind == BUMPS)
+        return bump_base + int'(mix(seed + 7, (column + 4096) / bump_width, 0) % 4) - 1;
       return region_disparity[((column + 4096) / 128 + image_row / 16) % 8];
     endfunction
 
@@ -75,9 +84,15 @@ package kidwelly_sde_tb_support;
       step_column = column;
     endfunction
 
+    // segments of width columns at base - 1 to base + 2
+    function void set_bumps(int base, int width);
+      bump_base = base;
+      bump_width = width;
+    endfunction
+
     function int left(int image_row, int column);
       case (kind)
-        TEXTURE, STEP: return texture(image_row, column);
+        TEXTURE, STEP, BUMPS: return texture(image_row, column);
         FLAT: return 128;
         STRIPES: return ((column / 3) % 2 == 1) ? 200 : 60;
         default: return int'(mix(seed + 5, image_row, column) & 8'hff);
@@ -87,7 +102,7 @@ package kidwelly_sde_tb_support;
     function int right(int image_row, int column);
       int value;
       case (kind)
-        TEXTURE, STEP: begin
+        TEXTURE, STEP, BUMPS: begin
           value = texture(image_row, column + disparity(image_row, column));
           if (mix(seed + 2, image_row, column) % 8 == 0)
             value += int'(mix(seed + 3, image_row, column) % 7) - 3;
@@ -120,6 +135,13 @@ package kidwelly_sde_tb_support;
     int reset;
   } ring_item_t;
 
+  typedef struct {
+    longint ring_edge;
+    int address;
+    int value;
+    int header_since_release;
+  } ring_answer_t;
+
   localparam int KEEP = 0;
   localparam int ASSERT = 1;
   localparam int RELEASE = 2;
@@ -134,8 +156,18 @@ module kidwelly_sde_tb;
 
   localparam real RING_HALF_NS = 20.0;
   localparam int MAX_LATENCY = 48;
+
+  // census to row, the pad steps, and the argmin and traceback behind them (edge 46 at 64 levels)
+  localparam int PIPELINE_LATENCY = 14 + HALF_LEVELS;
   localparam int SHORT_LENGTH = 64;
   localparam int NORMAL_GAP = 60;
+
+  // typed here and not taken from the package, so that a wrong constant in the RTL fails the bench
+`ifdef KIDWELLY_SDE48
+  localparam logic [15:0] RELEASE_REVISION = 16'h0020;
+`else
+  localparam logic [15:0] RELEASE_REVISION = 16'h0013;
+`endif
 
   // ports
   logic core_clk = 0;
@@ -165,7 +197,11 @@ module kidwelly_sde_tb;
   logic [8:0] scan_in = 0;
   logic [8:0] scan_out;
 
+`ifdef KIDWELLY_SDE48
+  kidwelly_sde48 dut (
+`else
   kidwelly_sde dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .vid_valid(vid_valid),
@@ -223,10 +259,11 @@ module kidwelly_sde_tb;
   bit core_model_in_reset = 1;
   bit ring_model_in_reset = 1;
   real core_reset_time_ns = 0.0;
+  longint core_reset_ring_edge = 0;
+  longint core_release_ring_edge = 0;
   bit checking = 0;
   line_record output_line = null;
   int output_index = 0;
-  int output_latency = -1;
   int max_output_latency = -1;
   real max_cycles_per_column = 0.0;
   int checked_lines = 0;
@@ -234,6 +271,17 @@ module kidwelly_sde_tb;
   int unchecked_lines = 0;
   int checked_ring_bytes = 0;
   int ring_responses = 0;
+  ring_answer_t answers[$];
+  logic [7:0] previous_ring_data = 0;
+  int revision_answers = 0;
+  int first_cycle_revision_answers = 0;
+  bit unknown_address_shown = 0;
+  bit unknown_address_reset_pending = 0;
+  int unknown_address_answers[2] = '{0, 0};
+  int unknown_address_sets = 0;
+  int unknown_address_clears = 0;
+  int unknown_address_reset_clears = 0;
+  int unknown_address_cases = 0;
   int path_match_ties = 0;
   int path_side_ties = 0;
   int end_ties = 0;
@@ -288,9 +336,11 @@ module kidwelly_sde_tb;
       if (item.reset == ASSERT) begin
         core_rst_n = 0;
         core_reset_time_ns = $realtime;
+        core_reset_ring_edge = ring_edge;
         link.core_reset_assert($realtime);
       end else if (item.reset == RELEASE) begin
         core_rst_n = 1;
+        core_release_ring_edge = ring_edge;
         link.core_reset_release($realtime, $realtime + 0.75 * core_period_ns);
       end
       vid_valid = item.valid;
@@ -372,11 +422,9 @@ module kidwelly_sde_tb;
           if (latency < 1 || latency > MAX_LATENCY)
             error($sformatf("row %0d: first disparity %0d cycles after the last pixel pair, expected 1 to %0d",
                             output_line.row, latency, MAX_LATENCY));
-          if (output_latency >= 0 && latency != output_latency)
-            error($sformatf("row %0d: latency %0d differs from the pipeline's %0d",
-                            output_line.row, latency, output_latency));
-          if (output_latency < 0)
-            output_latency = latency;
+          if (latency != PIPELINE_LATENCY)
+            error($sformatf("row %0d: latency %0d differs from the pipeline's %0d at %0d levels",
+                            output_line.row, latency, PIPELINE_LATENCY, LEVELS));
           if (latency > max_output_latency)
             max_output_latency = latency;
         end
@@ -442,6 +490,7 @@ module kidwelly_sde_tb;
     bit start;
     int data;
     int mask;
+    int answer;
     ring_edge++;
     if (!ring_rst_n)
       ring_since_release = 0;
@@ -450,11 +499,12 @@ module kidwelly_sde_tb;
     if (!ring_rst_n && !ring_model_in_reset) begin
       ring.reset();
       ring_model_in_reset = 1;
+      unknown_address_reset_pending = 1;
     end
     if (ring_rst_n)
       ring_model_in_reset = 0;
     if (checking) begin
-      ring.expected_at(ring_edge, $realtime, valid, start, data, mask);
+      ring.expected_at(ring_edge, $realtime, valid, start, data, mask, answer);
       if (ring_out_valid !== valid || ring_out_start !== start ||
           (ring_out_data & 8'(mask)) !== (8'(data) & 8'(mask)) || $isunknown(ring_out_data))
         error($sformatf("ring_out valid %b start %b data %h, expected valid %b start %b data %h (mask %h)",
@@ -462,10 +512,83 @@ module kidwelly_sde_tb;
       checked_ring_bytes++;
       if (valid)
         ring_responses++;
+      if (answer >= 0)
+        check_answer(answer, {previous_ring_data, ring_out_data});
+      previous_ring_data = ring_out_data;
     end
     ring.step(ring_edge, $realtime + RING_HALF_NS, ring_rst_n && ring_since_release >= 3,
               ring_in_valid, ring_in_start, int'(ring_in_data));
   end
+
+  // answers that the interface fixes, checked apart from the model
+  function automatic void check_answer(int address, logic [15:0] value);
+    ring_answer_t record;
+    record.ring_edge = ring_edge;
+    record.address = address;
+    record.value = int'(value);
+    // the low byte of an answer leaves seven ring edges after its header
+    record.header_since_release = ring_since_release - 7;
+    answers.push_back(record);
+    if (address == ADDRESS_REVISION) begin
+      revision_answers++;
+      if (record.header_since_release == 3)
+        first_cycle_revision_answers++;
+      if (value !== RELEASE_REVISION)
+        error($sformatf("REVISION answered %h, expected %h", value, RELEASE_REVISION));
+    end else if (address > ADDRESS_REVISION && value !== 16'h0000) begin
+      error($sformatf("address %h answered %h, expected 0", 8'(address), value));
+    end
+
+    // unknown_address changes as the STATUS answers show them, a ring reset counted apart
+    if (address == ADDRESS_STATUS && !$isunknown(value[UNKNOWN_ADDRESS])) begin
+      bit shown = value[UNKNOWN_ADDRESS];
+      unknown_address_answers[shown]++;
+      if (shown && !unknown_address_shown)
+        unknown_address_sets++;
+      else if (!shown && unknown_address_shown && unknown_address_reset_pending)
+        unknown_address_reset_clears++;
+      else if (!shown && unknown_address_shown)
+        unknown_address_clears++;
+      unknown_address_shown = shown;
+      unknown_address_reset_pending = 0;
+    end
+  endfunction
+
+  // answers of the packets queued so far, once the last has left, and an empty record for the next
+  task automatic collect_answers(output ring_answer_t records[$]);
+    ring_idle(8);
+    ring_wait();
+    records = answers;
+    answers.delete();
+  endtask
+
+  // unknown_address in each STATUS answer of records, oldest first
+  function automatic string unknown_address_trace(ring_answer_t records[$]);
+    string text = "";
+    foreach (records[i])
+      if (records[i].address == ADDRESS_STATUS)
+        text = {text, ((records[i].value >> UNKNOWN_ADDRESS) & 1) ? "1" : "0"};
+    return text;
+  endfunction
+
+  // the STATUS answers to the packets queued since the last collection must show unknown_address as expected
+  task automatic check_unknown_address(string name, string expected);
+    ring_answer_t records[$];
+    string seen;
+    collect_answers(records);
+    seen = unknown_address_trace(records);
+    if (seen != expected)
+      error($sformatf("%s: unknown_address %s in the STATUS answers, expected %s", name, seen, expected));
+    else
+      unknown_address_cases++;
+  endtask
+
+  function automatic void report_unknown_address();
+    $display("unknown_address: %0d cases, %0d sets, %0d clears, %0d ring reset clears, %0d STATUS answers set, %0d clear; model %0d sets, %0d clears",
+             unknown_address_cases, unknown_address_sets, unknown_address_clears, unknown_address_reset_clears,
+             unknown_address_answers[1], unknown_address_answers[0], ring.unknown_address_sets,
+             ring.unknown_address_clears);
+  endfunction
 
   // watchdog
   initial begin
@@ -680,6 +803,7 @@ module kidwelly_sde_tb;
              test_name, seed, checked_lines, checked_values, checked_ring_bytes, core_edge, errors);
     $display("ties on traced paths: %0d match, %0d lower and upper, %0d lines with tied end levels",
              path_match_ties, path_side_ties, end_ties);
+    report_unknown_address();
     if (errors == 0 && max_output_latency >= 0) begin
       $display("FIGURE cycles_per_column %0.3f", max_cycles_per_column);
       $display("FIGURE output_latency %0d", max_output_latency);
@@ -699,8 +823,41 @@ module kidwelly_sde_tb;
     finish(12 * MAX_COLUMNS);
   endtask
 
+  // whether a read one ring cycle behind a clear of FLAG_ERROR shows the bit low, the clear coming
+  // right behind a read or write of address, or after idle if address is negative
+  task automatic clear_seen(int address, bit write, output bit seen);
+    int values[$];
+    video_raw(0, 0, 1, 0, 0);
+    video_wait();
+    ring_idle(24);
+    ring_wait();
+    answers.delete();
+    if (address >= 0 && write)
+      ring_write(address, 16'hffff, 0);
+    else if (address >= 0)
+      ring_read(address, 0);
+    ring_write(ADDRESS_STATUS, 1 << FLAG_ERROR, 1);
+    ring_read(ADDRESS_STATUS, 8);
+    ring_wait();
+    foreach (answers[i])
+      if (answers[i].address == ADDRESS_STATUS)
+        values.push_back(answers[i].value);
+    if (address == ADDRESS_STATUS && !write && values.size() == 3)
+      void'(values.pop_front());
+    seen = 0;
+    intent(values.size() == 2, $sformatf("%0d status answers, expected 2", values.size()));
+    if (values.size() == 2) begin
+      intent(((values[0] >> FLAG_ERROR) & 1) == 1, "FLAG_ERROR set when its clear is answered");
+      seen = ((values[1] >> FLAG_ERROR) & 1) == 0;
+    end
+  endtask
+
   task automatic test_ring();
     int headers[8] = '{8'h14, 8'h16, 8'h00, 8'h3f, 8'h55, 8'hd5, 8'h94, 8'h35};
+    int quiet_writes[5] = '{ADDRESS_REVISION, 6, 7, 8'h80, 8'hff};
+    int quiet_reads[10] = '{0, 1, 2, 3, 4, ADDRESS_REVISION, 6, 7, 8'h80, 8'hff};
+    int unknown_addresses[4] = '{6, 7, 8'h80, 8'hff};
+    bit seen;
 
     // defaults and unknown addresses
     for (int address = 0; address < 8; address++)
@@ -746,12 +903,21 @@ module kidwelly_sde_tb;
     ring_wait();
     intent(ring.registers.length == 64 && ring.refused == 0, "refused lengths");
 
-    // unknown addresses change nothing
-    ring_write(5, 16'h1234);
+    // REVISION and unknown addresses change nothing
+    ring_write(ADDRESS_STATUS, 16'h0000);
+    ring_write(ADDRESS_REVISION, 16'hffff);
+    ring_write(ADDRESS_REVISION, 16'h1234);
+    ring_write(6, 16'h00ff);
+    ring_write(7, 16'h0012);
     ring_write(8'h80, 16'h0001);
     ring_write(8'hff, 16'hffff);
-    for (int address = 0; address < 6; address++)
+    for (int address = 0; address < 8; address++)
       ring_read(address);
+    ring_read(8'hff);
+    ring_wait();
+    intent(ring.registers.penalty_left == 63 && ring.registers.penalty_right == 1 && ring.registers.offset == 31 &&
+           ring.registers.length == 64 && ring.refused == 0, "writes to REVISION and above");
+    intent(revision_answers == 4, $sformatf("%0d REVISION answers, expected 4", revision_answers));
 
     // other nodes and responses pass unchanged
     foreach (headers[i])
@@ -845,6 +1011,134 @@ module kidwelly_sde_tb;
         @(posedge core_clk);
     end
 
+    // a clear right behind a settings write waits for that write's push, so a read of any register, or a
+    // request to REVISION or above, that pushed would hold back a clear as well
+    for (int round = 0; round < 4; round++) begin
+      clear_seen(-1, 0, seen);
+      intent(seen, "clear seen after idle");
+      clear_seen(ADDRESS_PENALTY_LEFT, 1, seen);
+      intent(!seen, "clear held back by a push");
+      foreach (quiet_writes[i]) begin
+        clear_seen(quiet_writes[i], 1, seen);
+        if (!seen)
+          error($sformatf("a clear behind a write to %h was held back, as if the write had pushed",
+                          8'(quiet_writes[i])));
+      end
+      foreach (quiet_reads[i]) begin
+        clear_seen(quiet_reads[i], 0, seen);
+        if (!seen)
+          error($sformatf("a clear behind a read of %h was held back, as if the read had pushed",
+                          8'(quiet_reads[i])));
+      end
+    end
+
+    // unknown_address: every request above 0x05 sets it, a read as well as a write
+    ring_idle(8);
+    ring_wait();
+    answers.delete();
+    foreach (unknown_addresses[i])
+      for (int write = 0; write < 2; write++) begin
+        ring_write(ADDRESS_STATUS, 1 << UNKNOWN_ADDRESS);
+        ring_read(ADDRESS_STATUS);
+        if (write)
+          ring_write(unknown_addresses[i], 16'hffff);
+        else
+          ring_read(unknown_addresses[i]);
+        ring_read(ADDRESS_STATUS);
+        if (write)
+          check_unknown_address($sformatf("write to %h", 8'(unknown_addresses[i])), "001");
+        else
+          check_unknown_address($sformatf("read of %h", 8'(unknown_addresses[i])), "001");
+      end
+
+    // requests to 0x00 to 0x05 leave it, clear or set
+    for (int set = 0; set < 2; set++) begin
+      ring_write(ADDRESS_STATUS, 1 << UNKNOWN_ADDRESS);
+      if (set)
+        ring_read(6);
+      for (int address = 0; address <= ADDRESS_REVISION; address++)
+        ring_read(address);
+      ring_write(ADDRESS_PENALTY_LEFT, 16'hffd5);
+      ring_write(ADDRESS_PENALTY_RIGHT, 16'h0016);
+      ring_write(ADDRESS_OFFSET, 16'h0017);
+      ring_write(ADDRESS_LINE_LENGTH, 16'h0100);
+      ring_write(ADDRESS_LINE_LENGTH, 16'h0000);
+      ring_write(ADDRESS_STATUS, 16'hffbf);
+      ring_write(ADDRESS_REVISION, 16'hffff);
+      ring_read(ADDRESS_STATUS);
+      if (set)
+        check_unknown_address("requests to 00 to 05, the bit set", "0111");
+      else
+        check_unknown_address("requests to 00 to 05, the bit clear", "0000");
+    end
+
+    // other nodes, responses and malformed sequences with an address byte of 0x06 leave it
+    ring_write(ADDRESS_STATUS, 1 << UNKNOWN_ADDRESS);
+    foreach (headers[i])
+      ring_packet(headers[i], 6, 16'h0040);
+    ring_raw(1, 1, NODE);
+    ring_raw(1, 0, 6);
+    ring_raw(1, 0, 8'h00);
+    ring_idle(2);
+    ring_raw(1, 1, 8'h80 | NODE);
+    ring_raw(1, 0, 6);
+    ring_read(ADDRESS_PENALTY_LEFT);
+    ring_raw(1, 1, NODE);
+    ring_idle(1);
+    ring_raw(1, 0, 6);
+    ring_raw(1, 0, 8'h00);
+    ring_raw(1, 0, 8'h00);
+    ring_idle(1);
+    ring_raw(0, 1, NODE);
+    ring_raw(1, 0, 6);
+    ring_raw(1, 0, 8'h00);
+    ring_raw(1, 0, 8'h00);
+    ring_idle(1);
+    ring_raw(1, 1, 8'h80 | NODE);
+    ring_raw(1, 1, 6);
+    ring_raw(1, 0, 8'h00);
+    ring_raw(1, 0, 8'h00);
+    ring_idle(2);
+    ring_raw(1, 1, NODE);
+    ring_raw(1, 0, 6);
+    ring_raw(1, 1, 8'h00);
+    ring_raw(1, 0, 8'h00);
+    ring_idle(2);
+    ring_read(ADDRESS_STATUS);
+    check_unknown_address("other nodes, responses and malformed packets to 06", "00");
+
+    // a STATUS write with bit 6 set clears it and answers 0, one with bit 6 clear keeps it
+    ring_read(6);
+    ring_write(ADDRESS_STATUS, 16'h0000);
+    ring_write(ADDRESS_STATUS, 16'hffbf);
+    ring_read(ADDRESS_STATUS);
+    ring_write(ADDRESS_STATUS, 1 << UNKNOWN_ADDRESS);
+    ring_read(ADDRESS_STATUS);
+    ring_write(ADDRESS_STATUS, 1 << UNKNOWN_ADDRESS);
+    ring_write(ADDRESS_STATUS, 16'h0000);
+    ring_write(8'hff, 16'h0000);
+    ring_write(ADDRESS_STATUS, 16'hffff);
+    ring_read(ADDRESS_STATUS);
+    check_unknown_address("STATUS writes", "111000000");
+
+    // a set and a clear in adjacent packets, and a read right behind a set
+    ring_read(6, 0);
+    ring_write(ADDRESS_STATUS, 1 << UNKNOWN_ADDRESS, 0);
+    ring_read(ADDRESS_STATUS, 0);
+    ring_write(8'hff, 16'h1234, 0);
+    ring_write(ADDRESS_STATUS, 1 << UNKNOWN_ADDRESS, 0);
+    ring_read(ADDRESS_STATUS, 0);
+    ring_write(ADDRESS_STATUS, 1 << UNKNOWN_ADDRESS, 0);
+    ring_read(7, 0);
+    ring_read(ADDRESS_STATUS, 0);
+    ring_write(ADDRESS_STATUS, 1 << UNKNOWN_ADDRESS, 0);
+    ring_write(8'h80, 16'h0040, 0);
+    ring_read(ADDRESS_STATUS, 0);
+    check_unknown_address("sets and clears back to back", "00000101");
+    intent(unknown_address_cases == 13 && unknown_address_sets >= 12 && unknown_address_clears >= 11,
+           $sformatf("unknown_address: %0d of 13 cases, %0d sets and %0d clears seen", unknown_address_cases,
+                     unknown_address_sets, unknown_address_clears));
+
     // random packets
     for (int i = 0; i < 150; i++) begin
       int kind = stimulus_random.range(0, 9);
@@ -879,7 +1173,7 @@ module kidwelly_sde_tb;
 
   // a scene whose first row puts tied lower and upper neighbours on the traced path
   function automatic void tie_scene(scene_kind_t kind, int penalty_left, int penalty_right, int length);
-    for (int candidate = 1; candidate < 400; candidate++) begin
+    for (int candidate = 1; candidate < 2000; candidate++) begin
       scene trial = new(candidate, kind);
       int left[];
       int right[];
@@ -905,7 +1199,8 @@ module kidwelly_sde_tb;
         return;
       end
     end
-    error("no scene with tied neighbours on the path");
+    error($sformatf("no scene with tied neighbours on the path (penalties %0d/%0d, length %0d)",
+                    penalty_left, penalty_right, length));
   endfunction
 
   task automatic test_settings();
@@ -962,6 +1257,7 @@ module kidwelly_sde_tb;
   // a full census window, so each frame has three rows
   task automatic test_levels();
     int line_length = 80;
+    int frames = 0;
     int levels_seen = 0;
     int lower_seen = 0;
     int upper_seen = 0;
@@ -972,6 +1268,7 @@ module kidwelly_sde_tb;
       image = new(seed + level, STEP);
       image.set_step(level - HALF_LEVELS, level - HALF_LEVELS, 0);
       video_frame(3, line_length, FLUSH_CYCLES - 1);
+      frames++;
     end
     video_wait();
 
@@ -990,6 +1287,24 @@ module kidwelly_sde_tb;
         image = new(seed + 100 * (direction + 1) + level, STEP);
         image.set_step(near, far, line_length / 2);
         video_frame(3, line_length, FLUSH_CYCLES - 1);
+        frames++;
+      end
+      video_wait();
+    end
+
+    // short segments one or two levels off every level, so that side steps are decided close to their cost,
+    // once at low penalties and once at penalties whose sums carry into the upper bits
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0)
+        ring_settings(3, 2, 0, line_length);
+      else
+        ring_settings(37, 43, 0, line_length);
+      wait_settled();
+      for (int level = 0; level < LEVELS; level++) begin
+        image = new(seed + 200 + 100 * pass + level, BUMPS);
+        image.set_bumps(level - HALF_LEVELS, 4 + level % 9);
+        video_frame(3, line_length, FLUSH_CYCLES - 1);
+        frames++;
       end
       video_wait();
     end
@@ -1003,6 +1318,7 @@ module kidwelly_sde_tb;
       image = new(seed + 300 + i, STEP);
       image.set_step(near, far, column);
       video_frame(3, line_length);
+      frames++;
     end
     drain();
 
@@ -1014,7 +1330,7 @@ module kidwelly_sde_tb;
     intent(levels_seen == LEVELS, $sformatf("end levels: %0d of %0d seen", levels_seen, LEVELS));
     intent(lower_seen >= LEVELS - 4 && upper_seen >= LEVELS - 8,
            $sformatf("lower steps at %0d levels, upper steps at %0d", lower_seen, upper_seen));
-    finish(300 * line_length);
+    finish(3 * frames * line_length);
   endtask
 
   task automatic test_video();
@@ -1066,13 +1382,13 @@ module kidwelly_sde_tb;
     // a line start 47 cycles after a complete line is early, 48 is not
     video_pairs(0, SHORT_LENGTH - 1, 0, 1);
     image_row++;
-    video_idle(46);
+    video_idle(FLUSH_CYCLES - 2);
     video_pairs(0, SHORT_LENGTH - 1, 0, 1);
     image_row++;
     video_idle(NORMAL_GAP);
     video_pairs(0, SHORT_LENGTH - 1, 0, 1);
     image_row++;
-    video_idle(47);
+    video_idle(FLUSH_CYCLES - 1);
     video_line(SHORT_LENGTH, 0);
     video_wait();
     intent(dropped(EARLY_LINE) == 2 && video.kept_lines == kept_before + 4, "early lines dropped");
@@ -1179,6 +1495,36 @@ module kidwelly_sde_tb;
     ring_write(ADDRESS_PENALTY_RIGHT, 6);
     video_wait();
     intent(dropped(UNFRAMED) == 1, "lines after a core reset ignored");
+
+    // unknown_address is a ring bit, so a core reset amid STATUS reads leaves it set
+    ring_idle(8);
+    ring_wait();
+    answers.delete();
+    ring_read(6, 0);
+    for (int i = 0; i < 12; i++)
+      ring_read(ADDRESS_STATUS, 0);
+    video_idle(60);
+    video_core_reset(5);
+    video_wait();
+    begin
+      ring_answer_t records[$];
+      int reads_before = 0;
+      int reads_after = 0;
+      collect_answers(records);
+      foreach (records[i])
+        if (records[i].address == ADDRESS_STATUS) begin
+          reads_before += (records[i].ring_edge - 7 < core_reset_ring_edge);
+          reads_after += (records[i].ring_edge - 7 > core_release_ring_edge);
+        end
+      if (unknown_address_trace(records) != "111111111111")
+        error($sformatf("unknown_address %s in the STATUS answers around a core reset, expected 111111111111",
+                        unknown_address_trace(records)));
+      else
+        unknown_address_cases++;
+      intent(reads_before >= 2 && reads_after >= 2,
+             $sformatf("%0d STATUS reads before the core reset and %0d after", reads_before, reads_after));
+    end
+    ring_read(ADDRESS_REVISION);
     wait_settled();
     ring_read(ADDRESS_STATUS);
     video_frame(2, SHORT_LENGTH);
@@ -1214,6 +1560,7 @@ module kidwelly_sde_tb;
     ring_raw(1, 0, ADDRESS_PENALTY_LEFT);
     ring_reset(3);
     ring_raw(1, 0, 8'h00);
+    ring_read(ADDRESS_REVISION, 0);
     ring_raw(1, 0, 8'h21);
     ring_idle(4);
     ring_read(ADDRESS_PENALTY_LEFT);
@@ -1223,20 +1570,58 @@ module kidwelly_sde_tb;
     ring_wait();
     intent(ring.registers.penalty_left == 10 && ring.registers.length == 960, "ring registers back to defaults");
 
+    // a ring reset clears unknown_address, and a read of 0x06 on the first accepted edge after one sets it
+    ring_idle(8);
+    ring_wait();
+    answers.delete();
+    ring_read(6);
+    ring_read(ADDRESS_STATUS, 8);
+    ring_reset(2);
+    ring_idle(1);
+    ring_read(ADDRESS_STATUS, 0);
+    ring_read(6);
+    ring_read(ADDRESS_STATUS, 8);
+    ring_reset(2);
+    ring_idle(1);
+    ring_read(6, 0);
+    ring_read(ADDRESS_STATUS, 0);
+    begin
+      ring_answer_t records[$];
+      int first_cycle_sets = 0;
+      collect_answers(records);
+      foreach (records[i])
+        first_cycle_sets += (records[i].address == 6 && records[i].header_since_release == 3);
+      if (unknown_address_trace(records) != "1011")
+        error($sformatf("unknown_address %s in the STATUS answers around two ring resets, expected 1011",
+                        unknown_address_trace(records)));
+      else
+        unknown_address_cases++;
+      intent(first_cycle_sets == 1,
+             $sformatf("%0d reads of 06 in the first cycle after a ring reset", first_cycle_sets));
+    end
+    intent(unknown_address_cases == 2 && unknown_address_reset_clears >= 2,
+           $sformatf("unknown_address: %0d of 2 cases, %0d ring reset clears seen", unknown_address_cases,
+                     unknown_address_reset_clears));
+
     // a header on the second edge after a ring reset is ignored, one on the third is answered
     ring_write(ADDRESS_LINE_LENGTH, 0);
     ring_read(ADDRESS_STATUS);
     ring_reset(2);
-    ring_write(ADDRESS_PENALTY_LEFT, 44, 0);
+    ring_raw(1, 1, 8'h80 | NODE);
+    ring_read(ADDRESS_REVISION, 0);
     ring_idle(4);
     ring_reset(2);
     ring_idle(1);
+    ring_read(ADDRESS_REVISION, 0);
     ring_write(ADDRESS_PENALTY_RIGHT, 45, 0);
     ring_write(ADDRESS_LINE_LENGTH, SHORT_LENGTH, 0);
     ring_read(ADDRESS_PENALTY_LEFT, 0);
     ring_read(ADDRESS_STATUS);
     ring_wait();
     intent(ring.registers.penalty_left == 10 && ring.registers.penalty_right == 45, "ring access after reset");
+    intent(revision_answers == 4 && first_cycle_revision_answers == 3,
+           $sformatf("%0d REVISION answers, %0d in the first cycle after a ring reset", revision_answers,
+                     first_cycle_revision_answers));
     wait_settled();
     video_frame(2, SHORT_LENGTH);
     finish(1600, 60);
@@ -1494,7 +1879,7 @@ module kidwelly_sde_tb;
         for (int i = 0; i < packets; i++) begin
           int kind = stimulus_random.range(0, 9);
           int header = int'(stimulus_random.next() & 8'hff);
-          int address = stimulus_random.range(0, 6);
+          int address = stimulus_random.range(0, 7);
           int data = int'(stimulus_random.next() & 16'hffff);
           int gap = stimulus_random.range(0, 2);
           if (kind < 4)
@@ -1508,7 +1893,11 @@ module kidwelly_sde_tb;
         end
       end
     end
-    ring_read(ADDRESS_STATUS);
+    ring_read(ADDRESS_STATUS, 8);
+    ring_wait();
+    intent(unknown_address_sets > 0 && unknown_address_clears + unknown_address_reset_clears > 0,
+           $sformatf("unknown_address: %0d sets and %0d clears seen", unknown_address_sets,
+                     unknown_address_clears + unknown_address_reset_clears));
     finish(1500, 100);
   endtask
 
