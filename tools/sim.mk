@@ -1,4 +1,7 @@
-TB_BUILD ?= build/tb
+# TB_DEFINES=KIDWELLY_SDE48 gives the 48-level block, built in a folder of its own
+TB_DEFINES ?=
+TB_DEFINE_FLAGS := $(addprefix -D,$(TB_DEFINES))
+TB_BUILD ?= build/tb$(subst $(eval) ,,$(addprefix _,$(TB_DEFINES)))
 TB_THREADS ?= 4
 TB_PERIOD_NS ?= 12.345
 PDK_ROOT ?= /opt/pdk
@@ -8,19 +11,23 @@ TB_RUNS ?= workload ring settings levels video resets review handshake random ra
 
 SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-RTL_FILES := $(shell cat rtl/files.f)
+TB_RTL_FILES := $(shell cat rtl/files.f)
 TB_FILES := model/kidwelly_sde_model.sv tb/kidwelly_sde_tb.sv
 KIT_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL)
 
 TB_BINARY := $(TB_BUILD)/verilator/kidwelly_sde_tb
 
-.PHONY: tb-build tb-run tb-poppy four-state four-state-selftest
+.PHONY: tb-build tb-run tb-poppy four-state four-state-selftest four-state-netlist
 
-$(TB_BINARY): $(RTL_FILES) $(TB_FILES) rtl/files.f
+# a change of TB_DEFINES alone rebuilds
+$(TB_BUILD)/defines: FORCE
 	mkdir -p $(TB_BUILD)
+	echo '$(TB_DEFINES)' | cmp -s - $@ || echo '$(TB_DEFINES)' > $@
+
+$(TB_BINARY): $(TB_RTL_FILES) $(TB_FILES) rtl/files.f $(TB_BUILD)/defines
 	verilator --binary --timing -j $(TB_THREADS) --top-module kidwelly_sde_tb \
-	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $(KIT_MODELS) \
-	  $(RTL_FILES) $(TB_FILES) --Mdir $(TB_BUILD)/verilator -o kidwelly_sde_tb > $(TB_BUILD)/verilator.log 2>&1 \
+	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps $(KIT_MODELS) $(TB_DEFINE_FLAGS) \
+	  $(TB_RTL_FILES) $(TB_FILES) --Mdir $(TB_BUILD)/verilator -o kidwelly_sde_tb > $(TB_BUILD)/verilator.log 2>&1 \
 	  || { tail -20 $(TB_BUILD)/verilator.log; exit 1; }
 
 tb-build: $(TB_BINARY)
@@ -58,7 +65,7 @@ tb-poppy: $(TB_BUILD)/poppy/bench.f
 	@status=0; \
 	for run in $(TB_RUNS); do \
 	  case $$run in *-*) test=$${run%%-*}; seed=$${run#*-};; *) test=$$run; seed=1;; esac; \
-	  poppy sim -f $(TB_BUILD)/poppy/bench.f --top kidwelly_sde_tb --seed $$seed \
+	  poppy sim -f $(TB_BUILD)/poppy/bench.f $(TB_DEFINE_FLAGS) --top kidwelly_sde_tb --seed $$seed \
 	    +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/poppy/$$run.log 2>&1; \
 	  code=$$?; verdict=$$(grep -a "^BENCH " $(TB_BUILD)/poppy/$$run.log | tail -1); \
 	  printf "%-12s %-12s exit %s\n" $$run "$$verdict" $$code; \
@@ -67,7 +74,7 @@ tb-poppy: $(TB_BUILD)/poppy/bench.f
 
 # no control output unknown after reset, in four states
 four-state: $(TB_BUILD)/poppy/rtl.f
-	poppy sim -f $(TB_BUILD)/poppy/rtl.f tb/four_state_tb.sv --top four_state_tb --seed 1 \
+	poppy sim -f $(TB_BUILD)/poppy/rtl.f $(TB_DEFINE_FLAGS) tb/four_state_tb.sv --top four_state_tb --seed 1 \
 	  +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/poppy/four_state.log 2>&1; \
 	  code=$$?; grep -a "FOUR STATE\|ERROR\|Error" $(TB_BUILD)/poppy/four_state.log | head -20; \
 	  grep -aq "^FOUR STATE PASS" $(TB_BUILD)/poppy/four_state.log && [ $$code -eq 0 ]
@@ -79,7 +86,20 @@ four-state-selftest: $(TB_BUILD)/poppy/rtl.f
 	sed -i 's/^\(\s*\)\.ring_out_valid(ring_out_valid)/\1.ring_out_valid()/' $(TB_BUILD)/poppy/undriven/rtl/kidwelly_sde.sv
 	! cmp -s rtl/kidwelly_sde.sv $(TB_BUILD)/poppy/undriven/rtl/kidwelly_sde.sv
 	sed 's|^rtl/|$(TB_BUILD)/poppy/undriven/rtl/|' $(TB_BUILD)/poppy/rtl.f > $(TB_BUILD)/poppy/undriven/rtl.f
-	poppy sim -f $(TB_BUILD)/poppy/undriven/rtl.f tb/four_state_tb.sv --top four_state_tb --seed 1 \
+	poppy sim -f $(TB_BUILD)/poppy/undriven/rtl.f $(TB_DEFINE_FLAGS) tb/four_state_tb.sv --top four_state_tb --seed 1 \
 	  +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/poppy/undriven/four_state.log 2>&1; \
 	  code=$$?; grep -a "FOUR STATE" $(TB_BUILD)/poppy/undriven/four_state.log; \
 	  grep -aq "^FOUR STATE FAIL" $(TB_BUILD)/poppy/undriven/four_state.log && [ $$code -ne 0 ]
+
+# the four-state check on a final netlist (FOUR_STATE_NETLIST) with the kit's cell models, in a folder of its own
+FOUR_STATE_NETLIST ?=
+FOUR_STATE_DIR ?= $(TB_BUILD)/poppy/netlist
+four-state-netlist:
+	@test -f "$(FOUR_STATE_NETLIST)" || { echo "FOUR_STATE_NETLIST must name a netlist: '$(FOUR_STATE_NETLIST)'"; exit 1; }
+	mkdir -p $(FOUR_STATE_DIR)
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "-v $(CELL_MODELS)/primitives.v" "-v $(CELL_MODELS)/sky130_fd_sc_hd.v" \
+	  "-v $(SRAM_MODEL)" $(FOUR_STATE_NETLIST) > $(FOUR_STATE_DIR)/netlist.f
+	poppy sim -f $(FOUR_STATE_DIR)/netlist.f $(TB_DEFINE_FLAGS) tb/four_state_tb.sv --top four_state_tb --seed 1 \
+	  +period_ns=$(TB_PERIOD_NS) > $(FOUR_STATE_DIR)/four_state.log 2>&1; \
+	  code=$$?; grep -a "FOUR STATE\|ERROR\|Error" $(FOUR_STATE_DIR)/four_state.log | head -20; \
+	  grep -aq "^FOUR STATE PASS" $(FOUR_STATE_DIR)/four_state.log && [ $$code -eq 0 ]
