@@ -64,6 +64,18 @@ foreach name $edge_buffers {
 }
 puts [format "SRAM input buffers: farthest %.1f um from its pin" $farthest]
 
+# the lane and argmin regions have served the placement. The derivative drops them before its spares and its clock tree
+# are placed, because legalization kept every clock buffer out of them, in the channel under the row, and its first
+# layout read 0.67 ns of skew. Release 1.1 builds with them, so that its layout stays as recorded.
+if {[info exists ::env(BLOCK_OPEN_REGIONS)] && $::env(BLOCK_OPEN_REGIONS) eq "1"} {
+    set regions [$block getRegions]
+    foreach region $regions {
+        foreach group [$region getGroups] { odb::dbGroup_destroy $group }
+        odb::dbRegion_destroy $region
+    }
+    puts "placement regions dropped: [llength $regions]"
+}
+
 # spare groups of the derivative
 if {[info exists ::env(BLOCK_SPARES)] && $::env(BLOCK_SPARES) eq "1"} {
     source flow/spares.tcl

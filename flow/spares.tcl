@@ -25,6 +25,29 @@ foreach inst [$block getInsts] {
     set occupied([expr {$x / $bin}],[expr {$y / $bin}]) 1
 }
 
+# the signal pins count as logic, because the repair stages after this one put port and hold buffers beside them
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    lappend logic $x $y
+    set occupied([expr {$x / $bin}],[expr {$y / $bin}]) 1
+}
+
+# every bin of the rows counts as well, because repair after this stage also buffers long wires where no logic stood.
+# The points along each row's middle, one a bin, stand in for the cells that repair may add there.
+set row_points {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + $bin / 2}]} {$x < [$box xMax]} {incr x $bin} {
+        set occupied([expr {$x / $bin}],[expr {$y / $bin}]) 1
+        lappend row_points $x $y
+    }
+}
+
 # bins within the plan's radius of a centre, as a diamond of offsets
 set radius [expr {int($spare_plan_radius_um / $spare_plan_bin_um)}]
 set offsets {}
@@ -194,8 +217,10 @@ foreach centre $centres {
 }
 legalize $spares
 
-# a further group at the logic cell farthest from some kind, until every kind is within reach
-set reach [expr {round($spare_reach_um * $units)}]
+# a further group at the logic cell or row point farthest from some kind, until every kind is within reach. A cell
+# on a row lies within half a bin of a row point, so all points are held to the reach less half a bin.
+set logic [concat $logic $row_points]
+set reach [expr {round(($spare_reach_um - $spare_plan_bin_um / 2.0) * $units)}]
 set added {}
 while 1 {
     set reach_by_kind [farthest_by_kind]
