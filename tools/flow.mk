@@ -16,7 +16,7 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_
 SYNTH_PARAMETERS ?=
 SYNTH_GOAL ?= balanced
 SYNTH_PERIOD ?= 10.0
-PNR_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(FLOW_SDC) BLOCK_SPARES=$(BLOCK_SPARES)
+PNR_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(FLOW_SDC) BLOCK_SPARES=$(BLOCK_SPARES) BLOCK_OPEN_REGIONS=$(BLOCK_OPEN_REGIONS)
 LOGS := $(BUILD)/logs
 
 # a stamp is rewritten only when the content of its inputs or its words change
