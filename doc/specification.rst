@@ -1,7 +1,7 @@
 Kidwelly-SDE specification
 ==========================
 
-Kidwelly-SDE is the scanline stereo disparity estimator of the stereo TV depth-adjust chip. It receives the left and right luma of a 960-column image, one pixel pair per cycle, computes a 3x3 census transform of each view, matches the two views along each scanline by dynamic programming over ``DISPARITY_LEVELS`` disparity levels, and traces the best path back to emit one signed disparity and one occlusion flag per column, in descending column order. The block is one flat level, ``kidwelly_sde``, on sky130hd, with ``core_clk`` at 81 MHz and ten 512x32 SRAM macros (``sky130_sram_2kbyte_1rw1r_32x512_8``).
+Kidwelly-SDE is the scanline stereo disparity estimator of the stereo TV depth-adjust chip. It receives the left and right luma of a 960-column image, one pixel pair per cycle, computes a 3x3 census transform of each view, matches the two views along each scanline by dynamic programming over ``DISPARITY_LEVELS`` disparity levels, and traces the best path back to emit one signed disparity and one occlusion flag per column, in descending column order. The block is one flat level, ``kidwelly_sde``, on sky130hd, with ``core_clk`` at 81 MHz and ten 512x32 SRAM macros (``sky130_sram_2kbyte_1rw1r_32x512_8``). Its derivative ``kidwelly_sde48`` is the same function at 48 levels with eight macros, built from the same sources (Derivative ``kidwelly_sde48``).
 
 The ports and registers are tabulated in the interface description. This document describes the function as built, the pipeline, the memories, clocks and resets, and the floorplan.
 
@@ -644,3 +644,160 @@ Nine of the 1,862 spares are used, from groups 110, 112 and 114. The address dec
 The register's clock pin moves from its group's tie net to ``clknet_leaf_2_ring_clk``, its reset pin to the ring reset net of the nearest ring register, and its scan pins into the ring chain between ``transfer_clear_mask[2]`` and ``transfer_clear_mask[3]``, the link on the ungated ring clock that the register lengthens least (by 110 um), away from the synchronizers so that no first stage drives more than its second. Its scan enable is that of the next flip-flop of the chain. The ring chain grows from 133 to 134 flip-flops. Every other spare keeps each input on its group's tie net and its output open.
 
 The connections change on 27 nets: 9 new ones and 18 of release 1.2 that gain or lose a pin (among them the three groups' tie nets, the ring clock leaf, the reset and scan-enable nets and the chain link). Those 27 are routed on met1 to met4 in a scratch copy of the edited layout, in which each of the other 40,392 nets is a special net with its wires as fixed shapes, so that the router can move none of them. The routed nets are then spliced into the edited layout, whose other lines stay as they were, so that every other net, clock nets included, keeps its wires. The reserved-track obstructions are part of the layout and stay in place. No cell changes, so the repair is by metal and spare buffers alone, and timing through every used spare met without one.
+
+Derivative ``kidwelly_sde48``
+-----------------------------
+
+``kidwelly_sde48`` is the same function at 48 disparity levels, a second hard block for a chip whose depth range is narrower. It keeps the column rate, the ports, both clocks, both modes, the register map of release 1.3 and every target of the requirements, and has eight SRAMs and a smaller outline. Its first release will be release 2.0.
+
+One source
+~~~~~~~~~~
+
+Both blocks come from the RTL of the main line, which carries the changes of releases 1.2 and 1.3 folded in from the patches of ``eco1`` and ``eco2``. The define ``KIDWELLY_SDE48`` chooses the block. With it the top module is ``kidwelly_sde48``, ``DISPARITY_LEVELS`` is 48 and ``REVISION`` is 0x20, and without it the top is ``kidwelly_sde`` with 64 levels and 0x13. No unit is copied and no wrapper is used, so every instance below the top has the same path in both blocks, and the floorplan, constraints, crossings and checks find the same names. The testbench, the four-state testbench and the model take the block from the same define.
+
+The layouts of releases 1.1 to 1.3 keep rebuilding. Their patches apply only to the sources of release 1.1, so the RTL, testbench, model and design description of release 1.1 stay as a frozen tree, ``release_1_1/``, which the release 1.1 configuration names and both patched copies start from. Steps added to the flow for the derivative run only under the derivative's block settings. Make compares each rebuilt release layout with the SHA-256 of its run record (design review DR-23).
+
+The main line's synthesis at 64 levels is proved equivalent to the synthesis of release 1.3's patched copy. At commit e23289f both synthesized netlists have 27,408 cells and are the same file, and the equivalence checker proves them equal (``build/kidwelly_sde_main/equiv.stamp``).
+
+Sizes at 48 levels
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - 64 levels
+     - 48 levels
+   * - levels and disparity before the offset
+     - 0 to 63, -32 to +31
+     - 0 to 47, -24 to +23
+   * - ``disp_value`` with the offset (-32 to +31)
+     - -64 to +62
+     - -56 to +54
+   * - ACS lanes and clock-gated groups of eight
+     - 64, 8
+     - 48, 6
+   * - path-cost spread, levels - 1 times 71
+     - 4,473
+     - 3,337, below 2^13, so the 14-bit costs compare exactly
+   * - pad steps after a line (``DISPARITY_LEVELS/2``)
+     - 32
+     - 24
+   * - pointer macros, two banks
+     - 8 (``u_bank_a_0`` to ``_3``, ``u_bank_b_0`` to ``_3``)
+     - 6 (``u_bank_a_0`` to ``_2``, ``u_bank_b_0`` to ``_2``)
+   * - pointer word per column
+     - 128 bits
+     - 96 bits
+   * - SRAMs in all
+     - 10
+     - 8
+   * - ``REVISION``
+     - 0x0013
+     - 0x0020
+
+Macro ``j`` of each bank holds lanes ``16j`` to ``16j+15``, lane ``16j+i`` in bits ``2i+1:2i``, and the banks hold addresses 0 to 511 and 512 to 959 as at 64 levels. The traceback's level has 6 bits in both blocks. At 48 levels it never leaves lanes 0 to 47, because lane 0 has no lower neighbour and lane 47 no upper one, so its read of the 96-bit word past lane 47, which the RTL leaves open, is never made.
+
+The column stream moves as in Pipeline and latency, with 24 lookahead steps in place of 32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+     - Unit
+   * - 0 to 5
+     - as at 64 levels, up to the transport to the row's level-0 end
+     - ``video_input``, ``census``, ``census_align``
+   * - 6 to 29
+     - lookahead, one pad step per edge, the last step in a copy for each lane group
+     - ``census_align``, ``acs_array``
+   * - 30
+     - Hamming cost
+     - ``acs_array``
+   * - 31
+     - recursion of the last column, its backpointers out
+     - ``acs_array``
+   * - 32 to 34
+     - argmin over the levels
+     - ``level_argmin``
+   * - 35
+     - transport to the traceback
+     - ``traceback``
+   * - 36
+     - traceback loop holds the last column
+     - ``traceback``
+   * - 37
+     - output register, first disparity on the ports
+     - ``traceback``
+
+A line's first disparity is on the ports after edge 37, 13 + 24 edges after its last pixel pair, and the renderer samples it at edge 38, within the limit of 48. The testbench measures 38 (figure ``output_latency``) and one column per cycle.
+
+Cell count
+~~~~~~~~~~
+
+The first synthesis of the derivative, at commit 7bb7ef2, gives 21,205 cells, 4,029 of them registers. The plan scaled the planned 35,000 cells by the level count to about 26,000. Release 1.1 gave 27,992 cells at 64 levels, and scaling that figure gives about 21,000, which the first synthesis meets. The level count sets the size, which is neither padded nor cut.
+
+Floorplan
+~~~~~~~~~
+
+The flow derives the outline as for ``kidwelly_sde`` (Floorplan), from the cell area with every flop in its scan form, the eight macros and the taps, at 45% utilization, aspect ratio 1.6 and a notch of a quarter of the box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cell area
+     - 237,894 um2
+   * - macro area
+     - 8 x 683.1 x 416.54 um, 2,276,308 um2
+   * - core
+     - L of 5,711,548 um2 in a box of 3,490.94 x 2,181.44 um
+   * - bottom strip
+     - 1,063.5 um high, as at 64 levels
+   * - notch
+     - 1,702.92 x 1,117.92 um at the top right, no rows, cells, power or wires
+   * - die
+     - box of 3,511.18 x 2,203.20 um (ratio 1.59), L of 5,832,103 um2
+   * - starting utilization
+     - 44.969% (final 46.402% with the spares and the flow's buffers)
+
+All eight macros are turned, each with its left edge 0.92 um right of a reserved track. The bottom strip holds, from the bottom edge up, the output channel with ``traceback`` and the ``disp_*`` pins, the three pointer pairs, pair ``j`` under lanes ``16j`` to ``16j+15`` with the facing edges of release 1.1, a 30 um channel and the 48-lane ACS row in lane order, level 0 at the left. The three pairs spread over the width of the core, so the channels between them are 259.7 um wide, against 71.1 to 75.7 um at 64 levels, and the channel inside each pair keeps its 71.1 um. The line buffers stand at the lower left of the top-left region next to the row's level-0 end, with the census logic between them and the row, the ring logic at the left edge and the video input registers at the notch's inner corner. The pins keep their edges: video input on the two notch edges, disparity output on the bottom edge centred on the block, ring and test on the left edge. The derivative has its own integration notes with the outline's vertices and the pin order.
+
+The lanes and the argmin are held in lane order by one placement region each during placement, as at 64 levels. The derivative drops the regions once its cells are placed, before the spares and the clock tree, because legalization kept every clock buffer out of them (Clock tree). The power grid, the macros' met5 straps, the reserved-track obstruction, the clock-layer rule and the padding rule are those of ``kidwelly_sde``. The scan chains are nine, eight on ``core_clk`` and one on ``ring_clk``, each at most 700 flip-flops.
+
+Clock tree
+~~~~~~~~~~
+
+The root delay is chosen as for ``kidwelly_sde`` (Clock tree). In the first layout of the derivative the tree builder placed every buffer of the ``core_clk`` tree in the 30 um channel between the pointer macros and the ACS row, because legalization keeps cells that are not members of a placement region out of it, and the lane and argmin regions fill the row. The leaf buffers of the argmin registers stood up to 263 um below them, and the project's clock check read 0.666 ns of skew on sign-off's extraction. Moving the leaf buffers into the regions of their registers lengthened the nets above them and made it worse (0.825 ns in the flow's reading). With the regions dropped after placement the tree is built among the cells, and the flow's reading of the layout of commit e07dbd2 is 3.492 ns of mean insertion and 0.366 ns of skew. Its ECO stage set a ``clkdlybuf4s15_2`` as root delay.
+
+Spare groups
+~~~~~~~~~~~~
+
+``kidwelly_sde48`` carries spare groups from its first layout. They have the kinds, cells, names, tie nets and connections of release 1.2 (Spare cells) and the same 150 um rule, and the place stage of the flow places them after the repair and legalization passes and before the clock tree. The scan chains are stitched at global placement, before the spares exist, so no spare is in a chain.
+
+The stages after placement add cells that did not exist when the groups were placed: port and hold buffers beside the pins, and buffers on long wires across regions where no logic stands. The first layouts of the derivative had such cells up to 183 um from a spare. The plan therefore covers every site of the rows and the signal pins as well as the placed logic cells. The rows are counted in 10 um bins, and each group is centred on the bin that covers the most bins not yet covered within 130 um. The cells of a group start in three rows around its centre, largest first, and are then legalized with every other cell locked, so no logic cell moves. The flow then measures the distance from every logic cell and from a point every 10 um along the middle of every row to the nearest spare of each kind, and adds a group at the farthest point until every kind is within 145 um. A cell on a row stands within 5 um of such a point, so any cell that a later stage adds keeps a spare of each kind within 150 um.
+
+The figures below are those of the layout of commit e07dbd2. The flow's place stage planned 210 groups and added 22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - groups
+     - 232
+   * - spare cells
+     - 3,248
+   * - spare area
+     - 33,092 um2, 11.5% of the 286,624 um2 of standard cells in the final layout
+   * - farthest logic cell of the final layout from a spare of each kind
+     - 138.8 um (inverter) to 144.5 um (OAI21)
+
+The share is more than twice that of release 1.2 (5.1%), because release 1.2 placed its groups on the routed layout, where every cell already stood, while the derivative covers the rows for the cells that the later stages add. 89 of the 232 groups stand in the top-left region, whose rows hold little logic beside the census, ring and video input units.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 7bb7ef2, the main line with the define ``KIDWELLY_SDE48``. The outline that 45% starting utilization gives for it is the one above: a die box of 3,511.18 x 2,203.20 um with a notch of 1,702.92 x 1,117.92 um, a core of 5,711,548 um2 and a die of 5,832,103 um2. Later changes to the RTL need a reason from a report, a review finding or a failing test.

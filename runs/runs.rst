@@ -306,3 +306,43 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 392,740
      - Release 1.3
+   * - derivative kidwelly_sde48, release 1.1's flow without spares, sign-off
+     - before 7bb7ef2
+     - GDS, sign-off
+     - +1.095
+     - 0
+     - +0.071 (ff)
+     - 0
+     - 0
+     - 289,990
+     - Derivative kidwelly_sde48, first full pass
+   * - derivative, spares over the placed logic, sign-off and own checks (skew 0.666 ns, spares 183 um)
+     - 4e516d9
+     - GDS, sign-off
+     - +0.331
+     - 0
+     - +0.111 (ff)
+     - 0
+     - 0
+     - 304,558
+     - Derivative kidwelly_sde48, first full pass
+   * - derivative, leaf clock buffers in their regions, then regions dropped before the tree (flow's readings)
+     - trials before 3639efc
+     - GDS
+     - +1.355
+     - 0
+     - +0.063
+     - 0
+     - 0
+     -
+     - Derivative kidwelly_sde48, first full pass
+   * - derivative, first full pass: regions dropped before the spares, spares over every row, sign-off with --record
+     - e07dbd2
+     - GDS, sign-off
+     - +1.072
+     - 0
+     - +0.124 (ff)
+     - 0
+     - 0
+     - 319,790
+     - Derivative kidwelly_sde48, first full pass

@@ -102,6 +102,8 @@ checks-cases:
 	$(call run_case,abstract_good,pass,python3 scripts/check_abstract.py $(CASES)/abstract_good.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
 	$(call run_case,outline_upright,fail,python3 scripts/outline.py compare $(CASES)/outline_turned.def $(CASES)/outline_upright.rst)
 	$(call run_case,outline_turned,pass,python3 scripts/outline.py compare $(CASES)/outline_turned.def $(CASES)/outline_turned.rst)
+	$(call run_case,outline_other_block,fail,python3 scripts/outline.py compare $(CASES)/outline_kidwelly_sde48.def doc/integration.rst)
+	$(call run_case,outline_derivative,pass,python3 scripts/outline.py compare $(CASES)/outline_kidwelly_sde48.def doc/integration48.rst)
 	$(call run_case,sram_slew_release_1_0,fail,python3 scripts/check_sram_slew.py $(CASES)/sram_slew_release_1_0.rpt)
 	$(call run_case,sram_slew_within_bound,pass,python3 scripts/check_sram_slew.py $(CASES)/sram_slew_within_bound.rpt)
 	$(call run_case,base_changed,fail,python3 scripts/check_base.py $(CASES)/padding_kept.def runs/release_1_1.rst)

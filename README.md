@@ -1,6 +1,6 @@
 # Kidwelly-SDE
 
-Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adjust chip. It takes the left and right luma of a 960-column image, one pixel pair per cycle, computes a 3x3 census of each view, matches the views along each scanline by dynamic programming over 64 disparity levels, and traces the best path back to emit a signed disparity and an occlusion flag per column. It is one flat block, `kidwelly_sde`, on sky130hd at 81 MHz, with ten 512x32 SRAM macros in an L-shaped outline under extra manufacturability rules.
+Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adjust chip. It takes the left and right luma of a 960-column image, one pixel pair per cycle, computes a 3x3 census of each view, matches the views along each scanline by dynamic programming over 64 disparity levels, and traces the best path back to emit a signed disparity and an occlusion flag per column. It is one flat block, `kidwelly_sde`, on sky130hd at 81 MHz, with ten 512x32 SRAM macros in an L-shaped outline under extra manufacturability rules. Its derivative `kidwelly_sde48` is the same function at 48 levels with eight SRAMs and a smaller L, built from the same sources with the define `KIDWELLY_SDE48`.
 
 ![layout](doc/layout.png)
 
@@ -36,23 +36,47 @@ Open weaknesses: the core_clk insertion of 3.584 ns lies 0.016 ns inside its lim
 
 With 64 disparity levels, the most the specification allows, synthesis gives 27,992 cells against the estimate of about 35,000.
 
-The RTL is frozen at commit a419a25 with 64 disparity levels; the specification (RTL freeze) states the outline that 45% starting utilization gives for it.
+The RTL of release 1.1 is frozen at commit a419a25 with 64 disparity levels; the specification (RTL freeze) states the outline that 45% starting utilization gives for it.
 
 Every macro path is timed with the SRAM's typical-only view plus a 10% derate, so macro timing at the slow corner is an estimate.
+
+**Derivative `kidwelly_sde48`: first full pass, not released.** The layout of commit e07dbd2 (run record "Derivative kidwelly_sde48, first full pass") gave `SIGNOFF PASS` in `signoff run signoff/kidwelly_sde48.toml --record` (30 passed; faults 2 of 2), and all 12 own checks of release 1.3 passed on it, the clock tree, spares, scan chains and four-state simulation of the final netlist included. Its RTL is frozen at commit 7bb7ef2 (specification, Derivative `kidwelly_sde48`). Its die-area goal is not yet in its locked limits, so closure and release 2.0 follow once the outline below stands there.
+
+![derivative layout](doc/layout48.png)
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Throughput, output latency | 1 cycle per column, at most 48 cycles | 1.000, 38 | testbench workload |
+| Setup ss, hold ff | no negative slack | +1.072 ns, +0.124 ns | sign-off |
+| Cells after synthesis | about 26,000 (35,000 scaled to 48 levels) | 21,205 | synthesis |
+| Outline | L, box 1.6:1, notch a quarter | box 3,511.18 x 2,203.20 um, notch 1,702.92 x 1,117.92 um, die 5,832,103 um2, core 5,711,548 um2 | floorplan |
+| Starting utilization | 45% | 44.969% (final 46.402%) | own check |
+| core_clk insertion, skew, ss | 3.5 ns within 0.1 ns, at most 0.6 ns | 3.497 ns, 0.365 ns | own check on sign-off's SPEF |
+| Static IR drop, SRAMs at 8 mW | at most 2.5% | 0.02% VDD, 0.32% VSS | sign-off ir |
+| Spares of every kind within 150 um | at most 150 um | 144.5 um, 232 groups (11.5% of the cell area) | own check |
+| SRAM input slew, ss | at most 0.3 ns | 0.134 ns | own check |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
+| `REVISION` | 0x0020 | 0x0020, and the bench fails with 0x0013 | testbench, sign-off faults |
+
+Open on the derivative: the spare groups take 11.5% of the standard-cell area, since they cover every row for the cells that repair adds after placement; one lane mutant survives at 48 levels beside `pointer_valid`; the bench does not see `census_align` padding 32 steps in place of 24; the die-area goal is not yet locked.
+
+The main line (`rtl/`, `tb/`, `model/`) carries the function of release 1.3 for both blocks, and its synthesis at 64 levels is proved equivalent to that of release 1.3's patched copy (the two netlists are equal). The RTL, testbench, model and description of release 1.1 stay as a frozen tree in `release_1_1/`, which the release 1.1 configuration and both ECOs' patched copies start from, so that releases 1.1 to 1.3 keep rebuilding to their recorded checksums.
 
 ## Layout
 
 | Path | Content |
 |---|---|
 | `doc/` | specification, interface, design review, verification, integration notes, manufacturability report, release notes |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, both blocks |
+| `release_1_1/` | the frozen RTL, testbench, model and description of release 1.1, which its layout and the ECOs start from |
+| `blocks/` | the settings that differ by block |
 | `tb/`, `model/` | self-checking testbench and reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
 | `eco/eco1/` | the ECO of release 1.2: RTL and bench patches, spare plan, edit and repair scripts |
 | `eco/eco2/` | the metal-only ECO of release 1.3: RTL and bench patches, plan, edit, routing, splice and timing scripts |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of releases 1.1 to 1.3, of the derivative and of the main line at 64 levels, and the locked limits |
 | `runs/` | table of runs and their records |
 | `tools/` | tool-specific make include, synthesis script, versions |
 | `tests/cases/` | inputs that the project's own checks must fail or pass |
@@ -65,12 +89,13 @@ The flow needs the installed synthesis, place-and-route, simulation and equivale
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing test: function sign-off checks (lock, design, bench, coverage, mutants) of the RTL and of each ECO's patched copy, four-state simulation, the own checks on their test inputs, synthesis through placement with the equivalence proof, the early sign-off and the placed-design checks |
+| `make ci` | the landing test: function sign-off checks (lock, design, bench, coverage, mutants) of release 1.1, of each ECO's patched copy and of both blocks of the main line, four-state simulation of both blocks, the own checks on their test inputs, synthesis through placement of release 1.1 and of the derivative with the equivalence proofs, the early sign-off and the placed-design checks |
+| `make DESIGN=kidwelly_sde48 <target>` | any flow target for the derivative, in `build/kidwelly_sde48` |
 | `make timing` | synthesis through detailed placement and the placed timing report |
 | `make handoff` | the hand-off folders of releases 1.1, 1.2 and 1.3 (with the list of spares, and for 1.3 the mask list), with the abstract and the integration notes' outline checked (integration notes, Hand-off files) |
 | `make eco1` | the ECO eco1 on the rebuilt release 1.1 layout, after the check of its recorded checksum |
 | `make eco2` | the ECO eco2 on the rebuilt release 1.2 layout, after the check of its recorded checksum |
-| `make signoff` | every stage from a clean checkout to GDS, both ECOs included, sign-off of the three configurations and the own checks of the three layouts |
+| `make signoff` | every stage from a clean checkout to GDS for both blocks, both ECOs included, sign-off of the four configurations two at a time and the own checks of the four layouts |
 | `make spare-map` | the picture of the ECO's layout with its spares marked |
 | `make model-check` | the timing views of each corner compared with the block's own timing, port by port |
 | `make outline OUTLINE_RUN=<commit>` | the outline's paragraph and vertices written into the integration notes from the final DEF of the sign-off run of that commit |
