@@ -186,6 +186,9 @@ Each check prints its figures, exits non-zero when its target is missed or its i
    * - scan shift
      - every chain shifts a pattern through in exactly its length, and every scan flop is on a chain but spare flip-flops with a tied clock
      - a flop with its scan enable tied low, a flop on the wrong clock, a functional flop off its chain, a ``spare_`` flop with a real clock off its chain
+   * - four-state simulation of the final netlist
+     - no control output unknown after reset, with the kit's cell models and the block's define
+     - not given a case of its own: it runs the four-state testbench, whose check fails the RTL copy with ``ring_out_valid`` undriven (``make four-state-selftest``)
    * - manufacturability report
      - every figure measured
      - an unrouted design
@@ -195,15 +198,15 @@ Each check prints its figures, exits non-zero when its target is missed or its i
    * - spare groups (from release 1.2)
      - an unused spare of every kind within 150 um of every logic cell, every unused spare input on its group's tie net, no load on an unused spare output, no unused spare on a chain, padding kept; from release 1.3 every spare in the ECO's list of used spares off its tie net, with driven inputs and a loaded output
      - a logic cell 150 um from every spare of one kind, a spare input on a logic net, a spare output driving a gate, a spare flip-flop abutting its neighbour, a listed spare with an input still tied, a listed spare with no load, an unlisted spare with a load
-   * - rebuilt base of an ECO
-     - the final DEF of release 1.1 (1.2), rebuilt, has the SHA-256 of the run record of release 1.1 (1.2)
-     - any other DEF against either record
+   * - rebuilt release layout
+     - the final DEF of release 1.1, 1.2 or 1.3, rebuilt, has the SHA-256 of its run record (before each ECO, and for release 1.3 in ``make handoff``)
+     - any other DEF against each record
    * - hand-off abstract
      - no obstruction or pin in the notch, every port at the die edge on the layer and inset of the pin placement, size and outline equal to the die, supply pins on met5 and no met5 obstruction, met1 to met4 obstructed over at least 99% of the L (on met4, away from the reserved tracks)
      - an obstruction over the whole bounding box
    * - outline in the integration notes
      - every vertex within 0.01 um of the final DEF's DIEAREA, and the paragraph's bounding box, area of the L and notch equal to the DEF's
-     - the upright layout's vertex table against the turned layout's DIEAREA
+     - the upright layout's vertex table against the turned layout's DIEAREA, and the derivative's outline against the integration notes of ``kidwelly_sde``
    * - floorplan check
      - utilization, port sides, macro orientation, x offset to the reserved tracks and pin sides, pointer pairs, supply vias clear of the reserved tracks, chains, layers
      - a pointer macro one site right of its offset
@@ -214,7 +217,7 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply
      - a constraint that matches nothing, an unconstrained endpoint, an overlapping macro, a cell without VPWR
 
-``make checks`` runs the first eight checks of the table on the final layout and sign-off's output. With the final utilization and the netlist written for the scan check it records ten verdicts, and all ten passed in the sign-off run of commit 7e73d31.
+``make checks`` runs the first nine checks of the table on the final layout and sign-off's output. With the final utilization and the netlist written for the scan check it records eleven verdicts, and twelve on a layout with spares. ``make DESIGN=kidwelly_sde48 checks`` runs them on the derivative, whose own integration notes hold the outline that its hand-off check reads. All twelve passed on the derivative's layout of commit e07dbd2. The four-state simulation of the final netlist was added with the derivative; before it, ten checks passed in the sign-off run of commit 7e73d31.
 
 The clock-layer check joins the met1 and met2 wires of every clock net above the leaf level into connected pieces, reports their count, total length and the longest, and fails any piece longer than 10 um, because such a net may use met1 and met2 only to reach its pins. It keeps the share of at least 95% of the trunk on met3 and met4 as a limit as well, as the requirement states it. Its bad inputs are a trunk routed on met2 (``tests/cases/clock_trunk_met2.def``) and a cut of the release 1.0 layout made by ``scripts/cut_clock_case.py`` (``tests/cases/clock_trunk_release_1_0.def``), which fails with the 456.7 um piece of ``clknet_leaf_3_core_clk``. In the sign-off run of commit 7e73d31 the trunk has 324 um of pin access on met1 and met2 in 1,063 pieces, the longest 2.47 um, and 99.48% of it lies on met3 and met4.
 
