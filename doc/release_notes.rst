@@ -1,6 +1,17 @@
 Release notes
 =============
 
+Main line and derivative (no release)
+-------------------------------------
+
+No released layout changes. The main line's RTL, testbench and model carry the changes of releases 1.2 and 1.3, and the define ``KIDWELLY_SDE48`` makes the 48-level derivative ``kidwelly_sde48`` from them. Its first full pass is signed off with ``SIGNOFF PASS`` (run record "Derivative kidwelly_sde48, first full pass"), and its first release will be release 2.0.
+
+* Release 1.1's RTL, testbench, model and description stand as a frozen tree, from which the layout of release 1.1 and the patched copies of both ECOs are built. Releases 1.1, 1.2 and 1.3 rebuild to the checksums of their run records, and make checks all three.
+* The main line's synthesis at 64 levels equals that of release 1.3's patched copy, and the equivalence checker proves the two equal.
+* ``REVISION`` reads 0x0020 in the derivative (major 2) and 0x0013 in ``kidwelly_sde`` (major 1).
+* The derivative has its own outline, integration notes, hand-off folder, sign-off configuration with locked limits, and spares placed by the flow before routing. Its flow drops the lane and argmin placement regions after placement, which release 1.1's flow does not.
+* The own checks add the four-state simulation of the final netlist.
+
 Release 1.3
 -----------
 
