@@ -98,3 +98,17 @@ Open
 * ``census_align`` with the 32 pad steps of the 64-level block passes every bench run at 48 levels, so the bench does not check the pad count (verification notes, Both blocks).
 * The layout depends on the thread count, as that of ``kidwelly_sde``, and was built at eight threads.
 * The die-area goal of the derivative is not yet in its locked limits, so sign-off judged no die area.
+
+Clean-clone run of the four configurations
+------------------------------------------
+
+A clean clone of commit afab62d with an empty build folder ran ``make signoff`` at eight threads: both flows, both ECOs, the hand-off folders with their abstract, outline and release checks, and the four sign-off runs two at a time. The rebuilt final DEF files of releases 1.1, 1.2 and 1.3 had the checksums of their run records (``f89a452f...``, ``e68fe2d3...``, ``fd8173a5...``), and the derivative's had the checksum above. The clone has no lock to compare with, so ``lock`` was not applicable there.
+
+.. code-block:: text
+
+   SIGNOFF PASS kidwelly_sde: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS kidwelly_sde_eco1: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS kidwelly_sde_eco2: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS kidwelly_sde48: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The own checks passed on all four layouts, 11, 12, 12 and 12 of them. CI (``bash .ci/run`` in another fresh clone of afab62d, empty HOME) passed its 14 steps in about 17 minutes beside that run.

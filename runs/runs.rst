@@ -346,3 +346,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 319,790
      - Derivative kidwelly_sde48, first full pass
+   * - clean clone of afab62d, make signoff of the four configurations
+     - afab62d
+     - GDS, sign-off
+     - +1.072
+     - 0
+     - +0.124 (ff)
+     - 0
+     - 0
+     - 319,790
+     - Derivative kidwelly_sde48, first full pass

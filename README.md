@@ -40,7 +40,7 @@ The RTL of release 1.1 is frozen at commit a419a25 with 64 disparity levels; the
 
 Every macro path is timed with the SRAM's typical-only view plus a 10% derate, so macro timing at the slow corner is an estimate.
 
-**Derivative `kidwelly_sde48`: first full pass, not released.** The layout of commit e07dbd2 (run record "Derivative kidwelly_sde48, first full pass") gave `SIGNOFF PASS` in `signoff run signoff/kidwelly_sde48.toml --record` (30 passed; faults 2 of 2), and all 12 own checks of release 1.3 passed on it, the clock tree, spares, scan chains and four-state simulation of the final netlist included. Its RTL is frozen at commit 7bb7ef2 (specification, Derivative `kidwelly_sde48`). Its die-area goal is not yet in its locked limits, so closure and release 2.0 follow once the outline below stands there.
+**Derivative `kidwelly_sde48`: first full pass, not released.** The layout of commit e07dbd2 (run record "Derivative kidwelly_sde48, first full pass") gave `SIGNOFF PASS` in `signoff run signoff/kidwelly_sde48.toml --record` (30 passed; faults 2 of 2), and all 12 own checks of release 1.3 passed on it, the clock tree, spares, scan chains and four-state simulation of the final netlist included. A clean clone of commit afab62d rebuilt all four layouts with `make signoff`: releases 1.1, 1.2 and 1.3 to the checksums of their run records, and the four configurations each gave `SIGNOFF PASS` with all own checks passed (run record, Clean-clone run of the four configurations). Its RTL is frozen at commit 7bb7ef2 (specification, Derivative `kidwelly_sde48`). Its die-area goal is not yet in its locked limits, so closure and release 2.0 follow once the outline below stands there.
 
 ![derivative layout](doc/layout48.png)
 
