@@ -75,3 +75,11 @@ max = 1.0
 [[goal]]
 figure = "bench_max_output_latency"
 max = 48
+
+# outline at RTL freeze: 45% starting utilization of the frozen 48-level netlist over the L-shaped core,
+# 1.6:1 bounding box, die box of 3,511.18 x 2,203.20 um = 7,735,832 um2 (specification, Derivative, RTL freeze),
+# within half a percent for the site and row grid; the figure counts the bounding box, notch included
+[[goal]]
+figure = "die_area_um2"
+min = 7697000
+max = 7775000
