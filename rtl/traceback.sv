@@ -100,13 +100,31 @@ module traceback
   logic [LEVEL_BITS-1:0] level;
   logic [1:0]            pointer;
   logic [LEVEL_BITS-1:0] next_level;
+  logic [LEVEL_BITS-1:0] step_level;
 
   always_comb begin
     case (pointer)
-      POINTER_LOWER: next_level = level - 1'b1;
-      POINTER_UPPER: next_level = level + 1'b1;
-      default: next_level = level;
+      POINTER_LOWER: step_level = level - 1'b1;
+      POINTER_UPPER: step_level = level + 1'b1;
+      default: step_level = level;
     endcase
+  end
+
+  // where the level field can name more lanes than the row has (48 levels in 6 bits), the traceback reads
+  // a defined word for every value of the field and keeps the level where a pointer steers past an edge
+  // lane: the row never writes such a pointer (the edge lanes have no outward predecessor), but a word
+  // read from the pointer store is not trusted to index the word it came with; a level outside the row
+  // reads the pointer 0 (match); at 64 levels every value of the field is a lane and both stand as they are
+  localparam int FIELD_LANES = 1 << LEVEL_BITS;
+
+  logic [2*FIELD_LANES-1:0] field_word;
+
+  if (LEVELS < FIELD_LANES) begin : g_level_bound
+    assign next_level = (step_level < LEVEL_BITS'(LEVELS)) ? step_level : level;
+    assign field_word = {{(2*(FIELD_LANES-LEVELS)){1'b0}}, read_word};
+  end else begin : g_level_full
+    assign next_level = step_level;
+    assign field_word = read_word;
   end
 
   assign loop_enable = start || active || disp_valid;
@@ -138,7 +156,7 @@ module traceback
     end else begin
       column <= column - 10'd1;
       level <= next_level;
-      pointer <= read_word[2*next_level +: 2];
+      pointer <= field_word[2*next_level +: 2];
     end
   end
 
@@ -170,6 +188,11 @@ module traceback
       disp_row <= 11'd0;
     end
   end
+
+  // the level names a lane of the row in every column of the traceback
+  level_in_row : assert property (
+    @(posedge core_clk) disable iff (!core_reset_n) active |-> int'(level) < LEVELS
+  );
 
   // the prefetch is timed for an argmin result exactly three cycles after the last column
   best_on_schedule : assert property (
