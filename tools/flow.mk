@@ -16,29 +16,34 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_
 SYNTH_PARAMETERS ?=
 SYNTH_GOAL ?= balanced
 SYNTH_PERIOD ?= 10.0
-PNR_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(FLOW_SDC) BLOCK_SPARES=$(BLOCK_SPARES) BLOCK_OPEN_REGIONS=$(BLOCK_OPEN_REGIONS)
+PNR_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(FLOW_SDC) BLOCK_SPARES=$(BLOCK_SPARES) BLOCK_OPEN_REGIONS=$(BLOCK_OPEN_REGIONS) \
+    BLOCK_OUTLINE="$(BLOCK_OUTLINE)"
 LOGS := $(BUILD)/logs
 
-# a stamp is rewritten only when the content of its inputs or its words change
+# a stamp is rewritten only when the content of its inputs or its words change; each make writes its own temporary
+# file (mktemp) and renames it into place, so that makes side by side share no temporary file
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$$(mktemp $@.XXXXXX) && { sha256sum $(1); echo '$(2)'; } | sha256sum > $$tmp && \
+	  { if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi; } || { rm -f $$tmp; exit 1; }
 endef
 
 # macro views with the flow's input slew bound in place of the 0.04 ns limit, and with gate areas on their inputs for
 # the antenna check
 SRAM_INPUT_SLEW = $(shell echo 'puts $$sram_input_slew' | cat flow/settings.tcl - | tclsh)
 $(KIT_LIB): $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib flow/settings.tcl
+	@# kept as it is when its content is unchanged, so that a newer settings file alone starts no synthesis; the rule
+	@# then runs at every make, so each make writes a temporary file of its own and renames it into place
 	@mkdir -p $(@D)
-	awk -v slew=$(SRAM_INPUT_SLEW) '/max_transition *: *0\.04 *;/ { next } { print } \
-	  /direction *: *input *;/ { print "        max_transition : " slew " ;" }' $< > $@.new
-	test $$(grep -c 'max_transition : $(SRAM_INPUT_SLEW) ;' $@.new) -eq 9
-	@# kept as it is when its content is unchanged, so that a newer settings file alone starts no synthesis
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	tmp=$$(mktemp $@.XXXXXX) && \
+	  awk -v slew=$(SRAM_INPUT_SLEW) '/max_transition *: *0\.04 *;/ { next } { print } \
+	    /direction *: *input *;/ { print "        max_transition : " slew " ;" }' $< > $$tmp && \
+	  test $$(grep -c 'max_transition : $(SRAM_INPUT_SLEW) ;' $$tmp) -eq 9 && \
+	  { if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi; } || { rm -f $$tmp; exit 1; }
 $(KIT_LEF): $(SRAM_VIEWS)/lef/$(SRAM).lef
 	@mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	tmp=$$(mktemp $@.XXXXXX) && awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $$tmp && \
+	  mv $$tmp $@ || { rm -f $$tmp; exit 1; }
 
 # synthesis
 $(BUILD)/synth.stamp: $(KIT_LIB) $(KIT_LEF) FORCE
@@ -55,7 +60,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp $(KIT_LIB) $(KIT_LEF)
 # floorplan, scan flops and power grid
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(KIT_LEF) $(KIT_LIB),$(shell $(PNR) -version))
+	$(call stamp,$(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(KIT_LEF) $(KIT_LIB),$(shell $(PNR) -version) $(BLOCK_OUTLINE))
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR_ENV) STAGE_INPUT=$(BUILD)/1_synth.v STAGE_OUTPUT=$@ $(PNR) -exit flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
 	  || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
@@ -190,7 +195,7 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 # equivalence of the last netlist of the checked flow with the RTL, in functional mode with the scan outputs left out
 EQUIV_DIR := $(BUILD)/equiv
 $(BUILD)/equiv_inputs.stamp: $(BUILD)/3_global.v FORCE
-	$(call stamp,$(BUILD)/3_global.v $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.sed,$(DESIGN) $(BLOCK_DEFINES) $(BLOCK_OPEN_READS) $(shell $(EQUIV) --version))
+	$(call stamp,$(BUILD)/3_global.v $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.sed,$(DESIGN) $(BLOCK_DEFINES) $(shell $(EQUIV) --version))
 $(BUILD)/equiv.stamp: $(BUILD)/equiv_inputs.stamp
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(DESIGN) $(addprefix -D ,$(BLOCK_DEFINES)) --lib $(SLOW_LIB) --lib $(KIT_LIB) --remove-port scan_out \
@@ -199,7 +204,7 @@ $(BUILD)/equiv.stamp: $(BUILD)/equiv_inputs.stamp
 	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
 	cp $(SLOW_LIB) $(EQUIV_DIR)/in/cells.lib
 	cp $(KIT_LIB) $(EQUIV_DIR)/in/sram.lib
-	sed -e "s/'kidwelly_sde'/'$(DESIGN)'/" $(if $(BLOCK_OPEN_READS),-e 's/^golden_x: free$$/golden_x: dont_care/') tools/equiv.yaml \
+	sed -e "s/'kidwelly_sde'/'$(DESIGN)'/" tools/equiv.yaml \
 	  > $(EQUIV_DIR)/job.yaml
 	@grep -q "^verilog_design1_top: '$(DESIGN)'$$" $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status

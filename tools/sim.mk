@@ -17,7 +17,7 @@ KIT_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CEL
 
 TB_BINARY := $(TB_BUILD)/verilator/kidwelly_sde_tb
 
-.PHONY: tb-build tb-run tb-poppy four-state four-state-selftest four-state-netlist
+.PHONY: tb-build tb-run tb-poppy four-state four-state-selftest four-state-netlist four-state-netlist-cut
 
 # a change of TB_DEFINES alone rebuilds
 $(TB_BUILD)/defines: FORCE
@@ -103,3 +103,16 @@ four-state-netlist:
 	  +period_ns=$(TB_PERIOD_NS) > $(FOUR_STATE_DIR)/four_state.log 2>&1; \
 	  code=$$?; grep -a "FOUR STATE\|ERROR\|Error" $(FOUR_STATE_DIR)/four_state.log | head -20; \
 	  grep -aq "^FOUR STATE PASS" $(FOUR_STATE_DIR)/four_state.log && [ $$code -eq 0 ]
+
+# the four-state check on a copy of that netlist whose ring_out_valid driver is cut: the check must fail on it
+four-state-netlist-cut:
+	@test -f "$(FOUR_STATE_NETLIST)" || { echo "FOUR_STATE_NETLIST must name a netlist: '$(FOUR_STATE_NETLIST)'"; exit 1; }
+	mkdir -p $(FOUR_STATE_DIR)
+	sed 's/\.\([A-Z][A-Z_0-9]*\)(ring_out_valid)/.\1()/' $(FOUR_STATE_NETLIST) > $(FOUR_STATE_DIR)/cut.v
+	@cut=$$(diff $(FOUR_STATE_NETLIST) $(FOUR_STATE_DIR)/cut.v | grep -c '^>'); echo "driver pins cut: $$cut"; test $$cut -eq 1
+	printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "-v $(CELL_MODELS)/primitives.v" "-v $(CELL_MODELS)/sky130_fd_sc_hd.v" \
+	  "-v $(SRAM_MODEL)" $(FOUR_STATE_DIR)/cut.v > $(FOUR_STATE_DIR)/netlist.f
+	poppy sim -f $(FOUR_STATE_DIR)/netlist.f $(TB_DEFINE_FLAGS) tb/four_state_tb.sv --top four_state_tb --seed 1 \
+	  +period_ns=$(TB_PERIOD_NS) > $(FOUR_STATE_DIR)/four_state.log 2>&1; \
+	  code=$$?; grep -a "FOUR STATE" $(FOUR_STATE_DIR)/four_state.log; \
+	  grep -aq "^FOUR STATE FAIL" $(FOUR_STATE_DIR)/four_state.log && [ $$code -ne 0 ]
