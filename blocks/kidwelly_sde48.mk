@@ -7,9 +7,9 @@ BLOCK_SPARES := 1
 SIGNOFF_CONFIG := signoff/kidwelly_sde48.toml
 SIGNOFF_OUT := build/signoff/kidwelly_sde48
 BLOCK_CHECKS := build/checks_kidwelly_sde48
-# the traceback's read word holds 48 of the 64 lanes that its 6-bit level can name; the traceback never leaves lanes 0
-# to 47, and a read past the word is left open by the RTL, so the equivalence check takes it as a don't-care
-BLOCK_OPEN_READS := 1
 # the lane and argmin regions are dropped after placement, before the spares and the clock tree; release 1.1 builds
 # with them, so that its layout stays as recorded
 BLOCK_OPEN_REGIONS := 1
+# the outline of the RTL freeze (specification, Derivative, RTL freeze): core box width and height and notch width in
+# um; the floorplan keeps it whatever the cell count, and the starting utilization follows the cells
+BLOCK_OUTLINE := 3490.94 2181.44 1702.92

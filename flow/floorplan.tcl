@@ -25,12 +25,22 @@ set core_area [expr {($cell_area + (1.0 - $tap_share) * $macro_area) / ($utiliza
 set box_area [expr {$core_area / (1.0 - $notch_share)}]
 set core_width [expr {$site_width * round(sqrt($box_area * $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_step * round($core_width / $aspect_ratio / $row_step)}]
+# a block whose outline is frozen gives its core box and notch width (um); the utilization then follows the cells
+set frozen_outline [expr {[info exists ::env(BLOCK_OUTLINE)] ? $::env(BLOCK_OUTLINE) : ""}]
+if {[llength $frozen_outline] == 3} {
+    lassign $frozen_outline core_width core_height frozen_notch_width
+} elseif {[llength $frozen_outline] != 0} {
+    error "BLOCK_OUTLINE must give the core width, core height and notch width: $frozen_outline"
+}
 # every macro is turned by 90 degrees, so its pin edges stand upright beside the reserved tracks
 set turned_width $macro_height
 set turned_height $macro_width
 set strip_height [expr {$row_step * ceil(($output_channel + $turned_height + $row_channel + $row_height) / $row_step)}]
 set notch_height [expr {$core_height - $strip_height}]
 set notch_width [expr {$site_width * round($notch_share * $core_width * $core_height / $notch_height / $site_width)}]
+if {[llength $frozen_outline] == 3} {
+    set notch_width $frozen_notch_width
+}
 set margin_x $core_margin
 set margin_y [expr {4 * $row_step}]
 set core_left $margin_x
@@ -42,6 +52,9 @@ set strip_top [expr {$core_bottom + $strip_height}]
 set die_right [expr {$core_right + $margin_x}]
 set die_top [expr {$core_top + $margin_y}]
 puts "outline: core $core_width x $core_height um, notch $notch_width x $notch_height um, cells $cell_area um2, macros $macro_area um2"
+puts [format "outline: %s, starting utilization %.3f%% (cells, taps and macros over the L-shaped core)" \
+    [expr {[llength $frozen_outline] == 3 ? "frozen" : "from the cell area"}] \
+    [expr {100.0 * ($cell_area + $tap_share * ($core_width * $core_height - $notch_width * $notch_height - $macro_area) + $macro_area) / ($core_width * $core_height - $notch_width * $notch_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_right 0 $die_right [expr {$strip_top + $margin_y}] [expr {$notch_left + $margin_x}] [expr {$strip_top + $margin_y}] [expr {$notch_left + $margin_x}] $die_top 0 $die_top] \

@@ -62,3 +62,8 @@ set clock_insertion 3.5
 set chains_core 8
 set chains_ring 1
 set chain_limit 700
+
+# spare groups placed by the flow (the derivative): only the row bins within this distance of a placed cell or pin are
+# covered, beside the cells and pins themselves, because repair and the clock tree put every later cell within 105 um
+# of one in the derivative's first closure run
+set spare_plan_row_reach_um 110

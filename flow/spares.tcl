@@ -36,17 +36,33 @@ foreach bterm [$block getBTerms] {
     set occupied([expr {$x / $bin}],[expr {$y / $bin}]) 1
 }
 
-# every bin of the rows counts as well, because repair after this stage also buffers long wires where no logic stood.
-# The points along each row's middle, one a bin, stand in for the cells that repair may add there.
+# the bins of the rows count as well, because repair after this stage also buffers long wires where no logic stood.
+# The points along each row's middle, one a bin, stand in for the cells that repair may add there. With a row reach
+# set, only the bins within that distance of logic or a pin are kept: repair buffers the wires between placed cells,
+# and the empty rows beyond carry none.
+set row_reach [expr {[info exists spare_plan_row_reach_um] ? int($spare_plan_row_reach_um / $spare_plan_bin_um) : -1}]
+if {$row_reach >= 0} {
+    array unset near_logic
+    foreach key [array names occupied] {
+        lassign [split $key ,] i j
+        for {set di -$row_reach} {$di <= $row_reach} {incr di} {
+            set span [expr {$row_reach - abs($di)}]
+            for {set dj -$span} {$dj <= $span} {incr dj} { set near_logic([expr {$i + $di}],[expr {$j + $dj}]) 1 }
+        }
+    }
+}
 set row_points {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     for {set x [expr {[$box xMin] + $bin / 2}]} {$x < [$box xMax]} {incr x $bin} {
-        set occupied([expr {$x / $bin}],[expr {$y / $bin}]) 1
+        set key [expr {$x / $bin}],[expr {$y / $bin}]
+        if {$row_reach >= 0 && ![info exists near_logic($key)]} continue
+        set occupied($key) 1
         lappend row_points $x $y
     }
 }
+puts "spare plan: [expr {[llength $row_points] / 2}] row points[expr {$row_reach >= 0 ? " within $spare_plan_row_reach_um um of logic or a pin" : ""}]"
 
 # bins within the plan's radius of a centre, as a diamond of offsets
 set radius [expr {int($spare_plan_radius_um / $spare_plan_bin_um)}]

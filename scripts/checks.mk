@@ -36,6 +36,9 @@ checks:
 	$(call run_check,scan_shift,python3 scripts/check_scan_shift.py $(CHECKS_DIR)/final.v --work $(CHECKS_DIR)/scan)
 	$(call run_check,four_state_netlist,$(MAKE) --no-print-directory -f tools/sim.mk four-state-netlist TB_DEFINES="$(BLOCK_DEFINES)" \
 	  FOUR_STATE_NETLIST=$(CHECKS_DIR)/final.v FOUR_STATE_DIR=$(CHECKS_DIR)/four_state)
+	@# its own bad case: the same netlist with the driver of ring_out_valid cut must fail it
+	$(call run_check,four_state_netlist_cut,$(MAKE) --no-print-directory -f tools/sim.mk four-state-netlist-cut TB_DEFINES="$(BLOCK_DEFINES)" \
+	  FOUR_STATE_NETLIST=$(CHECKS_DIR)/final.v FOUR_STATE_DIR=$(CHECKS_DIR)/four_state_cut)
 	@# sign-off lists only the SRAM inputs over the Liberty's limits, so every input is timed here against the flow's bound
 	$(call run_check,sram_slew,$(CHECKS_OPENROAD) scripts/check_sram_slew.py $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/max_slew.rpt \
 	  $(SIGNOFF_OUT)/timing/shift/ss_100C_1v60/max_slew.rpt --layout $(CHECK_FINAL_DEF) --spef $(CHECK_SPEF))
