@@ -16,19 +16,19 @@ kidwelly_sde,timed_endpoints,22132
 kidwelly_sde,wire_length_um,2.81931e+06
 kidwelly_sde48,bench_cycles_per_column,1
 kidwelly_sde48,bench_output_latency,38
-kidwelly_sde48,cell_area_um2,319790
+kidwelly_sde48,cell_area_um2,306515
 kidwelly_sde48,core_area_um2,7.61528e+06
 kidwelly_sde48,die_area_um2,7.73583e+06
 kidwelly_sde48,excepted_endpoints,768
 kidwelly_sde48,exceptions,14
-kidwelly_sde48,hold_slack_ns,0.124393
+kidwelly_sde48,hold_slack_ns,0.127647
 kidwelly_sde48,max_delays_ns,12
 kidwelly_sde48,period_ns,12.345
-kidwelly_sde48,power_mw,132.823
-kidwelly_sde48,setup_slack_ns,1.0717
-kidwelly_sde48,synth_cells,21197
+kidwelly_sde48,power_mw,131.931
+kidwelly_sde48,setup_slack_ns,1.05956
+kidwelly_sde48,synth_cells,21451
 kidwelly_sde48,timed_endpoints,17660
-kidwelly_sde48,wire_length_um,2.17478e+06
+kidwelly_sde48,wire_length_um,2.05893e+06
 kidwelly_sde_eco1,bench_cycles_per_column,1
 kidwelly_sde_eco1,bench_output_latency,46
 kidwelly_sde_eco1,cell_area_um2,392740
