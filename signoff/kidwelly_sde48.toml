@@ -15,3 +15,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/derivative_level_constant.patch"
 fails = "bench"
+
+# a traceback started one lane group too high, at levels 48 to 55 outside the row, must fail the bench
+[[fault]]
+patch = "tests/faults/derivative_level_out.patch"
+fails = "bench"
+
+# census_align left at the 64-level block's 32 pad steps must fail the bench, which counts them on a census_align of its own
+[[fault]]
+patch = "tests/faults/derivative_pad_steps_32.patch"
+fails = "bench"

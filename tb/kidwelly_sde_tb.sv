@@ -3,6 +3,7 @@
 package kidwelly_sde_tb_support;
 
   import kidwelly_sde_pkg::DISPARITY_LEVELS;
+  import kidwelly_sde_pkg::MAX_COLUMNS;
 
   // region disparities keep clear of the row's ends (-20 to +20 at 64 levels)
   localparam int REGION_REACH = DISPARITY_LEVELS * 5 / 16;
@@ -33,7 +34,10 @@ package kidwelly_sde_tb_support;
     endfunction
   endclass
 
-  typedef enum int {TEXTURE, FLAT, STRIPES, NOISE, STEP, BUMPS} scene_kind_t;
+  typedef enum int {TEXTURE, FLAT, STRIPES, NOISE, STEP, BUMPS, DETOURS} scene_kind_t;
+
+  localparam int DETOUR_GAP = 24;
+  localparam int FLAT_MARGIN = 64;
 
   // left and right luma of a test image, the right view a shifted and noisy copy of the left
   class scene;
@@ -45,6 +49,8 @@ package kidwelly_sde_tb_support;
     int step_column = 0;
     int bump_base = 0;
     int bump_width = 8;
+    int detour_level[];
+    bit detour_flat[];
 
     function new(int unsigned seed, scene_kind_t kind);
       this.seed = seed;
@@ -66,6 +72,9 @@ package kidwelly_sde_tb_support;
     function int texture(int image_row, int column);
       int coarse = int'(mix(seed, (image_row + 4096) / 3, (column + 4096) / 4) & 8'h7f);
       int fine = int'(mix(seed + 1, image_row + 4096, column + 4096) & 8'h3f);
+      if (kind == DETOURS && column + FLAT_MARGIN >= 0 && column + FLAT_MARGIN < detour_flat.size() &&
+          detour_flat[column + FLAT_MARGIN])
+        fine = 0;
       return 32 + coarse + fine;
     endfunction
 
@@ -74,6 +83,9 @@ package kidwelly_sde_tb_support;
         return (column < step_column) ? near_disparity : far_disparity;
       if (kind == BUMPS)
         return bump_base + int'(mix(seed + 7, (column + 4096) / bump_width, 0) % 4) - 1;
+      if (kind == DETOURS)
+        return detour_level[(column < 0) ? 0 : (column >= MAX_COLUMNS) ? MAX_COLUMNS - 1 : column] -
+               DISPARITY_LEVELS / 2;
       return region_disparity[((column + 4096) / 128 + image_row / 16) % 8];
     endfunction
 
@@ -90,9 +102,42 @@ package kidwelly_sde_tb_support;
       bump_width = width;
     endfunction
 
+    // one stretch of the line per lane, at a base one level off the lane, with detours of 6 to 30 columns into
+    // it; the fine texture is left out around every edge, so that the side step into the lane is taken where
+    // the hamming distance is 0
+    function void set_detours(int lanes[$], int direction);
+      int segment = MAX_COLUMNS / lanes.size();
+      detour_level = new[MAX_COLUMNS];
+      detour_flat = new[MAX_COLUMNS + 2 * FLAT_MARGIN];
+      foreach (detour_level[column])
+        detour_level[column] = lanes[lanes.size() - 1] - direction;
+      foreach (lanes[j]) begin
+        int column = DETOUR_GAP / 2;
+        for (int x = 0; x < segment; x++)
+          detour_level[j * segment + x] = lanes[j] - direction;
+        for (int i = 0; ; i++) begin
+          int width = 6 + (3 * i + 5 * j) % 25;
+          if (column + width + DETOUR_GAP / 2 > segment)
+            break;
+          for (int x = column; x < column + width; x++)
+            detour_level[j * segment + x] = lanes[j];
+          column += width + DETOUR_GAP;
+        end
+      end
+
+      // edges in scene columns, as both views see them
+      for (int column = 1; column < MAX_COLUMNS; column++)
+        if (detour_level[column] != detour_level[column - 1])
+          for (int side = 0; side < 2; side++) begin
+            int scene_column = column - 1 + side + detour_level[column - 1 + side] - DISPARITY_LEVELS / 2;
+            for (int x = scene_column - 2; x <= scene_column + 2; x++)
+              detour_flat[x + FLAT_MARGIN] = 1;
+          end
+    endfunction
+
     function int left(int image_row, int column);
       case (kind)
-        TEXTURE, STEP, BUMPS: return texture(image_row, column);
+        TEXTURE, STEP, BUMPS, DETOURS: return texture(image_row, column);
         FLAT: return 128;
         STRIPES: return ((column / 3) % 2 == 1) ? 200 : 60;
         default: return int'(mix(seed + 5, image_row, column) & 8'hff);
@@ -107,6 +152,7 @@ package kidwelly_sde_tb_support;
           if (mix(seed + 2, image_row, column) % 8 == 0)
             value += int'(mix(seed + 3, image_row, column) % 7) - 3;
         end
+        DETOURS: value = texture(image_row, column + disparity(image_row, column));
         FLAT: value = 128;
         STRIPES: value = (((column + 5) / 3) % 2 == 1) ? 200 : 60;
         default: value = int'(mix(seed + 6, image_row, column) & 8'hff);
@@ -230,6 +276,41 @@ module kidwelly_sde_tb;
     .scan_out(scan_out)
   );
 
+  // the pad steps never reach the ports and the bench may not reach into the block, so they are counted on a
+  // census_align of its own
+  localparam int PAD_STEPS = DISPARITY_LEVELS / 2;
+
+  logic align_reset_n = 0;
+  logic align_valid = 0;
+  logic align_first = 0;
+  logic align_last = 0;
+  logic align_step;
+
+  census_align align_unit (
+    .core_clk(core_clk),
+    .core_reset_n(align_reset_n),
+    .scan_en(1'b0),
+    .column_valid(align_valid),
+    .column_first(align_first),
+    .column_last(align_last),
+    .column_parity(1'b0),
+    .census_left(8'd0),
+    .census_right(8'd0),
+    .penalty_left(6'd0),
+    .penalty_right(6'd0),
+    .step(align_step),
+    .right_census(),
+    .right_real(),
+    .right_parity(),
+    .left_census(),
+    .left_real(),
+    .left_first(),
+    .left_last(),
+    .left_parity(),
+    .left_penalty_left(),
+    .left_penalty_right()
+  );
+
   // run settings
   real core_period_ns = 12.345;
   string test_name = "workload";
@@ -288,10 +369,15 @@ module kidwelly_sde_tb;
   int end_levels[LEVELS] = '{default: 0};
   int path_lower_steps[LEVELS] = '{default: 0};
   int path_upper_steps[LEVELS] = '{default: 0};
+  int traced_columns = 0;
+  int lowest_level = LEVELS;
+  int highest_level = -1;
+  int level_errors = 0;
 
-  function automatic void error(string text);
+  // shown errors print past the limit, so that a check's own message is not hidden behind the model's
+  function automatic void error(string text, bit shown = 0);
     errors++;
-    if (printed_errors < 40) begin
+    if (printed_errors < 40 || shown) begin
       printed_errors++;
       $display("ERROR %s at %0.3f ns (core edge %0d, ring edge %0d): %s",
                test_name, $realtime, core_edge, ring_edge, text);
@@ -456,6 +542,7 @@ module kidwelly_sde_tb;
       error($sformatf("row %0d column %0d: seen column %0d row %0d line_start %b frame_start %b, expected line_start %b frame_start %b",
                       line.row, column, disp_column, disp_row, disp_line_start, disp_frame_start,
                       output_index == 0, output_index == 0 && line.frame_mark));
+    check_level(line, column);
     if (line.known) begin
       if (disp_value !== 7'(line.result.value[column]) || disp_occluded !== line.result.occluded[column])
         error($sformatf("row %0d column %0d (%s): seen value %0d occluded %b, expected %0d occluded %b",
@@ -481,6 +568,26 @@ module kidwelly_sde_tb;
       end else
         unchecked_lines++;
       output_line = null;
+    end
+  endfunction
+
+  // the output register takes the traceback's level in each of its columns, less HALF_LEVELS plus the offset,
+  // so the level is read back modulo 128 from the value without reference to the model
+  function automatic void check_level(line_record line, int column);
+    int level;
+    if ($isunknown(disp_value))
+      return;
+    level = (int'(disp_value) + HALF_LEVELS - line.settings.offset) & 7'h7f;
+    traced_columns++;
+    if (level < lowest_level)
+      lowest_level = level;
+    if (level > highest_level)
+      highest_level = level;
+    if (level >= LEVELS) begin
+      level_errors++;
+      error($sformatf("row %0d column %0d: traceback level %0d outside 0 to %0d (value %0d, offset %0d)",
+                      line.row, column, level, LEVELS - 1, $signed(disp_value), line.settings.offset),
+            level_errors <= 5);
     end
   endfunction
 
@@ -590,12 +697,131 @@ module kidwelly_sde_tb;
              ring.unknown_address_clears);
   endfunction
 
+  // pad steps: the steps that census_align gives after a line's last column, up to the next line's first column
+  // or the end of the run, are PAD_STEPS after a complete line and none after any other column
+  bit align_done = 0;
+  int align_lines = 0;
+  int align_windows = 0;
+  int align_complete_windows = 0;
+  bit align_open = 0;
+  bit align_open_last = 0;
+  int align_open_columns = 0;
+  int align_idle_steps = 0;
+  int align_columns = 0;
+  bit align_sampled_valid = 0;
+  bit align_sampled_first = 0;
+  bit align_sampled_last = 0;
+
+  function automatic void close_align_window(bit line_end);
+    int expected = align_open_last ? PAD_STEPS : 0;
+    if (align_idle_steps != expected) begin
+      if (align_open_last)
+        error($sformatf("census_align gave %0d pad steps after a complete line of %0d columns, expected %0d",
+                        align_idle_steps, align_open_columns, expected), 1);
+      else if (line_end)
+        error($sformatf("census_align gave %0d steps after a line of %0d columns without a last column, expected 0",
+                        align_idle_steps, align_open_columns), 1);
+      else
+        error($sformatf("census_align gave %0d steps between columns %0d and %0d of a line, expected 0",
+                        align_idle_steps, align_open_columns - 1, align_open_columns), 1);
+    end
+    if (line_end) begin
+      align_windows++;
+      align_complete_windows += align_open_last;
+    end
+    align_open = 0;
+  endfunction
+
+  // the step seen here answers the column inputs sampled at the last rising edge
+  always @(negedge core_clk) begin
+    if (!align_reset_n) begin
+      align_open = 0;
+    end else if (align_sampled_valid) begin
+      if (align_step !== 1'b1)
+        error("census_align gave no step for a column");
+      if (align_sampled_first)
+        align_columns = 0;
+      align_columns++;
+      if (align_open)
+        close_align_window(align_sampled_first);
+      align_open = 1;
+      align_open_last = align_sampled_last;
+      align_open_columns = align_columns;
+      align_idle_steps = 0;
+    end else if (align_step === 1'b1) begin
+      align_idle_steps++;
+    end
+    align_sampled_valid = align_valid;
+    align_sampled_first = align_first;
+    align_sampled_last = align_last;
+  end
+
+  task automatic align_drive(bit valid, bit first, bit last);
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    align_valid = valid;
+    align_first = first;
+    align_last = last;
+  endtask
+
+  task automatic align_idle(int cycles);
+    repeat (cycles)
+      align_drive(0, 0, 0);
+  endtask
+
+  task automatic align_line(int length, bit complete, int spacing = 0);
+    for (int column = 0; column < length; column++) begin
+      align_drive(1, column == 0, complete && column == length - 1);
+      if (column != length - 1)
+        align_idle(spacing);
+    end
+    align_lines++;
+  endtask
+
+  // the closest line spacing is a first column right behind the last pad step
+  initial begin
+    #1;
+    repeat (3)
+      @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    align_reset_n = 1;
+    align_idle(4);
+    align_line(1, 1);
+    align_idle(PAD_STEPS + 6);
+    align_line(2, 1);
+    align_idle(PAD_STEPS);
+    align_line(7, 1, 2);
+    align_idle(PAD_STEPS + 1);
+    align_line(5, 0);
+    align_idle(PAD_STEPS + 6);
+    align_line(MAX_COLUMNS / 12, 1);
+    align_idle(FLUSH_CYCLES);
+    align_line(33, 1);
+    align_idle(PAD_STEPS + 10);
+    align_done = 1;
+  end
+
+  // the last line's window runs to the end of the run
+  task automatic finish_pad_steps();
+    while (!align_done)
+      @(posedge core_clk);
+    if (align_open)
+      close_align_window(1);
+    if (align_windows != align_lines || align_complete_windows != align_lines - 1)
+      error($sformatf("census_align: %0d line ends checked (%0d complete), expected %0d (%0d complete)",
+                      align_windows, align_complete_windows, align_lines, align_lines - 1));
+    $display("pad steps: %0d line ends of census_align checked, %0d complete lines with %0d pad steps each",
+             align_windows, align_complete_windows, PAD_STEPS);
+  endtask
+
   // watchdog
   initial begin
     #1;
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "workload")
       watchdog_ns = 1.0e6;
+    else if (test_name == "levels")
+      watchdog_ns = 4.0e6;
     #(watchdog_ns);
     error("watchdog: the run did not finish");
     $display("BENCH FAIL");
@@ -791,6 +1017,9 @@ module kidwelly_sde_tb;
 
   task automatic finish(int minimum_values, int minimum_ring_bytes = 0);
     drain();
+    finish_pad_steps();
+    if (traced_columns < checked_values)
+      error($sformatf("traceback level read back in %0d columns of %0d checked", traced_columns, checked_values));
     foreach (video.problems[i])
       error({"stimulus: ", video.problems[i]});
     if (checked_values < minimum_values)
@@ -804,6 +1033,10 @@ module kidwelly_sde_tb;
     $display("ties on traced paths: %0d match, %0d lower and upper, %0d lines with tied end levels",
              path_match_ties, path_side_ties, end_ties);
     report_unknown_address();
+    if (traced_columns != 0)
+      $display("traceback levels %0d to %0d in %0d columns", lowest_level, highest_level, traced_columns);
+    else
+      $display("traceback levels: no disparity output");
     if (errors == 0 && max_output_latency >= 0) begin
       $display("FIGURE cycles_per_column %0.3f", max_cycles_per_column);
       $display("FIGURE output_latency %0d", max_output_latency);
@@ -1330,6 +1563,44 @@ module kidwelly_sde_tb;
     intent(levels_seen == LEVELS, $sformatf("end levels: %0d of %0d seen", levels_seen, LEVELS));
     intent(lower_seen >= LEVELS - 4 && upper_seen >= LEVELS - 8,
            $sformatf("lower steps at %0d levels, upper steps at %0d", lower_seen, upper_seen));
+
+    // side steps at the ends of the penalty range: every lane entered from below at a left penalty of 63 and
+    // from above at a right penalty of 63, the way back free, on full lines
+    for (int direction = 1; direction >= -1; direction -= 2) begin
+      int lanes[$];
+      int groups;
+      int steps_before[LEVELS];
+      int entered = 0;
+      for (int lane = 0; lane < LEVELS; lane++)
+        if (lane - direction >= 0 && lane - direction < LEVELS)
+          lanes.push_back(lane);
+      groups = (lanes.size() + 2) / 3;
+      steps_before = (direction == 1) ? path_lower_steps : path_upper_steps;
+      if (direction == 1)
+        ring_settings(63, 0, 0, MAX_COLUMNS);
+      else
+        ring_settings(0, 63, 0, MAX_COLUMNS);
+      wait_settled();
+
+      // three lanes spread over the row on each line, in the order that the free side reaches them
+      for (int group = 0; group < groups; group++) begin
+        int members[$];
+        for (int index = group; index < lanes.size(); index += groups)
+          members.push_back(lanes[index]);
+        if (direction == 1)
+          members.reverse();
+        image = new(seed + 400 + 100 * (direction < 0) + group, DETOURS);
+        image.set_detours(members, direction);
+        video_frame(3, MAX_COLUMNS, FLUSH_CYCLES - 1);
+      end
+      drain();
+
+      foreach (lanes[i])
+        entered += (direction == 1) ? (path_lower_steps[lanes[i]] > steps_before[lanes[i]]) :
+                                      (path_upper_steps[lanes[i]] > steps_before[lanes[i]]);
+      intent(entered == lanes.size(), $sformatf("%0d of %0d lanes entered from %s at a penalty of 63", entered,
+                                                lanes.size(), (direction == 1) ? "below" : "above"));
+    end
     finish(3 * frames * line_length);
   endtask
 
