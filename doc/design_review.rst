@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20, a review of the plan of release 1.3 (the metal-only ECO eco2) gave DR-21 and DR-22, and a review of the plan of the derivative ``kidwelly_sde48`` gave DR-23 to DR-26. The last column names the test or run that covers each finding.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20, a review of the plan of release 1.3 (the metal-only ECO eco2) gave DR-21 and DR-22, a review of the plan of the derivative ``kidwelly_sde48`` gave DR-23 to DR-26, and a review of the derivative's first pass by reading gave DR-27 to DR-33. The last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,38 @@ The plan was reviewed before any design work, from the requirements and the plan
      - low
      - The derivative has integration notes of its own, with its outline, pins, power and spare map, which its hand-off check reads.
      - ``make handoff`` of the four layouts, and a case with the other block's outline, which must fail
+   * - DR-27
+     - The traceback's 6-bit level can name 64 lanes of the derivative's 48-lane pointer word, and the RTL leaves the read past lane 47 undefined. Any state that steers the level outward at lane 47 or below lane 0 (a corrupted pointer word read from the store) reads a lane that does not exist, and the value is whatever synthesis chose. The equivalence job took that read as a don't-care, and without the rule the proof was INCONCLUSIVE, so the bound of the level was argued and not proved.
+     - high
+     - Where the field names more lanes than the row has, a level outside the row reads the backpointer match, and a backpointer that steps past an edge lane keeps the level. At 64 levels nothing changes. The don't-care rule is gone.
+     - the derivative's equivalence proof with unknowns free (EQUIVALENT); the fold proof of the 64-level synthesis against release 1.3's patched copy (EQUIVALENT, the same netlist); the bench's check that the traceback's level stays within 0 to 47 in every run, and sign-off's fault run with the traceback started one lane group too high (must fail the bench)
+   * - DR-28
+     - ``census_align`` with the 64-level block's 32 pad steps passes every bench run at 48 levels, because the extra steps only shift stale entries and reach no port, so a wrong pad count goes unseen.
+     - medium
+     - The bench counts the pad steps that ``census_align`` gives after every complete line and requires exactly ``DISPARITY_LEVELS/2`` (specification, Pipeline and latency). The RTL is unchanged.
+     - every bench run at both sizes, and sign-off's fault run with 32 pad steps at 48 levels (must fail the bench)
+   * - DR-29
+     - Mutant 22 of the sign-off draw at 48 levels (lane 42's ``hamming_left[5]`` stuck at 0) survives the committed bench, because no run makes a lane take its lower transition with a penalty of 32 or more where the cost decides the path.
+     - medium
+     - A directed case exercises every lane's transition costs at the ends of the penalty range, with images whose disparity steps into each lane from both sides. The design and the random draw are unchanged.
+     - the directed case at both sizes, sign-off's mutants check of both blocks, and the mutant made by hand at 48 and 64 levels (must fail the bench)
+   * - DR-30
+     - The four-state check of the final netlist has no bad case of its own, so a check that passes every netlist would go unnoticed.
+     - medium
+     - Every layout's own checks run the four-state check again on a copy of its final netlist with the driver pin of ``ring_out_valid`` cut, which must fail.
+     - the own check ``four_state_netlist_cut`` of each layout
+   * - DR-31
+     - The rule of the SRAM's run-time Liberty view runs at every make and wrote one shared ``.new`` file, so two makes side by side (``make signoff`` judges two configurations at a time) collided on it once.
+     - medium
+     - Each make writes a temporary file of its own (``mktemp``) and renames it into place, for the kit views and for every stamp.
+     - clean-clone ``make signoff`` with two configurations at a time
+   * - DR-32
+     - The derivative's spares take 11.5% of its standard-cell area, 89 of 232 groups in top-left rows that hold little logic.
+     - low
+     - The plan covers the placed cells, the pins and only the row bins within 110 um of them, since every cell that the later stages added stood within 105 um of a placed cell. 201 groups and 10.3% against 227 groups and 11.6% for the same RTL with every row.
+     - the spare check on the final layout of both covers (144.06 um and 144.08 um)
+   * - DR-33
+     - The derivative's integration notes give each rail's IR drop as a share of 1.8 V, while the targets' slow corner runs at 1.60 V, and do not say which voltage sign-off's percentage is taken of.
+     - low
+     - The notes say that sign-off takes the drop at its power corner (tt_025C_1v80) as a share of 1.80 V, and give the share of 1.60 V beside it.
+     - sign-off's ir check of the release 2.0 layout

@@ -1,14 +1,14 @@
 Kidwelly-SDE48 integration notes
 ================================
 
-``kidwelly_sde48`` is the 48-level derivative of ``kidwelly_sde``, delivered as a hard block of its own for a chip whose depth range is narrower. It has the ports, clocks, modes, register map, port budgets and resets of ``kidwelly_sde``, eight SRAM macros in place of ten and a smaller L-shaped outline. ``make DESIGN=kidwelly_sde48 handoff`` writes the routed layout (GDS), its LEF abstract, a Liberty timing view for each corner, the final netlist, its parasitics (SPEF), the constraints of both modes, the pin order and the spare list into ``build/kidwelly_sde48/handoff``. The layout described here is the first full pass of the derivative, before release 2.0.
+``kidwelly_sde48`` is the 48-level derivative of ``kidwelly_sde``, delivered as a hard block of its own for a chip whose depth range is narrower. It has the ports, clocks, modes, register map, port budgets and resets of ``kidwelly_sde``, eight SRAM macros in place of ten and a smaller L-shaped outline. ``make DESIGN=kidwelly_sde48 handoff`` writes the routed layout (GDS), its LEF abstract, a Liberty timing view for each corner, the final netlist, its parasitics (SPEF), the constraints of both modes, the pin order and the spare list into ``build/kidwelly_sde48/handoff``. The layout described here is that of release 2.0, signed off at commit 11f4e56.
 
 The sections Clocks, Resets, Modes, Port budgets and loads, Timing views, Memory views and Routing layers and reserved tracks of the Kidwelly-SDE integration notes hold for this block as written there, with ``kidwelly_sde48`` as the cell name of every view. The figures they give are those of ``kidwelly_sde``. This document gives what differs.
 
 Outline and pins
 ----------------
 
-The block is an L. The notch at the top right is left for the video downscaler and holds no metal of the block. The outline is derived in the specification (Derivative ``kidwelly_sde48``, Floorplan) from 45% starting utilization of its first synthesis.
+The block is an L. The notch at the top right is left for the video downscaler and holds no metal of the block. The outline is derived in the specification (Derivative ``kidwelly_sde48``, Floorplan) from 45% starting utilization at the RTL freeze, and stays fixed since.
 
 Signal pins lie on met2 on horizontal edges and on met3 on vertical edges, wholly inside the die. On the outer edges a pin's centre stands half its length in from the edge. On the notch edges it stands a further 0.28 um (met2) or 0.40 um (met3) back, which is the layer's spacing to wide metal, because the router treats the notch as a wide obstruction. Edges carry the names of the pin order file. Pins are numbered along each edge from left to right or from bottom to top, and the right and top edges carry none. Pin coordinates follow the delivered layout, so they are given only in the pin order file of the hand-off folder.
 
@@ -100,7 +100,7 @@ Placement at the chip top
 
 .. outline begins
 
-The outline of the layout of the sign-off run of commit e07dbd2 is the L below, in the block's own coordinates with the lower left corner of the die at the origin. ``make outline`` writes this paragraph and the vertices with ``scripts/outline.py`` from the DIEAREA of that layout's final DEF, and ``make handoff`` stops when they differ from the DEF of the layout that it delivers. The bounding box is 3,511.18 x 2,203.20 um, the L covers 5,832,103 um2, and the notch at the top right is 1,702.92 x 1,117.92 um.
+The outline of the layout of the sign-off run of commit 11f4e56 is the L below, in the block's own coordinates with the lower left corner of the die at the origin. ``make outline`` writes this paragraph and the vertices with ``scripts/outline.py`` from the DIEAREA of that layout's final DEF, and ``make handoff`` stops when they differ from the DEF of the layout that it delivers. The bounding box is 3,511.18 x 2,203.20 um, the L covers 5,832,103 um2, and the notch at the top right is 1,702.92 x 1,117.92 um.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ The block must be placed unrotated (N) with its origin on a multiple of 4.6 um i
 Clocks and scan
 ---------------
 
-The clocks, their periods and the port budgets are those of ``kidwelly_sde``. The insertion figures below are those of the project's clock tree check on sign-off's extraction at ss_100C_1v60 for the layout of commit e07dbd2.
+The clocks, their periods and the port budgets are those of ``kidwelly_sde``. The flow sets the root delay cell as for ``kidwelly_sde`` (a ``clkdlybuf4s18_1`` in this layout). The insertion figures below are those of the project's clock tree check on sign-off's extraction at ss_100C_1v60 for the layout of commit 11f4e56.
 
 .. list-table::
    :header-rows: 1
@@ -146,39 +146,42 @@ The clocks, their periods and the port budgets are those of ``kidwelly_sde``. Th
      - Skew
    * - ``core_clk``
      - 3,895
-     - 3.497 ns
-     - 3.375 to 3.740 ns
-     - 0.365 ns
+     - 3.511 ns
+     - 3.404 to 3.708 ns
+     - 0.304 ns
    * - ``ring_clk``
      - 134
-     - 1.554 ns
-     - 1.543 to 1.566 ns
-     - 0.023 ns
+     - 1.421 ns
+     - 1.380 to 1.461 ns
+     - 0.082 ns
 
-The nine chains have the ports of ``kidwelly_sde``. In the final netlist of the same layout the project's scan check found chains 0 to 6 with 487 flip-flops each, chain 7 with 486 (all on ``core_clk``) and chain 8 with 134 (``ring_clk``), and shifted a pattern through every chain. The 464 spare flip-flops, whose clocks are tied, are in no chain.
+The nine chains have the ports of ``kidwelly_sde``. In the final netlist of the same layout the project's scan check found chains 0 to 6 with 487 flip-flops each, chain 7 with 486 (all on ``core_clk``) and chain 8 with 134 (``ring_clk``), and shifted a pattern through every chain. The 402 spare flip-flops, whose clocks are tied, are in no chain.
 
 Power
 -----
 
-VDD and VSS come in on the met5 straps, 80 shapes of each. Sign-off's IR analysis of the layout of commit e07dbd2 found 132.8 mW in all and the drops below, with 8 mW added to each SRAM's own Liberty power as for ``kidwelly_sde``. The rest of the 2.5% is the chip's budget for its own grid and the block's straps up to the bumps.
+VDD and VSS come in on the met5 straps, 80 shapes of each. Sign-off's IR analysis of the layout of commit 11f4e56 found 131.9 mW in all and the drops below, with 8 mW added to each SRAM's own Liberty power as for ``kidwelly_sde``. Sign-off takes the power and the drop at its power corner, tt_025C_1v80, and gives the drop as a share of that corner's 1.80 V supply. The targets' slow corner runs at 1.60 V, so the table also gives the same drop as a share of 1.60 V. The rest of the 2.5% is the chip's budget for its own grid and the block's straps up to the bumps.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Worst drop
-     - Share of 1.8 V
+     - Share of 1.80 V (sign-off)
+     - Share of 1.60 V
    * - VDD
      - 0.45 mV
-     - 0.02%
+     - 0.025%
+     - 0.028%
    * - VSS
      - 5.77 mV
-     - 0.32%
+     - 0.320%
+     - 0.361%
 
 Spare cells
 -----------
 
-The layout carries 232 spare groups with the content of release 1.2 of ``kidwelly_sde`` (Kidwelly-SDE integration notes, Spare cells), placed by the flow before routing over every row of the block, so that every logic cell has a spare of every kind within 150 um (specification, Derivative ``kidwelly_sde48``, Spare groups). In the final layout of commit e07dbd2 the farthest logic cell stands 144.5 um from a spare of its kind. ``kidwelly_sde48_spares.csv`` in the hand-off folder lists every spare with its group, kind, cell and place. The picture below shows each spare as a 20 um black square (``make DESIGN=kidwelly_sde48 spare-map``). A metal-only ECO uses the spares as described for ``kidwelly_sde``.
+The layout carries 201 spare groups (2,814 cells, 10.3% of the standard-cell area) with the content of release 1.2 of ``kidwelly_sde`` (Kidwelly-SDE integration notes, Spare cells), placed by the flow before routing over the cells, the pins and the rows around them, so that every logic cell has a spare of every kind within 150 um (specification, Derivative ``kidwelly_sde48``, Spare groups). In the final layout of commit 11f4e56 the farthest logic cell stands 144.1 um from a spare of its kind. ``kidwelly_sde48_spares.csv`` in the hand-off folder lists every spare with its group, kind, cell and place. The picture below shows each spare as a 20 um black square (``make DESIGN=kidwelly_sde48 spare-map``). A metal-only ECO uses the spares as described for ``kidwelly_sde``.
 
 .. image:: spare_map48.png
    :width: 100%
@@ -188,7 +191,7 @@ The ``REVISION`` register reads 0x0020, from the same eight kept tie cells as in
 Abstract
 --------
 
-The abstract follows the rules of ``kidwelly_sde`` (Kidwelly-SDE integration notes, Abstract), with the L given as an ``OVERLAP`` polygon. For the layout of commit e07dbd2 it holds 1,634 obstruction rectangles (1,487 of them on met4) and opens 776,233 um of reserved track on 764 tracks. 432 um stays closed, 0.3 um at each end of the 90 reserved tracks that cross each SRAM footprint.
+The abstract follows the rules of ``kidwelly_sde`` (Kidwelly-SDE integration notes, Abstract), with the L given as an ``OVERLAP`` polygon. For the layout of commit 11f4e56 it holds 1,634 obstruction rectangles (1,487 of them on met4) and opens 776,233 um of reserved track on 764 tracks. 432 um stays closed, 0.3 um at each end of the 90 reserved tracks that cross each SRAM footprint.
 
 Hand-off files
 --------------

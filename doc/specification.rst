@@ -141,6 +141,8 @@ The traceback of a line starts at the last column ``x = line_length - 1``, at th
 
 and then steps to column ``x-1`` at ``level - 1`` (lower), ``level + 1`` (upper) or ``level`` (match). The traceback emits one column per cycle, from ``line_length - 1`` down to 0, without a gap. ``disp_line_start`` is high with column ``line_length - 1`` and ``disp_frame_start`` with the same column of the first output line of a frame.
 
+The row never writes a lower backpointer at level 0 or an upper one at the last level, so the traceback stays on the levels of the row. A pointer word read from the pointer store is still not trusted to index the word it came with. Where the 6-bit level can name more lanes than the row has (48 levels), a backpointer that steps below level 0 or above the last level keeps the level, and a level outside the row reads the backpointer match. At 64 levels every value of the field is a level, and the level steps modulo 64 as in release 1.3.
+
 Settings
 ~~~~~~~~
 
@@ -696,7 +698,7 @@ Sizes at 48 levels
      - 0x0013
      - 0x0020
 
-Macro ``j`` of each bank holds lanes ``16j`` to ``16j+15``, lane ``16j+i`` in bits ``2i+1:2i``, and the banks hold addresses 0 to 511 and 512 to 959 as at 64 levels. The traceback's level has 6 bits in both blocks. At 48 levels it never leaves lanes 0 to 47, because lane 0 has no lower neighbour and lane 47 no upper one, so its read of the 96-bit word past lane 47, which the RTL leaves open, is never made.
+Macro ``j`` of each bank holds lanes ``16j`` to ``16j+15``, lane ``16j+i`` in bits ``2i+1:2i``, and the banks hold addresses 0 to 511 and 512 to 959 as at 64 levels. The traceback's level has 6 bits in both blocks. At 48 levels it stays on lanes 0 to 47, because lane 0 has no lower neighbour and lane 47 no upper one. A corrupted pointer word that steps past either edge keeps the level, and the 16 lanes that the field can name beyond the 96-bit word read as match (Traceback and output), so every read of the word has a defined result and the equivalence proof takes no unknown as a don't-care (design review DR-27).
 
 The column stream moves as in Pipeline and latency, with 24 lookahead steps in place of 32:
 
@@ -736,20 +738,20 @@ A line's first disparity is on the ports after edge 37, 13 + 24 edges after its 
 Cell count
 ~~~~~~~~~~
 
-The first synthesis of the derivative, at commit 7bb7ef2, gives 21,205 cells, 4,029 of them registers. The plan scaled the planned 35,000 cells by the level count to about 26,000. Release 1.1 gave 27,992 cells at 64 levels, and scaling that figure gives about 21,000, which the first synthesis meets. The level count sets the size, which is neither padded nor cut.
+The first synthesis of the derivative, at commit 7bb7ef2, gave 21,205 cells, 4,029 of them registers. With the bounded traceback of commit 4ae019a (design review DR-27) synthesis gives 21,459 cells with the same 4,029 registers, and sign-off's size check counts 21,451. The plan scaled the planned 35,000 cells by the level count to about 26,000. Release 1.1 gave 27,992 cells at 64 levels, and scaling that figure gives about 21,000, which the derivative meets. The level count sets the size, which is neither padded nor cut.
 
 Floorplan
 ~~~~~~~~~
 
-The flow derives the outline as for ``kidwelly_sde`` (Floorplan), from the cell area with every flop in its scan form, the eight macros and the taps, at 45% utilization, aspect ratio 1.6 and a notch of a quarter of the box.
+At its RTL freeze the outline was derived as for ``kidwelly_sde`` (Floorplan), from the cell area with every flop in its scan form, the eight macros and the taps, at 45% utilization, aspect ratio 1.6 and a notch of a quarter of the box. The outline is now fixed. The block settings give the flow its core box and notch width, so a later change of the cell count moves the starting utilization and not the outline. The table gives the outline and the figures of the layout of release 2.0.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - cell area
-     - 237,894 um2
+   * - cell area at the floorplan
+     - 238,387 um2 (237,894 um2 at the RTL freeze of commit 7bb7ef2)
    * - macro area
      - 8 x 683.1 x 416.54 um, 2,276,308 um2
    * - core
@@ -761,7 +763,7 @@ The flow derives the outline as for ``kidwelly_sde`` (Floorplan), from the cell 
    * - die
      - box of 3,511.18 x 2,203.20 um (ratio 1.59), L of 5,832,103 um2
    * - starting utilization
-     - 44.969% (final 46.402% with the spares and the flow's buffers)
+     - 44.977% (44.969% at commit 7bb7ef2), final 46.170% with the spares and the flow's buffers
 
 All eight macros are turned, each with its left edge 0.92 um right of a reserved track. The bottom strip holds, from the bottom edge up, the output channel with ``traceback`` and the ``disp_*`` pins, the three pointer pairs, pair ``j`` under lanes ``16j`` to ``16j+15`` with the facing edges of release 1.1, a 30 um channel and the 48-lane ACS row in lane order, level 0 at the left. The three pairs spread over the width of the core, so the channels between them are 259.7 um wide, against 71.1 to 75.7 um at 64 levels, and the channel inside each pair keeps its 71.1 um. The line buffers stand at the lower left of the top-left region next to the row's level-0 end, with the census logic between them and the row, the ring logic at the left edge and the video input registers at the notch's inner corner. The pins keep their edges: video input on the two notch edges, disparity output on the bottom edge centred on the block, ring and test on the left edge. The derivative has its own integration notes with the outline's vertices and the pin order.
 
@@ -770,34 +772,39 @@ The lanes and the argmin are held in lane order by one placement region each dur
 Clock tree
 ~~~~~~~~~~
 
-The root delay is chosen as for ``kidwelly_sde`` (Clock tree). In the first layout of the derivative the tree builder placed every buffer of the ``core_clk`` tree in the 30 um channel between the pointer macros and the ACS row, because legalization keeps cells that are not members of a placement region out of it, and the lane and argmin regions fill the row. The leaf buffers of the argmin registers stood up to 263 um below them, and the project's clock check read 0.666 ns of skew on sign-off's extraction. Moving the leaf buffers into the regions of their registers lengthened the nets above them and made it worse (0.825 ns in the flow's reading). With the regions dropped after placement the tree is built among the cells, and the flow's reading of the layout of commit e07dbd2 is 3.492 ns of mean insertion and 0.366 ns of skew. Its ECO stage set a ``clkdlybuf4s15_2`` as root delay.
+The root delay is chosen as for ``kidwelly_sde`` (Clock tree). In the first layout of the derivative the tree builder placed every buffer of the ``core_clk`` tree in the 30 um channel between the pointer macros and the ACS row, because legalization keeps cells that are not members of a placement region out of it, and the lane and argmin regions fill the row. The leaf buffers of the argmin registers stood up to 263 um below them, and the project's clock check read 0.666 ns of skew on sign-off's extraction. Moving the leaf buffers into the regions of their registers lengthened the nets above them and made it worse (0.825 ns in the flow's reading). With the regions dropped after placement the tree is built among the cells, and the flow's reading of the layout of commit e07dbd2 is 3.492 ns of mean insertion and 0.366 ns of skew. Its ECO stage set a ``clkdlybuf4s15_2`` as root delay. In the layout of release 2.0 the ECO stage set a ``clkdlybuf4s18_1`` (flow's reading 3.484 ns), and the project's clock check on sign-off's extraction reads 3.511 ns of mean insertion and 0.304 ns of skew.
 
 Spare groups
 ~~~~~~~~~~~~
 
 ``kidwelly_sde48`` carries spare groups from its first layout. They have the kinds, cells, names, tie nets and connections of release 1.2 (Spare cells) and the same 150 um rule, and the place stage of the flow places them after the repair and legalization passes and before the clock tree. The scan chains are stitched at global placement, before the spares exist, so no spare is in a chain.
 
-The stages after placement add cells that did not exist when the groups were placed: port and hold buffers beside the pins, and buffers on long wires across regions where no logic stands. The first layouts of the derivative had such cells up to 183 um from a spare. The plan therefore covers every site of the rows and the signal pins as well as the placed logic cells. The rows are counted in 10 um bins, and each group is centred on the bin that covers the most bins not yet covered within 130 um. The cells of a group start in three rows around its centre, largest first, and are then legalized with every other cell locked, so no logic cell moves. The flow then measures the distance from every logic cell and from a point every 10 um along the middle of every row to the nearest spare of each kind, and adds a group at the farthest point until every kind is within 145 um. A cell on a row stands within 5 um of such a point, so any cell that a later stage adds keeps a spare of each kind within 150 um.
+The stages after placement add cells that did not exist when the groups were placed: port and hold buffers beside the pins, clock buffers, and buffers on long wires between placed cells. The first layouts of the derivative had such cells up to 183 um from a spare when only the placed cells were covered. The plan therefore covers the placed logic cells, the signal pins and the rows around them. The rows are counted in 10 um bins, and a row bin counts when it lies within 110 um of a bin that holds a placed cell or a pin. In the first closure run of release 2.0 every cell that the later stages added stood within 105 um of a cell of the placed layout, because repair and the clock tree buffer the wires between placed cells and pins. The spare check on the final layout stays the judge of the rule. Each group is centred on the bin that covers the most bins not yet covered within 130 um. The cells of a group start in three rows around its centre, largest first, and are then legalized with every other cell locked, so no logic cell moves. The flow then measures the distance from every logic cell and from a point every 10 um along the middle of each counted row bin to the nearest spare of each kind, and adds a group at the farthest point until every kind is within 145 um. The spare check on the final layout judges the 150 um rule.
 
-The figures below are those of the layout of commit e07dbd2. The flow's place stage planned 210 groups and added 22.
+The first pass covered every bin of every row. Both covers were built from the RTL of release 2.0 and judged by the spare check on their final layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - groups
-     - 232
+     - Every row bin
+     - Row bins within 110 um (release 2.0)
+   * - groups (planned and added by the fix loop)
+     - 227
+     - 201 (177 and 24)
    * - spare cells
-     - 3,248
-   * - spare area
-     - 33,092 um2, 11.5% of the 286,624 um2 of standard cells in the final layout
+     - 3,178
+     - 2,814
+   * - spare area and share of the standard cells of the final layout
+     - 32,379 um2, 11.62% of 278,650 um2
+     - 28,670 um2, 10.32% of 277,788 um2
    * - farthest logic cell of the final layout from a spare of each kind
-     - 138.8 um (inverter) to 144.5 um (OAI21)
+     - 144.08 um (``sdlclkp``)
+     - 144.06 um (``sdfxtp``)
 
-The share is more than twice that of release 1.2 (5.1%), because release 1.2 placed its groups on the routed layout, where every cell already stood, while the derivative covers the rows for the cells that the later stages add. 89 of the 232 groups stand in the top-left region, whose rows hold little logic beside the census, ring and video input units.
+The first pass of commit e07dbd2 had 232 groups and 11.5%. The share stays about twice that of release 1.2 (5.1%), because release 1.2 placed its groups on the routed layout, where every cell already stood, while the derivative covers the rows around its cells for the cells that the later stages add (design review DR-32).
 
 RTL freeze
 ~~~~~~~~~~
 
-The derivative's RTL is frozen at commit 7bb7ef2, the main line with the define ``KIDWELLY_SDE48``. The outline that 45% starting utilization gives for it is the one above: a die box of 3,511.18 x 2,203.20 um with a notch of 1,702.92 x 1,117.92 um, a core of 5,711,548 um2 and a die of 5,832,103 um2. Later changes to the RTL need a reason from a report, a review finding or a failing test.
+The derivative's RTL was frozen at commit 7bb7ef2, the main line with the define ``KIDWELLY_SDE48``. The outline that 45% starting utilization gives for it is the one above: a die box of 3,511.18 x 2,203.20 um (7,735,832 um2 with the notch) with a notch of 1,702.92 x 1,117.92 um, a core of 5,711,548 um2 and a die of 5,832,103 um2. The RTL changed once after the freeze, at commit 4ae019a, for design review DR-27: the traceback's reads past the row got a defined result. The 64-level synthesis is unchanged by it, and the outline stays that of the freeze. The RTL of release 2.0 is frozen at that commit. Later changes to the RTL need a reason from a report, a review finding or a failing test.

@@ -109,7 +109,11 @@ The 64-level block ``kidwelly_sde`` and the 48-level block ``kidwelly_sde48`` ar
 
 The offset register keeps its range of -32 to +31 in both blocks, because it is a register field. ``REVISION`` is typed into the bench for each block, 0x0013 for the 64-level block and 0x0020 for the 48-level block, and is not taken from the package, so that a wrong constant in the RTL fails the bench. Each block runs the twelve runs of its design description, and each must pass the coverage and mutant bars alone.
 
-At 48 levels the ``levels`` run with the earlier images left two mutants of the sign-off draw alive in the upper lanes, each an error in the sum of a lane's side-step cost (bit 1 of the right penalty in lane 46, bit 5 of the left sum in lane 42). The lane's own choice does not use that sum, so the error only shifts the cost of the lane, and it shows at the ports only where a later choice on the traced path is close. The run therefore adds images whose disparity changes by one or two levels every 4 to 12 columns around every level, once at penalties 3 and 2 and once at 37 and 43. The first pass catches the lane 46 mutant. Whether the lane 42 mutant is caught depends on the image. It was caught with four of nine choices of seeds and segment widths and survives the committed one.
+At 48 levels the ``levels`` run with the earlier images left two mutants of the sign-off draw alive in the upper lanes, each an error in the sum of a lane's side-step cost (bit 1 of the right penalty in lane 46, bit 5 of the left sum in lane 42). The lane's own choice does not use that sum, so the error only shifts the cost of the lane, and it shows at the ports only where a later choice on the traced path is close. The run therefore adds images whose disparity changes by one or two levels every 4 to 12 columns around every level, once at penalties 3 and 2 and once at 37 and 43. The first pass catches the lane 46 mutant. Whether the lane 42 mutant was caught depended on the image, and it survived the draw of the first pass (design review DR-29).
+
+The ``levels`` run therefore ends with a directed case for the class of fault, a lane's cost bits at the ends of their range. Full 960-column lines run at penalties 63 and 0, and then 0 and 63. Each lane has a stretch of the line whose base disparity lies one level off the lane, with detours of 6 to 30 columns into the lane, and the fine texture is left out around every edge, so the side step into the lane is taken where the Hamming distance is 0. The case uses no random draw, so the seeds of the other images are unchanged, and it requires that the traced paths enter every lane from below and from above. It kills mutant 22 at 48 levels (``seen value 18 occluded 0, expected 17`` at column 140 of a line at penalties 63/0) and the same mutant made by hand at 64 levels, and with it, at 48 levels, bit 5 of ``hamming_left`` in lane 5 and of ``hamming_right`` in lane 20, made by hand. It fails on its own test intent when the detours are cut to one column (``0 of 47 lanes entered from below at a penalty of 63``). It takes the ``levels`` run from 1.4 s to 3.7 s at 48 levels and from 2.6 s to 6 to 8 s at 64 levels, within the bench's budget of 40 s.
+
+Two checks of release 2.0 concern what does not reach the ports. The traceback's level is read back from every output value as ``disp_value - offset + DISPARITY_LEVELS/2`` modulo 128 and must lie within 0 to ``DISPARITY_LEVELS - 1`` (design review DR-27). Each run reports the range that it saw (``traceback levels 0 to 47 in 137760 columns`` at 48 levels, 0 to 63 in 181,920 columns at 64). At 64 levels a 6-bit level cannot leave the row, so there the check can fail only through a wrong value. The RTL's assertion ``level_in_row`` fires half a cycle before the output shows such a level and stops a Verilator run first, so the bench's own message counts on a netlist. The pad steps of ``census_align`` never reach the ports, and sign-off's design check refuses a bench that reaches inside the block, so every run drives a ``census_align`` of the bench's own (design review DR-28). It requires exactly ``DISPARITY_LEVELS/2`` steps from a complete line's last column to the next line's first column or the end of the run, none after a line without a last column, and none inside a line (``5 complete lines with 24 pad steps each``). A wrong connection of the block's own instance would not be seen by this check.
 
 .. list-table::
    :header-rows: 1
@@ -130,15 +134,15 @@ At 48 levels the ``levels`` run with the earlier images left two mutants of the 
      - 46
    * - ``kidwelly_sde48`` (48 levels)
      - 16 of 16 items
-     - 100% (592 of 592)
-     - 99.07% (212 of 214)
+     - 100% (593 of 593)
+     - 98.61% (213 of 216)
      - 28 of 30
      - 20 of 20
      - 38
 
-The two branches left are those of release 1.3. The survivors are ``pointer_valid`` of ``acs_array`` without its reset in both blocks, which cannot be seen at the ports as traced above, and at 48 levels bit 5 of ``hamming_left`` stuck at 0 in lane 42.
+The two branches left at 64 levels are those of release 1.3. At 48 levels the third is the traceback's bound, whose arm that keeps the level is never taken, because the row writes no pointer that steps past an edge lane. The survivors are ``pointer_valid`` of ``acs_array`` without its reset in both blocks, which cannot be seen at the ports as traced above, and at 48 levels mutant 7, bit 2 of the kept level stuck at 1 in that same arm of the bound.
 
-Two faults of the 48-level block must fail its bench. Both patch the RTL, and the bench reads the sources, so they need no build.
+Four faults of the 48-level block must fail its bench. Both patch the RTL, and the bench reads the sources, so they need no build.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +156,14 @@ Two faults of the 48-level block must fail its bench. Both patch the RTL, and th
    * - ``HALF_LEVELS`` of ``traceback`` left at 32
      - all but ``ring``
      - every disparity 8 below the model's (``seen value -6 ... expected 2`` in ``workload``)
+   * - traceback started one lane group (8 levels) above the argmin's level
+     - from ``workload`` on; in ``levels`` the traced level reaches 48 to 55
+     - ``seen value 10 occluded 0, expected 2`` in ``workload``; on a build without assertions ``traceback level 48 outside 0 to 47``, and in RTL runs the assertion ``level_in_row``
+   * - ``census_align`` with the 32 pad steps of the 64-level block
+     - every run
+     - ``census_align gave 32 pad steps after a complete line of 80 columns, expected 24``
 
-Note that ``census_align`` with the 32 pad steps of the 64-level block was tried first and passes every run at 48 levels, with the latency unchanged at 38, so the extra steps are not seen at the ports and that constant does not serve as a fault. A copy of the RTL with one more register on the disparity outputs fails every run but ``ring`` on the latency (``latency 39 differs from the pipeline's 38 at 48 levels``).
+``census_align`` with the 32 pad steps of the 64-level block passed every run of the first pass at 48 levels, with the latency unchanged at 38, since the extra steps only shift stale entries. A copy of the RTL with one more register on the disparity outputs fails every run but ``ring`` on the latency (``latency 39 differs from the pipeline's 38 at 48 levels``).
 
 ``make four-state TB_DEFINES=KIDWELLY_SDE48`` runs the four-state simulation on the 48-level block. It passes on both blocks (six pointer macros are simulated at 48 levels and eight at 64), and ``make four-state-selftest`` fails the undriven copy of each.
 
@@ -188,7 +198,7 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - a flop with its scan enable tied low, a flop on the wrong clock, a functional flop off its chain, a ``spare_`` flop with a real clock off its chain
    * - four-state simulation of the final netlist
      - no control output unknown after reset, with the kit's cell models and the block's define
-     - not given a case of its own: it runs the four-state testbench, whose check fails the RTL copy with ``ring_out_valid`` undriven (``make four-state-selftest``)
+     - the same final netlist with the driver pin of ``ring_out_valid`` cut, which every layout's checks run as ``four_state_netlist_cut`` (``unknown ring control output: valid z``)
    * - manufacturability report
      - every figure measured
      - an unrouted design
@@ -217,7 +227,7 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply
      - a constraint that matches nothing, an unconstrained endpoint, an overlapping macro, a cell without VPWR
 
-``make checks`` runs the first nine checks of the table on the final layout and sign-off's output. With the final utilization and the netlist written for the scan check it records eleven verdicts, and twelve on a layout with spares. ``make DESIGN=kidwelly_sde48 checks`` runs them on the derivative, whose own integration notes hold the outline that its hand-off check reads. All twelve passed on the derivative's layout of commit e07dbd2. The four-state simulation of the final netlist was added with the derivative; before it, ten checks passed in the sign-off run of commit 7e73d31.
+``make checks`` runs the first nine checks of the table on the final layout and sign-off's output. With the final utilization, the netlist written for the scan check and the four-state bad case it records twelve verdicts, and thirteen on a layout with spares. ``make DESIGN=kidwelly_sde48 checks`` runs them on the derivative, whose own integration notes hold the outline that its hand-off check reads. All twelve of the checks then passed on the derivative's layout of commit e07dbd2, and all thirteen on its layout of release 2.0 (commit 11f4e56). The four-state simulation of the final netlist was added with the derivative; before it, ten checks passed in the sign-off run of commit 7e73d31.
 
 The clock-layer check joins the met1 and met2 wires of every clock net above the leaf level into connected pieces, reports their count, total length and the longest, and fails any piece longer than 10 um, because such a net may use met1 and met2 only to reach its pins. It keeps the share of at least 95% of the trunk on met3 and met4 as a limit as well, as the requirement states it. Its bad inputs are a trunk routed on met2 (``tests/cases/clock_trunk_met2.def``) and a cut of the release 1.0 layout made by ``scripts/cut_clock_case.py`` (``tests/cases/clock_trunk_release_1_0.def``), which fails with the 456.7 um piece of ``clknet_leaf_3_core_clk``. In the sign-off run of commit 7e73d31 the trunk has 324 um of pin access on met1 and met2 in 1,063 pieces, the longest 2.47 um, and 99.48% of it lies on met3 and met4.
 
