@@ -25,7 +25,7 @@ The traceback now reads a defined pointer for every level that its 6-bit field c
 Outline and placement
 ---------------------
 
-The floorplan derived the outline from the cell area until now, and the bounded traceback's larger cell area moved the core box to 3,491.40 um wide with a notch of 1,703.38 um. That first attempt was stopped at placement. The block settings now give the flow the frozen core box (3,490.94 x 2,181.44 um) and notch width (1,702.92 um), so the die box stays 3,511.18 x 2,203.20 um (7,735,832 um2), which sign-off's goal judged. The starting utilization moves to 44.977% (own check; 44.969% at the freeze).
+The floorplan derived the outline from the cell area until now, and the bounded traceback's larger cell area moved the core box to 3,491.40 um wide with a notch of 1,703.38 um. That first attempt was stopped after global placement. The block settings now give the flow the frozen core box (3,490.94 x 2,181.44 um) and notch width (1,702.92 um), so the die box stays 3,511.18 x 2,203.20 um (7,735,832 um2), which sign-off's goal judged. The starting utilization moves to 44.977% (own check; 44.969% at the freeze).
 
 Placement met hold and missed setup by 0.171 ns at the slow corner with ideal clocks, on five paths from lane 44's cost registers to the argmin's first-stage registers (``first_cost[158]`` and its neighbours), each a compare chain with rebuffered wires. The first pass met the same view by 0.074 ns. Global routing had no overflow (9.48% usage). The flow repairs setup again after the clock tree, so no change was made before routing. None of the five endpoints is among the 20 worst setup paths at sign-off, whose worst, from lane 23 to ``first_cost[82]``, has +1.060 ns (worst-path excerpts of the derivative).
 
@@ -50,9 +50,9 @@ Runs
      - Judged by
    * - 0
      - bounded traceback, outline derived from the cells
-     - not placed
+     - no spares yet
      - not timed
-     - stopped at placement: core box 3,491.40 um wide
+     - stopped after global placement: core box 3,491.40 um wide
    * - 1, working tree of commit 4ae019a
      - frozen outline, spare plan over every row bin
      - 227, 11.62%, 144.08 um

@@ -356,3 +356,43 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 319,790
      - Derivative kidwelly_sde48, first full pass
+   * - derivative, bounded traceback, outline derived from the cells (stopped: core box 3,491.40 um wide)
+     - 4ae019a
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - Derivative kidwelly_sde48, closure for release 2.0
+   * - derivative, frozen outline, spares over every row bin, sign-off
+     - 4ae019a
+     - GDS, sign-off
+     - +1.321
+     - 0
+     - +0.123 (ff)
+     - 0
+     - 0
+     - 311,090
+     - Derivative kidwelly_sde48, closure for release 2.0
+   * - derivative, frozen outline, spares over the row bins within 110 um, placed (ideal clocks)
+     - 11f4e56
+     - placement
+     - -0.171
+     - -0.612
+     - +0.275
+     - 0
+     -
+     -
+     - Derivative kidwelly_sde48, closure for release 2.0
+   * - derivative, spares over the row bins within 110 um of a placed cell or pin, sign-off with --record
+     - 11f4e56
+     - GDS, sign-off
+     - +1.060
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 306,515
+     - Derivative kidwelly_sde48, closure for release 2.0
