@@ -311,6 +311,53 @@ module kidwelly_sde_tb;
     .left_penalty_right()
   );
 
+  // the row writes no pointer past an edge lane, so the traceback's bound on the level never shows at the ports;
+  // it is driven on a traceback of its own, with pointer words made up by the bench
+  logic traceback_reset_n = 0;
+  logic traceback_handover = 0;
+  logic traceback_frame = 0;
+  logic [10:0] traceback_row = 0;
+  logic [5:0] traceback_offset = 0;
+  logic [9:0] traceback_last_column = 0;
+  logic traceback_last = 0;
+  logic traceback_best_valid = 0;
+  localparam int TRACE_LEVEL_BITS = $clog2(LEVELS);
+  logic [TRACE_LEVEL_BITS-1:0] traceback_best_level = 0;
+  logic [1:0] traceback_best_pointer = 0;
+  logic [2*LEVELS-1:0] traceback_word = 0;
+  logic traceback_disp_valid;
+  logic traceback_disp_frame_start;
+  logic traceback_disp_line_start;
+  logic [6:0] traceback_disp_value;
+  logic traceback_disp_occluded;
+  logic [9:0] traceback_disp_column;
+  logic [10:0] traceback_disp_row;
+
+  traceback traceback_unit (
+    .core_clk(core_clk),
+    .core_reset_n(traceback_reset_n),
+    .scan_en(1'b0),
+    .handover_valid(traceback_handover),
+    .handover_frame(traceback_frame),
+    .line_row(traceback_row),
+    .line_offset(traceback_offset),
+    .line_last_column(traceback_last_column),
+    .last_valid(traceback_last),
+    .best_valid(traceback_best_valid),
+    .best_level(traceback_best_level),
+    .best_pointer(traceback_best_pointer),
+    .read_start(),
+    .read_last_column(),
+    .read_word(traceback_word),
+    .disp_valid(traceback_disp_valid),
+    .disp_frame_start(traceback_disp_frame_start),
+    .disp_line_start(traceback_disp_line_start),
+    .disp_value(traceback_disp_value),
+    .disp_occluded(traceback_disp_occluded),
+    .disp_column(traceback_disp_column),
+    .disp_row(traceback_disp_row)
+  );
+
   // run settings
   real core_period_ns = 12.345;
   string test_name = "workload";
@@ -814,6 +861,205 @@ module kidwelly_sde_tb;
              align_windows, align_complete_windows, PAD_STEPS);
   endtask
 
+  // traceback unit
+  localparam logic [1:0] MATCH = 2'd0;
+  localparam logic [1:0] LOWER = 2'd1;
+  localparam logic [1:0] UPPER = 2'd2;
+
+  // the 6-bit level names exactly the row at 64 levels and steps modulo 64 there, while at 48 levels a step
+  // past an edge lane keeps the level
+  localparam bit LEVEL_WRAPS = (1 << TRACE_LEVEL_BITS) == LEVELS;
+
+  typedef struct {
+    int value;
+    bit occluded;
+    int column;
+    int row;
+    bit line_start;
+    bit frame_start;
+    int outward;
+  } traced_column_t;
+
+  traced_column_t traceback_expected[$];
+  random_source traceback_random;
+  bit traceback_done = 0;
+  bit traceback_in_line = 0;
+  int traceback_lines = 0;
+  int traceback_columns = 0;
+  int traceback_mismatches = 0;
+  int traceback_upper_edge = 0;
+  int traceback_lower_edge = 0;
+
+  function automatic int traced_step(int level, logic [1:0] pointer);
+    int target = level + ((pointer == UPPER) ? 1 : (pointer == LOWER) ? -1 : 0);
+    if (target >= 0 && target < LEVELS)
+      return target;
+    return LEVEL_WRAPS ? (target + LEVELS) % LEVELS : level;
+  endfunction
+
+  function automatic logic [1:0] pointer_code(byte letter);
+    case (letter)
+      "U": return UPPER;
+      "D": return LOWER;
+      default: return MATCH;
+    endcase
+  endfunction
+
+  function automatic logic [2*LEVELS-1:0] random_pointer_word();
+    logic [2*LEVELS-1:0] word;
+    for (int lane = 0; lane < LEVELS; lane++)
+      word[2*lane +: 2] = 2'(traceback_random.range(0, 2));
+    return word;
+  endfunction
+
+  function automatic string random_path(int length);
+    string letters = "MDU";
+    string path = "";
+    for (int i = 0; i < length; i++) begin
+      int pick = traceback_random.range(0, 2);
+      path = {path, letters.substr(pick, pick)};
+    end
+    return path;
+  endfunction
+
+  // outputs registered at the last rising edge, one column per cycle from a line's first column on
+  always @(negedge core_clk) begin
+    if (traceback_reset_n && traceback_disp_valid !== 1'b0) begin
+      if (traceback_expected.size() == 0) begin
+        error($sformatf("traceback unit: column %0d with no column expected", traceback_disp_column), 1);
+      end else begin
+        traced_column_t expected;
+        expected = traceback_expected.pop_front();
+        if (traceback_disp_valid !== 1'b1 || $signed(traceback_disp_value) !== expected.value ||
+            traceback_disp_occluded !== expected.occluded || traceback_disp_column !== expected.column ||
+            traceback_disp_row !== expected.row || traceback_disp_line_start !== expected.line_start ||
+            traceback_disp_frame_start !== expected.frame_start) begin
+          string cause;
+          cause = "";
+          traceback_mismatches++;
+          if (expected.outward > 0)
+            cause = $sformatf(" after an upper step at level %0d", LEVELS - 1);
+          else if (expected.outward < 0)
+            cause = " after a lower step at level 0";
+          error($sformatf("traceback unit: row %0d column %0d%s gave disparity %0d occluded %b column %0d line start %b frame start %b, expected disparity %0d occluded %b column %0d line start %b frame start %b",
+                          expected.row, expected.column, cause, $signed(traceback_disp_value),
+                          traceback_disp_occluded, traceback_disp_column, traceback_disp_line_start,
+                          traceback_disp_frame_start, expected.value, expected.occluded, expected.column,
+                          expected.line_start, expected.frame_start), traceback_mismatches == 1);
+        end
+        traceback_columns++;
+        traceback_upper_edge += (expected.outward > 0);
+        traceback_lower_edge += (expected.outward < 0);
+      end
+      traceback_in_line = traceback_expected.size() != 0 && !traceback_expected[0].line_start;
+    end else if (traceback_in_line) begin
+      error($sformatf("traceback unit: no output where column %0d of row %0d was due",
+                      traceback_expected[0].column, traceback_expected[0].row), 1);
+      traceback_in_line = 0;
+    end
+  end
+
+  task automatic traceback_drive(bit handover, bit last, bit best, logic [2*LEVELS-1:0] word);
+    @(posedge core_clk);
+    #(core_period_ns / 4.0);
+    traceback_handover = handover;
+    traceback_last = last;
+    traceback_best_valid = best;
+    traceback_word = word;
+  endtask
+
+  task automatic traceback_idle(int cycles);
+    repeat (cycles)
+      traceback_drive(0, 0, 0, random_pointer_word());
+  endtask
+
+  // path holds a line's pointers from its last column down to column 0 (U upper, D lower, M match), each in the
+  // lane that the line reaches there; the other lanes carry random codes and the idle cycles random words
+  task automatic traceback_line(int start_level, string path, int offset, bit frame);
+    int last_column = path.len() - 1;
+    int row = traceback_random.range(0, 1079);
+    int level = start_level;
+    int outward = 0;
+    logic [2*LEVELS-1:0] words[$];
+
+    for (int column = last_column; column >= 0; column--) begin
+      traced_column_t expected;
+      logic [1:0] pointer;
+      pointer = pointer_code(path[last_column - column]);
+      if (column != last_column) begin
+        logic [2*LEVELS-1:0] word;
+        word = random_pointer_word();
+        word[2*level +: 2] = pointer;
+        words.push_back(word);
+      end
+      expected.value = level - HALF_LEVELS + offset;
+      expected.occluded = pointer != MATCH;
+      expected.column = column;
+      expected.row = row;
+      expected.line_start = column == last_column;
+      expected.frame_start = frame && column == last_column;
+      expected.outward = outward;
+      traceback_expected.push_back(expected);
+      outward = (pointer == UPPER && level == LEVELS - 1) ? 1 : (pointer == LOWER && level == 0) ? -1 : 0;
+      level = traced_step(level, pointer);
+    end
+
+    // descriptor, last column, then the argmin result three cycles later and the words of columns last - 1
+    // down to 0, the first one on the edge after the loop takes the start level
+    traceback_frame = frame;
+    traceback_row = 11'(row);
+    traceback_offset = 6'(offset);
+    traceback_last_column = 10'(last_column);
+    traceback_drive(1, 0, 0, random_pointer_word());
+    traceback_idle(1);
+    traceback_drive(0, 1, 0, random_pointer_word());
+    traceback_idle(2);
+    traceback_best_level = TRACE_LEVEL_BITS'(start_level);
+    traceback_best_pointer = pointer_code(path[0]);
+    traceback_drive(0, 0, 1, random_pointer_word());
+    traceback_idle(1);
+    foreach (words[i])
+      traceback_drive(0, 0, 0, words[i]);
+    traceback_idle(4);
+    traceback_lines++;
+  endtask
+
+  initial begin
+    #1;
+    traceback_random = new(seed + 3000);
+    if (test_name == "levels") begin
+      repeat (3)
+        @(posedge core_clk);
+      #(core_period_ns / 4.0);
+      traceback_reset_n = 1;
+      traceback_idle(4);
+      traceback_line(LEVELS - 1, "UUUDUUMDDUMUUM", 0, 1);
+      traceback_line(0, "DDDUDDMUUDMDDM", -5, 0);
+      traceback_line(2, "DDDUDDMDUUUMUD", 31, 0);
+      traceback_line(LEVELS - 2, "UUUDDUUUMUDUU", -32, 0);
+      traceback_line(0, "D", 7, 1);
+      traceback_line(LEVELS - 1, "U", -7, 0);
+      for (int i = 0; i < 4; i++)
+        traceback_line((i % 2 == 0) ? LEVELS - 1 : 0, random_path(40), traceback_random.range(-32, 31), i == 0);
+    end
+    traceback_done = 1;
+  end
+
+  task automatic finish_traceback_unit();
+    string outcome = LEVEL_WRAPS ? "wrapped" : "kept";
+    if (test_name != "levels")
+      return;
+    while (!traceback_done)
+      @(posedge core_clk);
+    if (traceback_expected.size() != 0)
+      error($sformatf("traceback unit: %0d columns never came out", traceback_expected.size()));
+    intent(traceback_upper_edge >= 4 && traceback_lower_edge >= 4,
+           $sformatf("traceback unit: %0d upper steps at level %0d and %0d lower steps at level 0",
+                     traceback_upper_edge, LEVELS - 1, traceback_lower_edge));
+    $display("traceback unit: %0d lines, %0d columns checked, %0d upper steps at level %0d and %0d lower steps at level 0 %s",
+             traceback_lines, traceback_columns, traceback_upper_edge, LEVELS - 1, traceback_lower_edge, outcome);
+  endtask
+
   // watchdog
   initial begin
     #1;
@@ -1018,6 +1264,7 @@ module kidwelly_sde_tb;
   task automatic finish(int minimum_values, int minimum_ring_bytes = 0);
     drain();
     finish_pad_steps();
+    finish_traceback_unit();
     if (traced_columns < checked_values)
       error($sformatf("traceback level read back in %0d columns of %0d checked", traced_columns, checked_values));
     foreach (video.problems[i])
