@@ -115,6 +115,8 @@ The ``levels`` run therefore ends with a directed case for the class of fault, a
 
 Two checks of release 2.0 concern what does not reach the ports. The traceback's level is read back from every output value as ``disp_value - offset + DISPARITY_LEVELS/2`` modulo 128 and must lie within 0 to ``DISPARITY_LEVELS - 1`` (design review DR-27). Each run reports the range that it saw (``traceback levels 0 to 47 in 137760 columns`` at 48 levels, 0 to 63 in 181,920 columns at 64). At 64 levels a 6-bit level cannot leave the row, so there the check can fail only through a wrong value. The RTL's assertion ``level_in_row`` fires half a cycle before the output shows such a level and stops a Verilator run first, so the bench's own message counts on a netlist. The pad steps of ``census_align`` never reach the ports, and sign-off's design check refuses a bench that reaches inside the block, so every run drives a ``census_align`` of the bench's own (design review DR-28). It requires exactly ``DISPARITY_LEVELS/2`` steps from a complete line's last column to the next line's first column or the end of the run, none after a line without a last column, and none inside a line (``5 complete lines with 24 pad steps each``). A wrong connection of the block's own instance would not be seen by this check.
 
+The row never writes a pointer past an edge lane, so the traceback's bound on the level cannot be reached from the ports either. The ``levels`` run drives a ``traceback`` of the bench's own with pointer words made up by the bench, with the block's hand-over timing. Ten short lines step outward at level 0 and at the last level, with random codes in every lane that the path does not use, and each output column is compared with the rule of the specification (Traceback and output), which keeps the level at 48 levels and steps modulo 64 at 64 levels (``12 upper steps at level 47 and 8 lower steps at level 0 kept`` at 48 levels, ``16 upper steps at level 63 and 14 lower steps at level 0 wrapped`` at 64). The case fails on a copy whose keep arm sets bit 2 of the level (``after a lower step at level 0 gave disparity -25 ..., expected disparity -29``) and on a copy without the bound, where ``level_in_row`` stops the run first and the bench's own message follows with assertions off. The arm that reads match for a level outside the row is not reached, because a start level of 48 or more trips the assertion. Two of its intent messages (fewer than four outward steps at an edge, columns that never came out) were not seen to fail.
+
 .. list-table::
    :header-rows: 1
 
@@ -135,12 +137,12 @@ Two checks of release 2.0 concern what does not reach the ports. The traceback's
    * - ``kidwelly_sde48`` (48 levels)
      - 16 of 16 items
      - 100% (593 of 593)
-     - 98.61% (213 of 216)
+     - 99.07% (214 of 216)
      - 28 of 30
      - 20 of 20
      - 38
 
-The two branches left at 64 levels are those of release 1.3. At 48 levels the third is the traceback's bound, whose arm that keeps the level is never taken, because the row writes no pointer that steps past an edge lane. The survivors are ``pointer_valid`` of ``acs_array`` without its reset in both blocks, which cannot be seen at the ports as traced above, and at 48 levels mutant 7, bit 2 of the kept level stuck at 1 in that same arm of the bound.
+The two branches left in each block are those of release 1.3. Coverage is counted by module, so the keep arm of the traceback's bound at 48 levels is covered by the bench's own traceback, and the block's instance never takes it. The survivors are ``pointer_valid`` of ``acs_array`` without its reset in both blocks, which cannot be seen at the ports as traced above, and at 48 levels mutant 7, bit 2 of the kept level stuck at 1 in that arm. Sign-off simulates its mutants on a flat netlist of the block and takes the bench's own units from the unchanged RTL, so the bench's traceback, which kills the same mutant made by hand, cannot kill it there, and the block's instance takes the arm only on a pointer word that the row never writes.
 
 Four faults of the 48-level block must fail its bench. Both patch the RTL, and the bench reads the sources, so they need no build.
 
