@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the first release of the 48-level derivative ``kidwelly_sde48``, at the outline of its RTL freeze. Release 1.3 stays the release of ``kidwelly_sde``, whose layouts of releases 1.1 to 1.3 still rebuild to their recorded checksums. Release 2.0 is commit a9cc52a (tag ``release-2.0``), whose derivative layout is that of commit 11f4e56 (run records "Derivative kidwelly_sde48, closure for release 2.0" and "Release 2.0").
+
+* Traceback bound. Where the 6-bit level names more lanes than the row has, a level outside the row reads the backpointer match and a backpointer that steps past an edge lane keeps the level (design review DR-27). The 64-level synthesis is unchanged and proved equal to release 1.3's patched copy. The derivative's equivalence proof takes no unknown as a don't-care.
+* Outline. The floorplan keeps the frozen core box and notch of the derivative, so the die stays 3,511.18 x 2,203.20 um (7,735,832 um2), which sign-off now judges against the locked goal.
+* Spares. The plan covers the placed cells, the pins and the row bins within 110 um of them: 201 groups and 10.3% of the standard-cell area, against 227 groups and 11.6% with every row (design review DR-32).
+* Testbench. The traceback's level is checked within the row in every run, a ``census_align`` of the bench's own must give exactly ``DISPARITY_LEVELS/2`` pad steps, and a directed case of lane detours at the ends of the penalty range kills the lane mutant that survived the first pass. Two faults of the derivative's configuration, the traceback started a lane group high and 32 pad steps, must fail the bench.
+* Checks. The four-state check of the final netlist has a bad case of its own, with the driver of ``ring_out_valid`` cut. Concurrent makes write no shared temporary file (design review DR-31).
+* Integration notes. The IR drop is given as a share of sign-off's 1.80 V and of the slow corner's 1.60 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass (commit e07dbd2)
+     - Release 2.0 (commit 11f4e56)
+   * - cells after synthesis (sign-off)
+     - 21,197
+     - 21,451
+   * - die area judged by sign-off
+     - no goal
+     - 7,735,832 um2
+   * - starting utilization
+     - 44.969%
+     - 44.977%
+   * - setup slack, ss_100C_1v60
+     - +1.072 ns
+     - +1.060 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.124 ns
+     - +0.128 ns
+   * - ``core_clk`` insertion and skew on sign-off's SPEF
+     - 3.497 ns, 0.365 ns
+     - 3.511 ns, 0.304 ns
+   * - power, tt_025C_1v80
+     - 132.8 mW
+     - 131.9 mW
+   * - spare groups, share, farthest logic cell
+     - 232, 11.5%, 144.5 um
+     - 201, 10.3%, 144.1 um
+   * - mutants, control mutants
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Open: the spares' share, the 110 um bound of their cover resting on one layout, mutant 7 in the traceback's bound and ``pointer_valid`` without its reset (both unobservable at the ports), the pad-step check on the bench's own ``census_align`` rather than the block's instance, and SRAM timing from the typical-only view with a 10% derate.
+
 Main line and derivative (no release)
 -------------------------------------
 

@@ -396,3 +396,23 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 306,515
      - Derivative kidwelly_sde48, closure for release 2.0
+   * - clean clone of 23277e5, make signoff of the four configurations
+     - 23277e5
+     - GDS, sign-off
+     - +1.060
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 306,515
+     - Release 2.0
+   * - clean clone of a9cc52a, make signoff of the four configurations and --release of the derivative
+     - a9cc52a
+     - GDS, sign-off
+     - +1.060
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 306,515
+     - Release 2.0

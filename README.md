@@ -2,6 +2,50 @@
 
 Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adjust chip. It takes the left and right luma of a 960-column image, one pixel pair per cycle, computes a 3x3 census of each view, matches the views along each scanline by dynamic programming over 64 disparity levels, and traces the best path back to emit a signed disparity and an occlusion flag per column. It is one flat block, `kidwelly_sde`, on sky130hd at 81 MHz, with ten 512x32 SRAM macros in an L-shaped outline under extra manufacturability rules. Its derivative `kidwelly_sde48` is the same function at 48 levels with eight SRAMs and a smaller L, built from the same sources with the define `KIDWELLY_SDE48`.
 
+Two hard blocks are released:
+
+| Block | Release | Commit, tag | Status |
+|---|---|---|---|
+| `kidwelly_sde48` (48 levels, 8 SRAMs) | 2.0 | a9cc52a, `release-2.0` | signed off |
+| `kidwelly_sde` (64 levels, 10 SRAMs) | 1.3 | d3cd9ad, `release-1.3` | signed off |
+
+The release notes (doc/release_notes.rst) list what each release contains and what stays open.
+
+## kidwelly_sde48, release 2.0
+
+![derivative layout](doc/layout48.png)
+
+**Status: signed off, release 2.0.** The layout of commit 11f4e56 (final DEF SHA-256 `2dffc579...`) gave `SIGNOFF PASS` in `signoff run signoff/kidwelly_sde48.toml --record`, with the die area judged by the goal of its locked limits, and all 13 own checks of release 1.3 passed on it (run record "Derivative kidwelly_sde48, closure for release 2.0"). Clean clones of commits 23277e5 and a9cc52a rebuilt all four layouts with `make signoff`, releases 1.1, 1.2 and 1.3 to the checksums of their run records and release 2.0 to the DEF above, each of the four configurations gave `SIGNOFF PASS` and every own check of the four layouts passed, and `signoff run signoff/kidwelly_sde48.toml --release` gave `SIGNOFF PASS` in the clone of a9cc52a (run record "Release 2.0"). The layout of commit 11f4e56 is that of a9cc52a, since nothing that the flow reads changed between them. The figures below are those of the `--record` run of commit 11f4e56 and the own checks on its layout.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Throughput, output latency | 1 cycle per column, at most 48 cycles | 1.000, 38 | testbench workload |
+| Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | no negative slack | +1.060 ns | sign-off, func |
+| Hold, ff_n40C_1v95 | no negative slack | +0.128 ns | sign-off |
+| Die area | 7,697,000 to 7,775,000 um2 | 7,735,832 um2 (box 3,511.18 x 2,203.20 um, notch 1,702.92 x 1,117.92 um) | sign-off goals |
+| Starting utilization | 45% | 44.977% (final 46.170%) | own check |
+| Cells after synthesis | about 26,000 (35,000 scaled to 48 levels) | 21,451 | sign-off size |
+| core_clk insertion, skew, ss | 3.5 ns within 0.1 ns, at most 0.6 ns | 3.511 ns, 0.304 ns | own check on sign-off's SPEF |
+| Clock trunk on met3 and met4 | at least 95% | 99.54% (no met1/met2 piece over 10 um) | own check |
+| SRAM input slew, ss | at most 0.3 ns | 0.189 ns | own check |
+| Block wires on reserved met4 tracks, cells missing padding | none | 0, 0 | own checks |
+| Router violations, DRC, LVS | none | 0, clean, clean | sign-off |
+| Static IR drop per rail, SRAMs at 8 mW | at most 2.5% | VDD 0.025%, VSS 0.320% of 1.80 V (0.028%, 0.361% of 1.60 V) | sign-off ir |
+| Power, typical corner | | 131.9 mW | sign-off power |
+| Unused spare of every kind within 150 um of every logic cell | at most 150 um | 144.06 um, 201 groups, 10.3% of the cell area | own check |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (coverage 100% of lines, 99.07% of branches) | sign-off mutants |
+| `REVISION` | 0x0020 | 0x0020, and the bench fails with 0x0013 | testbench, sign-off faults |
+| Equivalence, placed netlist against the RTL | proved | EQUIVALENT, unknowns free | equivalence check |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/kidwelly_sde48.toml` |
+
+Open on release 2.0: the spares still take 10.3% of the standard-cell area, twice the share of release 1.2, because they cover the rows around the cells for the cells that later stages add, and the 110 um bound of that cover rests on one layout. Two mutants survive at 48 levels: `pointer_valid` without its reset, shown unobservable at the ports, and mutant 7 in the traceback's bound, whose arm that keeps the level is taken only on a pointer word that the row never writes (verification notes, Both blocks). The pad-step check runs on a `census_align` of the testbench's own, since the block's instance cannot be observed from the ports. Placement missed setup by 0.171 ns with ideal clocks, which repair after the clock tree recovered. Every SRAM path is timed with the typical-only view plus a 10% derate.
+
+The RTL of release 2.0 is frozen at commit 4ae019a (specification, Derivative `kidwelly_sde48`, RTL freeze); the outline is that of the first freeze at commit 7bb7ef2.
+
+## kidwelly_sde, release 1.3
+
+![layout](doc/layout.png)
+
 ![layout](doc/layout.png)
 
 **Status: signed off, release 1.3 (commit d3cd9ad, tag `release-1.3`).** Release 1.3 is the routed layout of release 1.2 with the metal-only ECO eco2, which adds `STATUS` bit 6 `unknown_address` (set by a request for an address above 0x05) and raises `REVISION` to 0x0013 with nine spare cells and new wires and vias, and adds, moves, removes or resizes no cell (specification, Release 1.3). Clean-clone builds rebuilt releases 1.1 and 1.2, found each final DEF equal to its recorded one, ran the ECO and gave `SIGNOFF PASS` for the three configurations, `signoff/kidwelly_sde.toml` (release 1.1), `signoff/kidwelly_sde_eco1.toml` (release 1.2) and `signoff/kidwelly_sde_eco2.toml` (release 1.3), and all own checks of the three layouts passed. `signoff run signoff/kidwelly_sde_eco2.toml --release` also gave `SIGNOFF PASS`. The figures below are those of release 1.3 from the clean-clone run of commit e917ad2, whose layouts are those of d3cd9ad (run record "Release 1.3", which gives each run). The release notes (doc/release_notes.rst) list what each release contains and what stays open.
@@ -39,26 +83,6 @@ With 64 disparity levels, the most the specification allows, synthesis gives 27,
 The RTL of release 1.1 is frozen at commit a419a25 with 64 disparity levels; the specification (RTL freeze) states the outline that 45% starting utilization gives for it.
 
 Every macro path is timed with the SRAM's typical-only view plus a 10% derate, so macro timing at the slow corner is an estimate.
-
-**Derivative `kidwelly_sde48`: first full pass, not released.** The layout of commit e07dbd2 (run record "Derivative kidwelly_sde48, first full pass") gave `SIGNOFF PASS` in `signoff run signoff/kidwelly_sde48.toml --record` (30 passed; faults 2 of 2), and all 12 own checks of release 1.3 passed on it, the clock tree, spares, scan chains and four-state simulation of the final netlist included. A clean clone of commit afab62d rebuilt all four layouts with `make signoff`: releases 1.1, 1.2 and 1.3 to the checksums of their run records, and the four configurations each gave `SIGNOFF PASS` with all own checks passed (run record, Clean-clone run of the four configurations). Its RTL is frozen at commit 7bb7ef2 (specification, Derivative `kidwelly_sde48`). Its die-area goal is not yet in its locked limits, so closure and release 2.0 follow once the outline below stands there.
-
-![derivative layout](doc/layout48.png)
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Throughput, output latency | 1 cycle per column, at most 48 cycles | 1.000, 38 | testbench workload |
-| Setup ss, hold ff | no negative slack | +1.072 ns, +0.124 ns | sign-off |
-| Cells after synthesis | about 26,000 (35,000 scaled to 48 levels) | 21,205 | synthesis |
-| Outline | L, box 1.6:1, notch a quarter | box 3,511.18 x 2,203.20 um, notch 1,702.92 x 1,117.92 um, die 5,832,103 um2, core 5,711,548 um2 | floorplan |
-| Starting utilization | 45% | 44.969% (final 46.402%) | own check |
-| core_clk insertion, skew, ss | 3.5 ns within 0.1 ns, at most 0.6 ns | 3.497 ns, 0.365 ns | own check on sign-off's SPEF |
-| Static IR drop, SRAMs at 8 mW | at most 2.5% | 0.02% VDD, 0.32% VSS | sign-off ir |
-| Spares of every kind within 150 um | at most 150 um | 144.5 um, 232 groups (11.5% of the cell area) | own check |
-| SRAM input slew, ss | at most 0.3 ns | 0.134 ns | own check |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
-| `REVISION` | 0x0020 | 0x0020, and the bench fails with 0x0013 | testbench, sign-off faults |
-
-Open on the derivative: the spare groups take 11.5% of the standard-cell area, since they cover every row for the cells that repair adds after placement; one lane mutant survives at 48 levels beside `pointer_valid`; the bench does not see `census_align` padding 32 steps in place of 24; the die-area goal is not yet locked.
 
 The main line (`rtl/`, `tb/`, `model/`) carries the function of release 1.3 for both blocks, and its synthesis at 64 levels is proved equivalent to that of release 1.3's patched copy (the two netlists are equal). The RTL, testbench, model and description of release 1.1 stay as a frozen tree in `release_1_1/`, which the release 1.1 configuration and both ECOs' patched copies start from, so that releases 1.1 to 1.3 keep rebuilding to their recorded checksums.
 
