@@ -7,7 +7,7 @@ package kidwelly_sde_pkg;
   localparam logic [7:0] REVISION = 8'h20;
 `else
   localparam int DISPARITY_LEVELS = 64;
-  localparam logic [7:0] REVISION = 8'h13;
+  localparam logic [7:0] REVISION = 8'h14;
 `endif
   localparam int MAX_COLUMNS = 960;
   localparam int COST_BITS = 14;

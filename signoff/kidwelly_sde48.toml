@@ -6,7 +6,7 @@ synth = "build/kidwelly_sde48/1_synth.v"
 def = "build/kidwelly_sde48/6_final.def"
 gds = "build/kidwelly_sde48/6_final.gds"
 
-# the derivative built with the 64-level block's revision must fail the bench, which checks the typed 0x0020
+# the derivative built with release 1.3's revision 0x13 must fail the bench, which checks the typed 0x0020
 [[fault]]
 patch = "tests/faults/derivative_revision_0013.patch"
 fails = "bench"

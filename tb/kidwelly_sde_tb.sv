@@ -212,7 +212,7 @@ module kidwelly_sde_tb;
 `ifdef KIDWELLY_SDE48
   localparam logic [15:0] RELEASE_REVISION = 16'h0020;
 `else
-  localparam logic [15:0] RELEASE_REVISION = 16'h0013;
+  localparam logic [15:0] RELEASE_REVISION = 16'h0014;
 `endif
 
   // ports
