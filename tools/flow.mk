@@ -16,8 +16,8 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_
 SYNTH_PARAMETERS ?=
 SYNTH_GOAL ?= balanced
 SYNTH_PERIOD ?= 10.0
-PNR_ENV = THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(FLOW_SDC) BLOCK_SPARES=$(BLOCK_SPARES) BLOCK_OPEN_REGIONS=$(BLOCK_OPEN_REGIONS) \
-    BLOCK_OUTLINE="$(BLOCK_OUTLINE)"
+PNR_ENV = THREADS=$(THREADS) DESIGN=$(TOP) FLOW_SDC=$(FLOW_SDC) BLOCK_SPARES=$(BLOCK_SPARES) BLOCK_OPEN_REGIONS=$(BLOCK_OPEN_REGIONS) \
+    BLOCK_OUTLINE="$(BLOCK_OUTLINE)" BLOCK_TRACEBACK_REGION=$(BLOCK_TRACEBACK_REGION)
 LOGS := $(BUILD)/logs
 
 # a stamp is rewritten only when the content of its inputs or its words change; each make writes its own temporary
@@ -53,14 +53,14 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp $(KIT_LIB) $(KIT_LEF)
 	printf '%s\n' $(RTL_FILES) > $(BUILD)/rtl_files.txt
 	rm -rf $(BUILD)/stages
 	THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_DEFINES="$(BLOCK_DEFINES)" \
-	  SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_PERIOD="$(SYNTH_PERIOD)" $(SYNTH) tools/synth.tcl $(DESIGN) $(BUILD)/rtl_files.txt $(FLOW_SDC) $(BUILD) > $(LOGS)/1_synth.log 2>&1 \
+	  SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_PERIOD="$(SYNTH_PERIOD)" $(SYNTH) tools/synth.tcl $(TOP) $(BUILD)/rtl_files.txt $(FLOW_SDC) $(BUILD) > $(LOGS)/1_synth.log 2>&1 \
 	  || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	grep -E 'FLOW-040|FLOW-042' $(LOGS)/1_synth.log || true
 
 # floorplan, scan flops and power grid
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(KIT_LEF) $(KIT_LIB),$(shell $(PNR) -version) $(BLOCK_OUTLINE))
+	$(call stamp,$(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(KIT_LEF) $(KIT_LIB),$(shell $(PNR) -version) $(BLOCK_OUTLINE) $(BLOCK_TRACEBACK_REGION))
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR_ENV) STAGE_INPUT=$(BUILD)/1_synth.v STAGE_OUTPUT=$@ $(PNR) -exit flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
 	  || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
@@ -122,10 +122,19 @@ $(BUILD)/6_2_eco.odb: $(BUILD)/eco.stamp $(BUILD)/6_1_route.max.spef $(BUILD)/6_
 	  > $(LOGS)/6_2_eco.log 2>&1 || { tail -30 $(LOGS)/6_2_eco.log; exit 1; }
 	grep -E '^eco|^root delay|^worst|^tns|DRT-0199|DRT-9910|^antenna' $(LOGS)/6_2_eco.log | tail -14
 
+# root delay chosen again on the extraction of the ECO stage's routing, for a block whose setting asks for it
+$(BUILD)/trim.stamp: $(BUILD)/6_2_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco.max.spef $(BUILD)/6_2_eco.min.spef flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/clock_trim.tcl $(SDC_FILES),$(shell $(PNR) -version))
+$(BUILD)/6_3_trim.odb: $(BUILD)/trim.stamp $(BUILD)/6_2_eco.max.spef $(BUILD)/6_2_eco.min.spef
+	$(PNR_ENV) FLOW_SDC=$(FLOW_SDC) STAGE_INPUT=$(BUILD)/6_2_eco.odb STAGE_OUTPUT=$@ SPEF_STEM=$(BUILD)/6_2_eco $(PNR) -exit flow/clock_trim.tcl \
+	  > $(LOGS)/6_3_trim.log 2>&1 || { tail -30 $(LOGS)/6_3_trim.log; exit 1; }
+	grep -E '^clock trim|^worst|DRT-0199|^antenna' $(LOGS)/6_3_trim.log
+
 # final layout and hand-off views: database, DEF, netlist, parasitics at three RC corners, functional SDC, abstract
 FINAL := $(BUILD)/6_final
-$(FINAL).odb: $(BUILD)/6_2_eco.odb flow/final.tcl $(foreach rc,max nom min,$(BUILD)/6_2_eco.$(rc).spef)
-	$(PNR_ENV) FLOW_SDC=$(SDC_STEM)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ SPEF_STEM=$(BUILD)/6_2_eco $(PNR) -exit flow/final.tcl \
+LAST_STAGE := $(BUILD)/$(if $(BLOCK_CLOCK_TRIM),6_3_trim,6_2_eco)
+$(FINAL).odb: $(LAST_STAGE).odb flow/final.tcl $(foreach rc,max nom min,$(LAST_STAGE).$(rc).spef)
+	$(PNR_ENV) FLOW_SDC=$(SDC_STEM)_func.sdc STAGE_INPUT=$< STAGE_OUTPUT=$@ SPEF_STEM=$(LAST_STAGE) $(PNR) -exit flow/final.tcl \
 	  > $(LOGS)/6_final.log 2>&1 || { tail -30 $(LOGS)/6_final.log; exit 1; }
 
 # one timing view per corner, each in a session of its own
@@ -140,7 +149,7 @@ $(eval $(call timing_views,$(FINAL),$(LOGS)))
 
 # each mode's constraints as read on a final layout, for its hand-off folder
 define handoff_sdc
-$(2)/$(DESIGN)_%.sdc: $(SDC_STEM)_%.sdc $(1).odb flow/write_sdc.tcl $(SDC_FILES)
+$(2)/$(TOP)_%.sdc: $(SDC_STEM)_%.sdc $(1).odb flow/write_sdc.tcl $(SDC_FILES)
 	@mkdir -p $$(@D)
 	$(PNR_ENV) FLOW_SDC=$$< STAGE_INPUT=$(1).odb SDC_OUTPUT=$$@ $(PNR) -exit flow/write_sdc.tcl \
 	  > $(3)/handoff_$$*_sdc.log 2>&1 || { tail -30 $(3)/handoff_$$*_sdc.log; exit 1; }
@@ -176,11 +185,11 @@ $(BUILD)/timing.stamp: $(BUILD)/4_place.odb FORCE
 $(BUILD)/reports/placed_timing.rpt: $(BUILD)/timing.stamp
 	@mkdir -p $(@D)
 	for mode in flow func shift; do \
-	  THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(SDC_STEM)_$$mode.sdc STAGE_INPUT=$(BUILD)/4_place.odb \
+	  THREADS=$(THREADS) DESIGN=$(TOP) FLOW_SDC=$(SDC_STEM)_$$mode.sdc STAGE_INPUT=$(BUILD)/4_place.odb \
 	    REPORT_FILE=$(@D)/placed_timing_$$mode.rpt $(PNR) -exit flow/report_timing.tcl > $(LOGS)/5_timing_$$mode.log 2>&1 \
 	    || { tail -30 $(LOGS)/5_timing_$$mode.log; exit 1; }; \
 	done
-	THREADS=$(THREADS) DESIGN=$(DESIGN) FLOW_SDC=$(FLOW_SDC) STAGE_INPUT=$(BUILD)/4_place.odb REPORT_FILE=$(@D)/placed_congestion.rpt \
+	THREADS=$(THREADS) DESIGN=$(TOP) FLOW_SDC=$(FLOW_SDC) STAGE_INPUT=$(BUILD)/4_place.odb REPORT_FILE=$(@D)/placed_congestion.rpt \
 	  $(PNR) -exit flow/report_congestion.tcl > $(LOGS)/5_congestion.log 2>&1 || { tail -30 $(LOGS)/5_congestion.log; exit 1; }
 	sed -n '/Final congestion report/,/Tightest area/p' $(LOGS)/5_congestion.log > $(@D)/placed_congestion_summary.rpt
 	cat $(@D)/placed_timing_flow.rpt $(@D)/placed_timing_func.rpt $(@D)/placed_timing_shift.rpt $(@D)/placed_congestion_summary.rpt > $@
@@ -195,18 +204,18 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 # equivalence of the last netlist of the checked flow with the RTL, in functional mode with the scan outputs left out
 EQUIV_DIR := $(BUILD)/equiv
 $(BUILD)/equiv_inputs.stamp: $(BUILD)/3_global.v FORCE
-	$(call stamp,$(BUILD)/3_global.v $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.sed,$(DESIGN) $(BLOCK_DEFINES) $(shell $(EQUIV) --version))
+	$(call stamp,$(BUILD)/3_global.v $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.sed,$(TOP) $(BLOCK_DEFINES) $(shell $(EQUIV) --version))
 $(BUILD)/equiv.stamp: $(BUILD)/equiv_inputs.stamp
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $(DESIGN) $(addprefix -D ,$(BLOCK_DEFINES)) --lib $(SLOW_LIB) --lib $(KIT_LIB) --remove-port scan_out \
+	$(SYNTH) ref --top $(TOP) $(addprefix -D ,$(BLOCK_DEFINES)) --lib $(SLOW_LIB) --lib $(KIT_LIB) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(LOGS)/equiv_reference.log 2>&1 || { tail -20 $(LOGS)/equiv_reference.log; exit 1; }
 	sed -f tools/equiv_netlist.sed $(BUILD)/3_global.v > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
 	cp $(SLOW_LIB) $(EQUIV_DIR)/in/cells.lib
 	cp $(KIT_LIB) $(EQUIV_DIR)/in/sram.lib
-	sed -e "s/'kidwelly_sde'/'$(DESIGN)'/" tools/equiv.yaml \
+	sed -e "s/'kidwelly_sde'/'$(TOP)'/" tools/equiv.yaml \
 	  > $(EQUIV_DIR)/job.yaml
-	@grep -q "^verilog_design1_top: '$(DESIGN)'$$" $(EQUIV_DIR)/job.yaml
+	@grep -q "^verilog_design1_top: '$(TOP)'$$" $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
 	touch $@
 
@@ -264,31 +273,22 @@ TRIAL_TECH_LEF := $(FLOW_BUILD)/kit/sky130_fd_sc_hd_overlap.tlef
 $(TRIAL_TECH_LEF): $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 	@mkdir -p $(@D)
 	awk '/^LAYER met5/ { upper = 1 } { print } upper && /^END met5/ { print "\nLAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP"; upper = 0 }' $< > $@
-$(FLOW_BUILD)/abstract_trial/result.txt: $(HANDOFF)/$(DESIGN).lef flow/abstract_trial.tcl flow/settings.tcl $(TRIAL_TECH_LEF)
+$(FLOW_BUILD)/abstract_trial/result.txt: $(HANDOFF)/$(TOP).lef flow/abstract_trial.tcl flow/settings.tcl $(TRIAL_TECH_LEF)
 	@mkdir -p $(@D)
-	THREADS=$(THREADS) DESIGN=$(DESIGN) TRIAL_TECH_LEF=$(TRIAL_TECH_LEF) ABSTRACT=$< TRIAL_DIR=$(@D) $(PNR) -exit flow/abstract_trial.tcl \
+	THREADS=$(THREADS) DESIGN=$(TOP) TRIAL_TECH_LEF=$(TRIAL_TECH_LEF) ABSTRACT=$< TRIAL_DIR=$(@D) $(PNR) -exit flow/abstract_trial.tcl \
 	  > $(@D)/trial.log 2>&1; status=$$?; sed -n '/^trial/,$$p' $(@D)/trial.log | tee $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
-# the main line at 64 levels, which carries the ECOs of releases 1.2 and 1.3: its synthesis is proved equal to the
-# synthesis of release 1.3's patched copy, read as the reference
-FOLD := build/kidwelly_sde_main
-FOLD_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-$(FOLD)/1_synth.v: $(FOLD_FILES) design.json tools/synth.tcl flow/settings.tcl $(SDC_FILES) $(KIT_LIB) $(KIT_LEF)
-	@mkdir -p $(FOLD)/logs
-	printf '%s\n' $(FOLD_FILES) > $(FOLD)/rtl_files.txt
-	rm -rf $(FOLD)/stages
-	THREADS=$(THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_GOAL=$(SYNTH_GOAL) \
-	  SYNTH_PERIOD="$(SYNTH_PERIOD)" $(SYNTH) tools/synth.tcl kidwelly_sde $(FOLD)/rtl_files.txt $(FLOW_SDC) $(FOLD) \
-	  > $(FOLD)/logs/1_synth.log 2>&1 || { tail -30 $(FOLD)/logs/1_synth.log; exit 1; }
-	grep -E 'FLOW-040' $(FOLD)/logs/1_synth.log
-$(FOLD)/equiv.stamp: $(FOLD)/1_synth.v build/kidwelly_sde_eco2/1_synth.v tools/equiv.yaml
-	rm -rf $(FOLD)/equiv && mkdir -p $(FOLD)/equiv/in
-	$(SYNTH) ref --top kidwelly_sde --lib $(SLOW_LIB) --lib $(KIT_LIB) -o $(FOLD)/equiv/in/reference.v \
-	  build/kidwelly_sde_eco2/1_synth.v > $(FOLD)/logs/equiv_reference.log 2>&1 || { tail -20 $(FOLD)/logs/equiv_reference.log; exit 1; }
-	cp $(FOLD)/1_synth.v $(FOLD)/equiv/in/netlist.v
-	cp -r $(FOLD)/stages $(FOLD)/equiv/in/stages
-	cp $(SLOW_LIB) $(FOLD)/equiv/in/cells.lib
-	cp $(KIT_LIB) $(FOLD)/equiv/in/sram.lib
-	cp tools/equiv.yaml $(FOLD)/equiv/job.yaml
-	cd $(FOLD)/equiv && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
+# the same proof on the final netlist, with its spares, repair cells and stitched chains
+EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+$(BUILD)/equiv_final.stamp: $(FINAL).odb $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.sed
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix -D ,$(BLOCK_DEFINES)) --lib $(SLOW_LIB) --lib $(KIT_LIB) --remove-port scan_out \
+	  -o $(EQUIV_FINAL_DIR)/in/reference.v $(RTL_FILES) > $(LOGS)/equiv_final_reference.log 2>&1 || { tail -20 $(LOGS)/equiv_final_reference.log; exit 1; }
+	sed -f tools/equiv_netlist.sed $(FINAL).v > $(EQUIV_FINAL_DIR)/in/netlist.v
+	cp -r $(BUILD)/stages $(EQUIV_FINAL_DIR)/in/stages
+	cp $(SLOW_LIB) $(EQUIV_FINAL_DIR)/in/cells.lib
+	cp $(KIT_LIB) $(EQUIV_FINAL_DIR)/in/sram.lib
+	sed -e "s/'kidwelly_sde'/'$(TOP)'/" tools/equiv.yaml > $(EQUIV_FINAL_DIR)/job.yaml
+	@grep -q "^verilog_design1_top: '$(TOP)'$$" $(EQUIV_FINAL_DIR)/job.yaml
+	cd $(EQUIV_FINAL_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
 	touch $@
