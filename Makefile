@@ -1,7 +1,10 @@
 # the block: kidwelly_sde (releases 1.1 to 1.3) or kidwelly_sde48 (the derivative), each with its settings in blocks/
 DESIGN ?= kidwelly_sde
 DERIVATIVE := kidwelly_sde48
+RESPIN := kidwelly_sde_main
 include blocks/$(DESIGN).mk
+# the top module: the setting's name unless the setting names another (the respin's kidwelly_sde_main)
+TOP := $(or $(BLOCK_TOP),$(DESIGN))
 THREADS := 8
 BUILD := build/$(DESIGN)
 FLOW_BUILD := build/flow
@@ -11,7 +14,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv early floorplan-check picture spare-map eco1-function eco2-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
+.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv equiv-final early floorplan-check picture spare-map eco1-function eco2-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
 FORCE:
 
 -include tools/sim.mk
@@ -19,15 +22,16 @@ include tools/flow.mk
 ifeq ($(DESIGN),kidwelly_sde)
 include tools/eco1.mk
 include tools/eco2.mk
+include tools/fold.mk
 endif
 include scripts/checks.mk
 include scripts/clock_extraction.mk
 
 # hand-off folder for the chip top, of a final layout: its stem, its hand-off folder and its log folder
 MODES := func shift
-handoff_files = $(addprefix $(2)/$(DESIGN),.gds .lef .v _pins.csv) \
-    $(foreach corner,$(MODEL_CORNERS),$(2)/$(DESIGN)_$(corner).lib $(2)/$(DESIGN)_$(corner).spef) \
-    $(foreach mode,$(MODES),$(2)/$(DESIGN)_$(mode).sdc)
+handoff_files = $(addprefix $(2)/$(TOP),.gds .lef .v _pins.csv) \
+    $(foreach corner,$(MODEL_CORNERS),$(2)/$(TOP)_$(corner).lib $(2)/$(TOP)_$(corner).spef) \
+    $(foreach mode,$(MODES),$(2)/$(TOP)_$(mode).sdc)
 HANDOFF_FILES := $(call handoff_files,$(FINAL),$(HANDOFF))
 ifeq ($(DESIGN),kidwelly_sde)
 ECO1_HANDOFF_FILES := $(call handoff_files,$(ECO1_FINAL),$(ECO1_HANDOFF)) $(ECO1_HANDOFF)/$(DESIGN)_spares.csv
@@ -42,11 +46,29 @@ $(ECO2)/reports/release_check.rpt: $(ECO2_FINAL).odb runs/release_1_3.rst script
 	@mkdir -p $(@D)
 	python3 scripts/check_base.py $(ECO2_FINAL).def runs/release_1_3.rst > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
 else
-# the derivative's hand-off carries its spare list
-ECO_HANDOFF := $(HANDOFF)/$(DESIGN)_spares.csv
-$(HANDOFF)/$(DESIGN)_spares.csv: $(FINAL).odb scripts/list_spares.py
+# the hand-off of the derivative and of the respin carries their spare list
+ECO_HANDOFF := $(HANDOFF)/$(TOP)_spares.csv
+$(HANDOFF)/$(TOP)_spares.csv: $(FINAL).odb scripts/list_spares.py
 	@mkdir -p $(@D)
 	python3 scripts/list_spares.py $(FINAL).def $@
+
+# a drop-in replacement's abstract against that of the release it replaces, which must be built first; the comparison
+# must fail on the new abstract with one pin moved by a track and with one reserved opening closed
+ifneq ($(BLOCK_ABSTRACT_REFERENCE),)
+ECO_HANDOFF += $(BUILD)/reports/abstract_compare.rpt
+ABSTRACT_CASES := $(BUILD)/abstract_cases
+$(BUILD)/reports/abstract_compare.rpt: $(HANDOFF)/$(TOP).lef $(BLOCK_ABSTRACT_REFERENCE) scripts/compare_abstract.py scripts/check_common.py
+	@mkdir -p $(@D) $(ABSTRACT_CASES)
+	python3 scripts/compare_abstract.py compare $(BLOCK_ABSTRACT_REFERENCE) $< > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ]
+	for case in pin_moved opening_closed; do \
+	  python3 scripts/compare_abstract.py case $$case $< $(ABSTRACT_CASES)/$$case.lef || exit 1; \
+	  python3 scripts/compare_abstract.py compare $(BLOCK_ABSTRACT_REFERENCE) $(ABSTRACT_CASES)/$$case.lef \
+	    > $(ABSTRACT_CASES)/$$case.log 2>&1; status=$$?; grep -E '^(MISS|CHECK)' $(ABSTRACT_CASES)/$$case.log | head -4; \
+	  if [ $$status -eq 1 ]; then echo "abstract comparison fails the case $$case: expected" | tee -a $@.new; \
+	  else echo "abstract comparison did not fail the case $$case (exit $$status)"; exit 1; fi; \
+	done
+	mv $@.new $@
+endif
 endif
 
 synth: $(BUILD)/1_synth.v
@@ -61,34 +83,34 @@ gds: $(BUILD)/6_final.gds
 handoff: $(HANDOFF_FILES) $(BUILD)/reports/abstract_check.rpt $(BUILD)/reports/outline_check.rpt $(ECO_HANDOFF)
 
 define handoff_views
-$(2)/$(DESIGN).gds: $(1).gds
+$(2)/$(TOP).gds: $(1).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(2)/$(DESIGN)_%.lib: $(1)_%.lib
+$(2)/$(TOP)_%.lib: $(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # the netlist and the parasitics come with the final database, with max RC for ss, nominal for tt and min for ff
-$(2)/$(DESIGN).v: $(1).odb
+$(2)/$(TOP).v: $(1).odb
 	@mkdir -p $$(@D)
 	cp $(1).v $$@
 
-$(2)/$(DESIGN)_%.spef: $(1).odb
+$(2)/$(TOP)_%.spef: $(1).odb
 	@mkdir -p $$(@D)
 	cp $(1)$$(if $$(filter ss_%,$$*),,$$(if $$(filter tt_%,$$*),.nom,.min)).spef $$@
 
 # abstract and pin order from the final layout, the antenna data from the full abstract of the final stage
-$(2)/$(DESIGN).lef $(2)/$(DESIGN)_pins.csv &: $(1).odb scripts/write_abstract.py scripts/check_common.py flow/settings.tcl
+$(2)/$(TOP).lef $(2)/$(TOP)_pins.csv &: $(1).odb scripts/write_abstract.py scripts/check_common.py flow/settings.tcl
 	@mkdir -p $$(@D)
-	openroad -threads $(THREADS) -python -exit scripts/write_abstract.py $(1).def $(1).lef $(2)/$(DESIGN).lef \
-	  $(2)/$(DESIGN)_pins.csv > $(3)/handoff_abstract.log 2>&1 || { tail -20 $(3)/handoff_abstract.log; exit 1; }
+	openroad -threads $(THREADS) -python -exit scripts/write_abstract.py $(1).def $(1).lef $(2)/$(TOP).lef \
+	  $(2)/$(TOP)_pins.csv > $(3)/handoff_abstract.log 2>&1 || { tail -20 $(3)/handoff_abstract.log; exit 1; }
 	grep -E '^(pins by edge|reserved tracks|obstruction rectangles)' $(3)/handoff_abstract.log
 
-$(4)/abstract_check.rpt: $(2)/$(DESIGN).lef $(2)/$(DESIGN).v scripts/check_abstract.py scripts/check_common.py \
+$(4)/abstract_check.rpt: $(2)/$(TOP).lef $(2)/$(TOP).v scripts/check_abstract.py scripts/check_common.py \
     flow/pins.tcl flow/settings.tcl
 	@mkdir -p $$(@D)
-	python3 scripts/check_abstract.py $(2)/$(DESIGN).lef $(1).def $(2)/$(DESIGN).v > $$@.new; status=$$$$?; \
+	python3 scripts/check_abstract.py $(2)/$(TOP).lef $(1).def $(2)/$(TOP).v > $$@.new; status=$$$$?; \
 	  cat $$@.new; [ $$$$status -eq 0 ] && mv $$@.new $$@
 
 # the outline in the block's integration notes against the delivered layout
@@ -137,6 +159,8 @@ endif
 
 equiv: $(BUILD)/equiv.stamp
 
+equiv-final: $(BUILD)/equiv_final.stamp
+
 macro-edge-trial: $(FLOW_BUILD)/macro_edge_trial/result.txt
 
 abstract-trial: $(FLOW_BUILD)/abstract_trial/result.txt
@@ -150,7 +174,8 @@ outline:
 	$(if $(OUTLINE_RUN),,$(error OUTLINE_RUN must give the commit of the sign-off run whose layout $(OUTLINE_DEF) is))
 	python3 scripts/outline.py write $(OUTLINE_DEF) $(BLOCK_INTEGRATION) --run $(OUTLINE_RUN)
 
-# the landing test: function and sign-off's early checks, the flow through placement with its proof and checks
+# the landing test: function and sign-off's early checks, and the flow through placement with its proof and checks of
+# the two layouts that still change, the respin's and the derivative's
 CI_OUT := build/signoff/ci
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT); : > $(CI_OUT)/verdicts.txt; \
@@ -159,14 +184,14 @@ ci:
 	step function signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function; \
 	step eco1_function $(MAKE) --no-print-directory eco1-function; \
 	step eco2_function $(MAKE) --no-print-directory eco2-function; \
-	step main_function signoff run signoff/kidwelly_sde_main.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/main_function; \
+	step main_function signoff run signoff/$(RESPIN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/main_function; \
 	step derivative_function signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/derivative_function; \
 	step four_state $(MAKE) --no-print-directory four-state; \
 	step derivative_four_state $(MAKE) --no-print-directory four-state TB_DEFINES=KIDWELLY_SDE48; \
 	step check_cases $(MAKE) --no-print-directory checks-cases; \
-	step flow $(MAKE) --no-print-directory ci-flow; \
-	step early signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(CI_OUT)/early; \
-	step placed_checks $(MAKE) --no-print-directory checks-placed; \
+	step flow $(MAKE) --no-print-directory DESIGN=$(RESPIN) ci-flow; \
+	step early signoff run signoff/$(RESPIN).toml --early build/$(RESPIN)/placed.def --out $(CI_OUT)/early; \
+	step placed_checks $(MAKE) --no-print-directory DESIGN=$(RESPIN) checks-placed; \
 	step derivative_flow $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) ci-flow; \
 	step derivative_early signoff run signoff/$(DERIVATIVE).toml --early build/$(DERIVATIVE)/placed.def --out $(CI_OUT)/derivative_early; \
 	step derivative_placed_checks $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) checks-placed; \
@@ -181,26 +206,32 @@ eco1-function: eco1-source
 eco2-function: eco2-source
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco2_function
 
-# the whole flow from the RTL to the GDS and the hand-off views of both blocks, ECOs included, then sign-off of the
-# four configurations and the own checks of the four layouts; two sign-off runs at a time, since three side by side ran
-# out of memory on a 47 GB machine
+# the whole flow from the RTL to the GDS and the hand-off views of both blocks, ECOs and respin included, the fold
+# proof with its bad case and the respin's proof of its final netlist, then sign-off of the five configurations and the own checks of the five layouts; two
+# sign-off runs at a time, since three side by side ran out of memory on a 47 GB machine
 ECO1_SIGNOFF_OUT := build/signoff/eco1
 ECO2_SIGNOFF_OUT := build/signoff/eco2
 DERIVATIVE_LOGS := build/$(DERIVATIVE)/logs
-signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v $(ECO2)/design.json $(ECO2)/1_synth.v
+RESPIN_LOGS := build/$(RESPIN)/logs
+signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v $(ECO2)/design.json $(ECO2)/1_synth.v fold fold-bad
 	$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) handoff
+	$(MAKE) --no-print-directory DESIGN=$(RESPIN) handoff equiv-final
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
 	  signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO1_SIGNOFF_OUT) > $(ECO1_LOGS)/signoff.log 2>&1 & eco1=$$!; \
 	  wait $$base; status=$$?; \
 	  signoff run signoff/$(DESIGN)_eco2.toml --out $(ECO2_SIGNOFF_OUT) > $(ECO2_LOGS)/signoff.log 2>&1 & eco2=$$!; \
 	  wait $$eco1 || status=1; \
 	  signoff run signoff/$(DERIVATIVE).toml --out build/signoff/$(DERIVATIVE) > $(DERIVATIVE_LOGS)/signoff.log 2>&1 & derivative=$$!; \
-	  wait $$eco2 || status=1; wait $$derivative || status=1; \
-	  tail -3 $(LOGS)/signoff.log $(ECO1_LOGS)/signoff.log $(ECO2_LOGS)/signoff.log $(DERIVATIVE_LOGS)/signoff.log; \
+	  wait $$eco2 || status=1; \
+	  signoff run signoff/$(RESPIN).toml --out build/signoff/$(RESPIN) > $(RESPIN_LOGS)/signoff.log 2>&1 & respin=$$!; \
+	  wait $$derivative || status=1; wait $$respin || status=1; \
+	  tail -3 $(LOGS)/signoff.log $(ECO1_LOGS)/signoff.log $(ECO2_LOGS)/signoff.log $(DERIVATIVE_LOGS)/signoff.log \
+	    $(RESPIN_LOGS)/signoff.log; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  $(MAKE) --no-print-directory checks-eco1 || status=1; \
 	  $(MAKE) --no-print-directory checks-eco2 || status=1; \
-	  $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) checks || status=1; \
+	  $(MAKE) --no-print-directory DESIGN=$(RESPIN) checks || status=1; exit $$status
 
 # excerpts of sign-off's timing reports for the run records; RUN_COMMIT names the commit that SIGNOFF_OUT was signed off at
 WORST_PATHS := runs/worst_paths_excerpts.rst

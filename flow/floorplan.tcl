@@ -154,6 +154,29 @@ dict for {unit box} $boxes {
 }
 puts "row regions: $levels lanes and the argmin"
 
+# a block whose setting asks for it keeps the traceback in the channel between the two middle pointer pairs, below
+# the macros' middle, as release 1.1's placement had it. Left free, the respin's placement put the traceback's level
+# and pointer registers under the row, a millimetre further from the lane select of the pointer word in its loop
+if {[info exists ::env(BLOCK_TRACEBACK_REGION)] && $::env(BLOCK_TRACEBACK_REGION) eq "1"} {
+    set left_macro [[$block findInst [lsearch -inline -glob $macros "u_pointer_store*u_bank_b_[expr {$pairs / 2 - 1}].*"]] getBBox]
+    set right_macro [[$block findInst [lsearch -inline -glob $macros "u_pointer_store*u_bank_a_[expr {$pairs / 2}].*"]] getBBox]
+    set region [odb::dbRegion_create $block traceback]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$left_macro xMax] + round($macro_halo * $units)}] [expr {round($core_bottom * $units)}] \
+        [expr {[$right_macro xMin] - round($macro_halo * $units)}] [expr {round(($pointer_y + $turned_height / 2) * $units)}]
+    set group [odb::dbGroup_create $region traceback]
+    set traceback_cells 0
+    foreach inst [$block getInsts] {
+        if {[string match "u_traceback.*" [$inst getName]]} {
+            $group addInst $inst
+            incr traceback_cells
+        }
+    }
+    puts [format "traceback region: %d cells in x %.2f to %.2f um, y %.2f to %.2f um" $traceback_cells \
+        [expr {([$left_macro xMax] + round($macro_halo * $units)) / double($units)}] [expr {([$right_macro xMin] - round($macro_halo * $units)) / double($units)}] \
+        $core_bottom [expr {$pointer_y + $turned_height / 2}]]
+}
+
 # rows around the macros, taps, and the reserved tracks
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo

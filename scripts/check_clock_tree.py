@@ -8,8 +8,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import ROOT, clock_network, clock_ports, figure, load_layout, main_guard, tcl_runner, verdict
 
 CHECK = "clock_tree"
-# clock: mean insertion delay, its tolerance and the largest skew, in ns
-TARGETS = {"core_clk": (3.5, 0.1, 0.6)}
+# clock: lowest and highest mean insertion delay and the largest skew, in ns; a block's setting may give a narrower
+# insertion window (--window LOW HIGH)
+TARGETS = {"core_clk": (3.4, 3.6, 0.6)}
 SRAM_KIT_LIB = "{pdk}/sky130A/libs.ref/sky130_sram_macros/lib/{name}_TT_1p8V_25C.lib"
 
 
@@ -17,6 +18,15 @@ def main():
     from openroad import Timing
 
     start = os.getcwd()
+    arguments = sys.argv[1:]
+    if "--window" in arguments:
+        at = arguments.index("--window")
+        low, high = (float(value) for value in arguments[at + 1:at + 3])
+        if not low < high:
+            raise ValueError(f"empty insertion window {low} to {high} ns")
+        TARGETS["core_clk"] = (low, high, TARGETS["core_clk"][2])
+        del arguments[at:at + 3]
+    sys.argv[1:] = arguments
     def_path = sys.argv[1]
     spef = os.path.abspath(sys.argv[2]) if len(sys.argv) > 2 and sys.argv[2] else None
     design, block, settings = load_layout(def_path)
@@ -101,9 +111,10 @@ def main():
             figure(f"clock_{port}_macro_pins", len(macros))
             figure(f"clock_{port}_macro_insertion_ns", sum(macros) / len(macros))
         if port in TARGETS:
-            insertion, tolerance, most_skew = TARGETS[port]
-            if abs(mean - insertion) > tolerance:
-                failures.append(f"{port} insertion delay {mean:.3f} ns is not within {tolerance} ns of {insertion} ns")
+            low, high, most_skew = TARGETS[port]
+            figure(f"clock_{port}_window_ns", f"{low:.3f} {high:.3f}")
+            if not low <= mean <= high:
+                failures.append(f"{port} insertion delay {mean:.3f} ns is not within {low:.3f} to {high:.3f} ns")
             if skew > most_skew:
                 failures.append(f"{port} skew {skew:.3f} ns is over {most_skew} ns")
     missing = set(TARGETS) - set(clock_ports())

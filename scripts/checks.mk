@@ -12,6 +12,8 @@ CHECK_REPORTS ?= $(BUILD)/reports
 # set for a layout that carries spare groups, and the list of the spares that an ECO has used
 CHECK_SPARES ?= $(BLOCK_SPARES)
 CHECK_SPARES_USED ?=
+# the block setting's core_clk insertion window, if narrower than the 3.4 to 3.6 ns of releases 1.1 to 1.3 and 2.0
+CHECK_CLOCK_WINDOW ?= $(BLOCK_CLOCK_WINDOW)
 CHECKS_VERDICTS := $(CHECKS_DIR)/verdicts.txt
 
 .PHONY: checks checks-eco1 checks-eco2 checks-cases checks-placed
@@ -31,7 +33,8 @@ checks:
 	  cat $(CHECKS_LOGS)/manufacturability_report.log; \
 	  if [ $$status -eq 0 ]; then echo "manufacturability_report PASS" >> $(CHECKS_VERDICTS); \
 	  else echo "manufacturability_report FAIL" >> $(CHECKS_VERDICTS); fi
-	$(call run_check,clock_tree,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CHECK_FINAL_DEF) "$(CHECK_SPEF)")
+	$(call run_check,clock_tree,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CHECK_FINAL_DEF) "$(CHECK_SPEF)" \
+	  $(if $(CHECK_CLOCK_WINDOW),--window $(CHECK_CLOCK_WINDOW)))
 	$(call run_check,scan_netlist,$(CHECKS_OPENROAD) scripts/check_netlist.py $(CHECK_FINAL_DEF) $(CHECKS_DIR)/final.v)
 	$(call run_check,scan_shift,python3 scripts/check_scan_shift.py $(CHECKS_DIR)/final.v --work $(CHECKS_DIR)/scan)
 	$(call run_check,four_state_netlist,$(MAKE) --no-print-directory -f tools/sim.mk four-state-netlist TB_DEFINES="$(BLOCK_DEFINES)" \
@@ -94,6 +97,9 @@ checks-cases:
 	$(call run_case,spare_used_good,pass,$(CHECKS_OPENROAD) scripts/check_spares.py $(CASES)/spare_used_good.def --used $(CASES)/spare_used.csv)
 	$(call run_case,clock_tree_short,fail,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_short.def "" $(CASES)/clock_tree.sdc)
 	$(call run_case,clock_tree_delayed,pass,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_delayed.def "" $(CASES)/clock_tree.sdc)
+	$(call run_case,clock_tree_late,pass,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_delayed.def "" $(CASES)/clock_tree_late.sdc)
+	$(call run_case,clock_tree_late_window,fail,$(CHECKS_OPENROAD) scripts/check_clock_tree.py $(CASES)/clock_tree_delayed.def "" $(CASES)/clock_tree_late.sdc \
+	  --window 3.45 3.55)
 	$(call run_case,scan_chain_enable_low,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_enable_low.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_enable_low)
 	$(call run_case,scan_chain_wrong_clock,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_wrong_clock.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_wrong_clock)
 	$(call run_case,scan_chain_good,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_good.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_good)
