@@ -17,7 +17,8 @@ SYNTH_PARAMETERS ?=
 SYNTH_GOAL ?= balanced
 SYNTH_PERIOD ?= 10.0
 PNR_ENV = THREADS=$(THREADS) DESIGN=$(TOP) FLOW_SDC=$(FLOW_SDC) BLOCK_SPARES=$(BLOCK_SPARES) BLOCK_OPEN_REGIONS=$(BLOCK_OPEN_REGIONS) \
-    BLOCK_OUTLINE="$(BLOCK_OUTLINE)" BLOCK_TRACEBACK_REGION=$(BLOCK_TRACEBACK_REGION)
+    BLOCK_OUTLINE="$(BLOCK_OUTLINE)" BLOCK_TRACEBACK_REGION=$(BLOCK_TRACEBACK_REGION) \
+    BLOCK_SPARE_WIRES=$(BLOCK_SPARE_WIRES)
 LOGS := $(BUILD)/logs
 
 # a stamp is rewritten only when the content of its inputs or its words change; each make writes its own temporary
@@ -79,7 +80,7 @@ $(BUILD)/3_global.odb: $(BUILD)/global.stamp
 DETAIL_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/detail_place.tcl flow/flow_checks.tcl \
     $(if $(BLOCK_SPARES),flow/spares.tcl eco/eco1/settings.tcl)
 $(BUILD)/detail.stamp: $(BUILD)/3_global.odb FORCE
-	$(call stamp,$(BUILD)/3_global.odb $(DETAIL_SCRIPTS) $(SDC_FILES) $(FLOW_SDC),$(shell $(PNR) -version))
+	$(call stamp,$(BUILD)/3_global.odb $(DETAIL_SCRIPTS) $(SDC_FILES) $(FLOW_SDC),$(shell $(PNR) -version) $(BLOCK_SPARE_WIRES))
 $(BUILD)/4_place.odb: $(BUILD)/detail.stamp
 	$(PNR_ENV) STAGE_INPUT=$(BUILD)/3_global.odb STAGE_OUTPUT=$@ $(PNR) -exit flow/detail_place.tcl > $(LOGS)/4_place.log 2>&1 \
 	  || { tail -30 $(LOGS)/4_place.log; exit 1; }
@@ -201,23 +202,28 @@ $(BUILD)/%.v: $(BUILD)/%.odb
 	$(PNR_ENV) STAGE_INPUT=$< NETLIST=$@ $(PNR) -exit flow/write_netlist.tcl > $(LOGS)/$*_netlist.log 2>&1 \
 	  || { tail -30 $(LOGS)/$*_netlist.log; exit 1; }
 
-# equivalence of the last netlist of the checked flow with the RTL, in functional mode with the scan outputs left out
+# equivalence of a netlist of the flow with the RTL, in functional mode with the scan outputs left out: its folder and
+# its netlist
+define equiv_job
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top $(TOP) $(addprefix -D ,$(BLOCK_DEFINES)) --lib $(SLOW_LIB) --lib $(KIT_LIB) --remove-port scan_out \
+	  -o $(1)/in/reference.v $(RTL_FILES) > $(LOGS)/$(notdir $(1))_reference.log 2>&1 || { tail -20 $(LOGS)/$(notdir $(1))_reference.log; exit 1; }
+	sed -f tools/equiv_netlist.sed $(2) > $(1)/in/netlist.v
+	cp -r $(BUILD)/stages $(1)/in/stages
+	cp $(SLOW_LIB) $(1)/in/cells.lib
+	cp $(KIT_LIB) $(1)/in/sram.lib
+	sed -e "s/'kidwelly_sde'/'$(TOP)'/" tools/equiv.yaml > $(1)/job.yaml
+	@grep -q "^verilog_design1_top: '$(TOP)'$$" $(1)/job.yaml
+	cd $(1) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
+	touch $@
+endef
+
+# the last netlist of the checked flow
 EQUIV_DIR := $(BUILD)/equiv
 $(BUILD)/equiv_inputs.stamp: $(BUILD)/3_global.v FORCE
 	$(call stamp,$(BUILD)/3_global.v $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.sed,$(TOP) $(BLOCK_DEFINES) $(shell $(EQUIV) --version))
 $(BUILD)/equiv.stamp: $(BUILD)/equiv_inputs.stamp
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $(TOP) $(addprefix -D ,$(BLOCK_DEFINES)) --lib $(SLOW_LIB) --lib $(KIT_LIB) --remove-port scan_out \
-	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(LOGS)/equiv_reference.log 2>&1 || { tail -20 $(LOGS)/equiv_reference.log; exit 1; }
-	sed -f tools/equiv_netlist.sed $(BUILD)/3_global.v > $(EQUIV_DIR)/in/netlist.v
-	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
-	cp $(SLOW_LIB) $(EQUIV_DIR)/in/cells.lib
-	cp $(KIT_LIB) $(EQUIV_DIR)/in/sram.lib
-	sed -e "s/'kidwelly_sde'/'$(TOP)'/" tools/equiv.yaml \
-	  > $(EQUIV_DIR)/job.yaml
-	@grep -q "^verilog_design1_top: '$(TOP)'$$" $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
-	touch $@
+	$(call equiv_job,$(EQUIV_DIR),$(BUILD)/3_global.v)
 
 # routing trial of one turned macro's pin edges, in both orientations of a pair, judged by the reserved-track and
 # macro-pin checks; the pin check must fail once on the trial with the routing of one write-control net taken out
@@ -278,17 +284,6 @@ $(FLOW_BUILD)/abstract_trial/result.txt: $(HANDOFF)/$(TOP).lef flow/abstract_tri
 	THREADS=$(THREADS) DESIGN=$(TOP) TRIAL_TECH_LEF=$(TRIAL_TECH_LEF) ABSTRACT=$< TRIAL_DIR=$(@D) $(PNR) -exit flow/abstract_trial.tcl \
 	  > $(@D)/trial.log 2>&1; status=$$?; sed -n '/^trial/,$$p' $(@D)/trial.log | tee $@.new; [ $$status -eq 0 ] && mv $@.new $@
 
-# the same proof on the final netlist, with its spares, repair cells and stitched chains
-EQUIV_FINAL_DIR := $(BUILD)/equiv_final
+# the final netlist, with its spares, repair cells and stitched chains
 $(BUILD)/equiv_final.stamp: $(FINAL).odb $(RTL_FILES) tools/equiv.yaml tools/equiv_netlist.sed
-	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
-	$(SYNTH) ref --top $(TOP) $(addprefix -D ,$(BLOCK_DEFINES)) --lib $(SLOW_LIB) --lib $(KIT_LIB) --remove-port scan_out \
-	  -o $(EQUIV_FINAL_DIR)/in/reference.v $(RTL_FILES) > $(LOGS)/equiv_final_reference.log 2>&1 || { tail -20 $(LOGS)/equiv_final_reference.log; exit 1; }
-	sed -f tools/equiv_netlist.sed $(FINAL).v > $(EQUIV_FINAL_DIR)/in/netlist.v
-	cp -r $(BUILD)/stages $(EQUIV_FINAL_DIR)/in/stages
-	cp $(SLOW_LIB) $(EQUIV_FINAL_DIR)/in/cells.lib
-	cp $(KIT_LIB) $(EQUIV_FINAL_DIR)/in/sram.lib
-	sed -e "s/'kidwelly_sde'/'$(TOP)'/" tools/equiv.yaml > $(EQUIV_FINAL_DIR)/job.yaml
-	@grep -q "^verilog_design1_top: '$(TOP)'$$" $(EQUIV_FINAL_DIR)/job.yaml
-	cd $(EQUIV_FINAL_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status
-	touch $@
+	$(call equiv_job,$(BUILD)/equiv_final,$(FINAL).v)
