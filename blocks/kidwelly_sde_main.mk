@@ -24,3 +24,5 @@ BLOCK_CLOCK_TRIM := 1
 BLOCK_ABSTRACT_REFERENCE := build/kidwelly_sde_eco2/handoff/kidwelly_sde.lef
 # the traceback kept low in the middle channel of the pointer pairs during placement (specification, Release 1.4)
 BLOCK_TRACEBACK_REGION := 1
+# the spare plan also covers the rows along long connections, where repair adds buffers after the spares are placed
+BLOCK_SPARE_WIRES := 1

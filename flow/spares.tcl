@@ -41,9 +41,50 @@ foreach bterm [$block getBTerms] {
 # set, only the bins within that distance of logic or a pin are kept: repair buffers the wires between placed cells,
 # and the empty rows beyond carry none.
 set row_reach [expr {[info exists spare_plan_row_reach_um] ? int($spare_plan_row_reach_um / $spare_plan_bin_um) : -1}]
+
+# a block whose setting asks for it also counts the bins along both L-shaped routes from each driver to each load
+# farther than the row reach, because repair after this stage buffers such wires in empty rows: the respin's first
+# layout had a buffer 470 um from the nearest placed cell, 194.7 um from a spare
+array unset wire_bins
+if {$row_reach >= 0 && [info exists ::env(BLOCK_SPARE_WIRES)] && $::env(BLOCK_SPARE_WIRES) eq "1"} {
+    set wire_pairs 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+            set box [$inst getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
+            if {[$iterm isOutputSignal]} { set driver $point } else { lappend loads $point }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]]
+            if {[$bterm getIoType] eq "INPUT"} { set driver $point } else { lappend loads $point }
+        }
+        if {$driver eq ""} continue
+        lassign $driver i0 j0
+        foreach load $loads {
+            lassign $load i1 j1
+            if {abs($i1 - $i0) + abs($j1 - $j0) <= $row_reach} continue
+            incr wire_pairs
+            for {set i [expr {min($i0, $i1)}]} {$i <= max($i0, $i1)} {incr i} {
+                set wire_bins($i,$j0) 1
+                set wire_bins($i,$j1) 1
+            }
+            for {set j [expr {min($j0, $j1)}]} {$j <= max($j0, $j1)} {incr j} {
+                set wire_bins($i0,$j) 1
+                set wire_bins($i1,$j) 1
+            }
+        }
+    }
+    puts "spare plan: [array size wire_bins] bins on the routes of $wire_pairs long connections"
+}
 if {$row_reach >= 0} {
     array unset near_logic
-    foreach key [array names occupied] {
+    foreach key [concat [array names occupied] [array names wire_bins]] {
         lassign [split $key ,] i j
         for {set di -$row_reach} {$di <= $row_reach} {incr di} {
             set span [expr {$row_reach - abs($di)}]
