@@ -124,7 +124,7 @@ $(BUILD)/6_2_eco.odb: $(BUILD)/eco.stamp $(BUILD)/6_1_route.max.spef $(BUILD)/6_
 	grep -E '^eco|^root delay|^worst|^tns|DRT-0199|DRT-9910|^antenna' $(LOGS)/6_2_eco.log | tail -14
 
 # root delay chosen again on the extraction of the ECO stage's routing, for a block whose setting asks for it
-$(BUILD)/trim.stamp: $(BUILD)/6_2_eco.odb FORCE
+$(BUILD)/trim.stamp: $(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco.max.spef $(BUILD)/6_2_eco.min.spef FORCE
 	$(call stamp,$(BUILD)/6_2_eco.odb $(BUILD)/6_2_eco.max.spef $(BUILD)/6_2_eco.min.spef flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/clock_trim.tcl $(SDC_FILES),$(shell $(PNR) -version))
 $(BUILD)/6_3_trim.odb: $(BUILD)/trim.stamp $(BUILD)/6_2_eco.max.spef $(BUILD)/6_2_eco.min.spef
 	$(PNR_ENV) FLOW_SDC=$(FLOW_SDC) STAGE_INPUT=$(BUILD)/6_2_eco.odb STAGE_OUTPUT=$@ SPEF_STEM=$(BUILD)/6_2_eco $(PNR) -exit flow/clock_trim.tcl \
