@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20, a review of the plan of release 1.3 (the metal-only ECO eco2) gave DR-21 and DR-22, a review of the plan of the derivative ``kidwelly_sde48`` gave DR-23 to DR-26, and a review of the derivative's first pass by reading gave DR-27 to DR-33. The last column names the test or run that covers each finding.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20, a review of the plan of release 1.3 (the metal-only ECO eco2) gave DR-21 and DR-22, a review of the plan of the derivative ``kidwelly_sde48`` gave DR-23 to DR-26, a review of the derivative's first pass by reading gave DR-27 to DR-33, and a review of the release 1.4 plan by reading gave DR-34 to DR-38. The last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,28 @@ The plan was reviewed before any design work, from the requirements and the plan
      - low
      - The notes say that sign-off takes the drop at its power corner (tt_025C_1v80) as a share of 1.80 V, and give the share of 1.60 V beside it.
      - sign-off's ir check of the release 2.0 layout
+   * - DR-34
+     - One make name sets the top module, the block setting, the build folder and the hand-off names. Editing the release 1.1 setting rebuilds release 1.1's DEF, which eco1 starts from, so releases 1.1 to 1.3 stop rebuilding. A new name such as ``kidwelly_sde_main`` makes synthesis look for a top of that name and collides with the fold proof's folder ``build/kidwelly_sde_main``, whose recipes override the flow's synthesis and proof.
+     - high
+     - The respin has its own setting, ``blocks/kidwelly_sde_main.mk``, which names the top ``kidwelly_sde`` (``BLOCK_TOP``), so synthesis, both proofs, the hand-off file names and the abstract's macro read ``kidwelly_sde``. The fold proof moved to ``build/fold``. eco1 and eco2 stay with the release 1.1 setting, which is unchanged.
+     - ``make -n DESIGN=kidwelly_sde_main handoff`` and ``make -n signoff`` print no overriding-recipe warning; the respin's abstract reads ``MACRO kidwelly_sde`` and equals release 1.3's (DR-38); the clean-clone ``make signoff`` rebuilds releases 1.1, 1.2, 1.3 and 2.0 to their recorded checksums (run record "Release 1.4")
+   * - DR-35
+     - The fold proof is a standing rule against release 1.3's patched copy at 0x13. Once ``REVISION`` is 0x14, three tie bits differ and the proof fails at every later commit, while the specification and DR-27's test cite it.
+     - medium
+     - The fold's reference is release 1.3's patched copy with one more patch, ``eco/fold/revision_0014.patch``, that sets ``REVISION`` to 0x14.
+     - ``make fold`` (EQUIVALENT); ``make fold-bad`` proves the main line with bit 6 altered as well (0x54) against the same reference and requires NOT-EQUIVALENT; both run in ``make signoff``
+   * - DR-36
+     - The clock check has one target for every layout (3.5 ns within 0.1 ns), so a respin at 3.58 ns passes, and tightening it fails releases 1.1 to 1.3 (3.580 to 3.584 ns). The ECO stage chooses the root delay before its own routing, which added 0.07 ns at 64 levels in release 1.1, more than the 0.05 ns half window, and changing that shared script moves release 1.1's and the derivative's layouts.
+     - medium
+     - The insertion window is part of the block setting (``BLOCK_CLOCK_WINDOW``, 3.45 to 3.55 ns for the respin) and is passed to the clock check, whose default stays 3.4 to 3.6 ns. The respin's setting adds a stage after the ECO stage that reads the extraction of its routing and sizes the tree's root inverter or a root delay cell, and routes their nets again (``BLOCK_CLOCK_TRIM``). No other setting runs it.
+     - the case ``clock_tree_late_window`` (3.580 ns) fails under the respin's window and ``clock_tree_late`` passes under the default; the clock check of the respin on sign-off's extraction; the recorded DEFs of releases 1.1 to 1.3 and 2.0 rebuilt unchanged
+   * - DR-37
+     - CI runs the flow through placement, ``--early`` and the placed checks only for the release 1.1 tree, so the layout being released would reach a placement check and ``--early`` only in ``make signoff``. Adding it beside release 1.1 would overrun CI's time.
+     - medium
+     - CI's 64-level layout steps run on the respin instead of the release 1.1 tree. Release 1.1 stays proven by its checksum in ``make signoff``.
+     - ``bash .ci/run`` in a fresh clone, with the respin's placed DEF checked
+   * - DR-38
+     - The abstract comparison covers the outline, pins and met5 only, and ``write_abstract.py`` closes a reserved-track opening where block metal comes near, so a release 1.4 abstract with shorter openings where the chip's nets already run would pass. Scan chain order and lengths and pin antenna data also change, and the chip's test program and antenna check read them.
+     - low
+     - ``scripts/compare_abstract.py`` compares the macro statements, every pin shape, the supply shapes and the obstructions on every layer as geometry, and leaves out only the antenna lines. The integration notes list chain order and lengths and antenna data among the views that differ.
+     - the respin's ``make handoff`` compares its abstract with release 1.3's and requires the comparison to fail on a copy with one pin moved by a track and on a copy with one reserved opening closed over 10 um

@@ -218,7 +218,7 @@ Registers
    * - 0x05
      - ``REVISION``
      - 7:4 major, 3:0 minor
-     - 0x0013 (``kidwelly_sde``), 0x0020 (``kidwelly_sde48``)
+     - 0x0014 (``kidwelly_sde``), 0x0020 (``kidwelly_sde48``)
      - read only
 
 Unused data bits read 0 and are ignored on writes. ``REVISION`` gives the block and its release, with bits 15:8 zero. The major number tells the blocks apart, and software takes the level count from it.
@@ -237,7 +237,7 @@ Unused data bits read 0 and are ignored on writes. ``REVISION`` gives the block 
      - 64
      - -32 to +31
      - -64 to +62
-     - 0x0012 (release 1.2), 0x0013 (release 1.3)
+     - 0x0012 (release 1.2), 0x0013 (release 1.3), 0x0014 (release 1.4)
    * - 2
      - ``kidwelly_sde48``
      - 48

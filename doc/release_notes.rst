@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of ``kidwelly_sde`` from the main line at 64 levels, a drop-in replacement for release 1.3 at the chip top. Release 1.3 stays buildable and signed off, and release 2.0 stays the release of ``kidwelly_sde48``. Release 1.4 is tagged ``release-1.4``, and its layout is that of commit c5c0270 (run records "Release 1.4, closure of the respin" and "Release 1.4").
+
+* Function. ``REVISION`` reads 0x0014, the only change against release 1.3. The fold proof's reference is release 1.3's patched copy with ``REVISION`` set to 0x14, and the proof must fail with a second bit altered (design review DR-35).
+* Build identity. The respin's block setting ``kidwelly_sde_main`` names the top ``kidwelly_sde``, and the fold proof moved to ``build/fold``; the release 1.1 setting is unchanged (DR-34).
+* Layout. Release 1.1's outline, pins, pin order, met5 straps and reserved tracks, the derivative's flow, and the traceback held in the middle channel of the pointer pairs during placement. The abstract equals release 1.3's, and the comparison fails a moved pin and a closed reserved opening (DR-38).
+* Clock. ``core_clk`` insertion is judged within 3.45 to 3.55 ns, a window of the block setting, and a stage after the ECO stage trims the root delay on the extraction of the ECO's routing (DR-36).
+* Spares. 243 groups cover every logic cell within 143.57 um, with the rows along long connections counted in the plan.
+* CI. The 64-level flow through placement, ``--early`` and the placed checks run on the respin (DR-37).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - final DEF
+     - ``fd8173a5...``
+     - ``eddd47d2...``
+   * - setup slack, ss_100C_1v60
+     - +1.053 ns
+     - +1.310 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.080 ns
+     - +0.108 ns
+   * - ``core_clk`` insertion and skew on sign-off's SPEF
+     - 3.584 ns, 0.483 ns
+     - 3.519 ns, 0.314 ns
+   * - spare groups, share, farthest logic cell
+     - 133, 5.1%, 149.98 um
+     - 243, 9.4%, 143.57 um
+   * - power, tt_025C_1v80
+     - 168.0 mW
+     - 166.6 mW
+   * - IR drop VDD, VSS (share of 1.80 V)
+     - 0.02%, 0.32%
+     - 0.025%, 0.322%
+   * - ``REVISION``
+     - 0x0013
+     - 0x0014
+
+Open: the insertion stands 0.031 ns below the window's upper edge. The traceback region rests on this netlist's placement. The spares take 9.4% of the standard-cell area. ``pointer_valid`` without its reset survives as a mutant. The SRAM view is typical-only.
+
 Release 2.0
 -----------
 

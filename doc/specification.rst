@@ -655,11 +655,11 @@ Derivative ``kidwelly_sde48``
 One source
 ~~~~~~~~~~
 
-Both blocks come from the RTL of the main line, which carries the changes of releases 1.2 and 1.3 folded in from the patches of ``eco1`` and ``eco2``. The define ``KIDWELLY_SDE48`` chooses the block. With it the top module is ``kidwelly_sde48``, ``DISPARITY_LEVELS`` is 48 and ``REVISION`` is 0x20, and without it the top is ``kidwelly_sde`` with 64 levels and 0x13. No unit is copied and no wrapper is used, so every instance below the top has the same path in both blocks, and the floorplan, constraints, crossings and checks find the same names. The testbench, the four-state testbench and the model take the block from the same define.
+Both blocks come from the RTL of the main line, which carries the changes of releases 1.2 and 1.3 folded in from the patches of ``eco1`` and ``eco2``. The define ``KIDWELLY_SDE48`` chooses the block. With it the top module is ``kidwelly_sde48``, ``DISPARITY_LEVELS`` is 48 and ``REVISION`` is 0x20, and without it the top is ``kidwelly_sde`` with 64 levels and 0x14 (0x13 until release 1.4). No unit is copied and no wrapper is used, so every instance below the top has the same path in both blocks, and the floorplan, constraints, crossings and checks find the same names. The testbench, the four-state testbench and the model take the block from the same define.
 
 The layouts of releases 1.1 to 1.3 keep rebuilding. Their patches apply only to the sources of release 1.1, so the RTL, testbench, model and design description of release 1.1 stay as a frozen tree, ``release_1_1/``, which the release 1.1 configuration names and both patched copies start from. Steps added to the flow for the derivative run only under the derivative's block settings. Make compares each rebuilt release layout with the SHA-256 of its run record (design review DR-23).
 
-The main line's synthesis at 64 levels is proved equivalent to the synthesis of release 1.3's patched copy. At commit e23289f both synthesized netlists have 27,408 cells and are the same file, and the equivalence checker proves them equal (``build/kidwelly_sde_main/equiv.stamp``).
+The main line's synthesis at 64 levels is proved equivalent to the synthesis of release 1.3's patched copy. At commit e23289f both synthesized netlists have 27,408 cells and are the same file, and the equivalence checker proves them equal. From release 1.4 the reference carries one more patch, which sets ``REVISION`` to 0x14 (Release 1.4, Function), and the proof runs in ``build/fold``.
 
 Sizes at 48 levels
 ~~~~~~~~~~~~~~~~~~
@@ -808,3 +808,59 @@ RTL freeze
 ~~~~~~~~~~
 
 The derivative's RTL was frozen at commit 7bb7ef2, the main line with the define ``KIDWELLY_SDE48``. The outline that 45% starting utilization gives for it is the one above: a die box of 3,511.18 x 2,203.20 um (7,735,832 um2 with the notch) with a notch of 1,702.92 x 1,117.92 um, a core of 5,711,548 um2 and a die of 5,832,103 um2. The RTL changed once after the freeze, at commit 4ae019a, for design review DR-27: the traceback's reads past the row got a defined result. The 64-level synthesis is unchanged by it, and the outline stays that of the freeze. The RTL of release 2.0 is frozen at that commit. Later changes to the RTL need a reason from a report, a review finding or a failing test.
+
+Release 1.4
+-----------
+
+Release 1.3 can take no further metal-only change. Its unused spares reach the farthest logic cell at 149.98 um against the 150 um rule, its ``core_clk`` insertion delay is 3.584 ns, 16 ps inside its window, and it is built from the frozen release 1.1 tree through two patch chains. Release 1.4 therefore builds the base layers again from the main line at 64 levels, which already carries the function of release 1.3, with the derivative's flow, and renews the spares and the clock margins. The block and its level count are unchanged, so the release number stays 1.x and ``REVISION`` reads 0x0014, major 1 standing for the 64-level block.
+
+What the chip top sees
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 replaces release 1.3 at the chip top with no change there. The block name, the outline (the die box and notch of release 1.1), every pin's name, layer, shape and place, the pin order, the met5 straps, the clocks, the port budgets and the reserved met4 tracks are those of release 1.3. The hand-off abstract is compared with that of release 1.3 in the macro's size, origin and symmetry, every pin's shapes, the supply shapes on met5 and the obstructions on every layer with their reserved-track openings, as geometry. Only the pins' antenna lines are left out. The comparison must fail on a copy with one pin moved by one track and on a copy with one reserved opening closed (design review DR-38). The timing views, the netlist and parasitics, the spare list, the scan chain order and the pins' antenna data differ, as the release 1.4 integration notes list.
+
+Function
+~~~~~~~~
+
+The RTL, testbench and model are those of the main line at 64 levels. The only change of function against release 1.3 is ``REVISION`` 0x0014. The traceback's bound on the level field is inactive at 64 levels, where every value of the 6-bit field is a lane. The fold proof stays a make rule that runs again whenever the main line's RTL changes. Its reference is release 1.3's patched copy with one more patch that sets ``REVISION`` to 0x14, so the proof shows that ``REVISION`` is the only change. With bit 6 of ``REVISION`` altered as well (0x54) the same proof must end not equivalent (design review DR-35). The testbench types 0x0014 and fails on 0x0013, a fault of the configuration. The final netlist of release 1.4 is proved equivalent to the main line's RTL with unknowns free.
+
+Flow and block setting
+~~~~~~~~~~~~~~~~~~~~~~
+
+The respin has a block setting of its own, ``blocks/kidwelly_sde_main.mk``, which names the top module ``kidwelly_sde`` apart from the setting's name (design review DR-34). Synthesis, the proofs, the hand-off file names and the abstract's macro read ``kidwelly_sde``, and the build folder is ``build/kidwelly_sde_main``. The fold proof runs in ``build/fold``. The release 1.1 setting, ``blocks/kidwelly_sde.mk``, is unchanged, and eco1 and eco2 follow it. Each step that the respin adds runs only under its setting, and the recorded final layouts of releases 1.1, 1.2, 1.3 and 2.0 rebuild unchanged.
+
+The setting gives the core box of release 1.1 (3,910.00 x 2,442.56 um) and its notch width (1,731.44 um), so the die box is 3,930.24 x 2,464.32 um and the notch 1,731.44 x 1,379.04 um whatever the cell count. The floorplan is that of release 1.1: turned macros at the reserved-track offset, the eight pointer macros under their lane groups and the line buffers in the top-left region next to the row's level-0 end. Starting utilization is 44.974% against the planned 45% (own check, 45.012% in the floorplan's own estimate). The derivative's steps apply: the lane and argmin regions are dropped after placement, before the spares and the clock tree, and the spare groups and revision tie cells are placed before routing.
+
+One step is new. During placement the ``traceback`` cells are held in a region in the channel between the two middle pointer pairs, from the bottom of the core to the middle of the macros (x 1,934.72 to 1,994.38 um, y 10.88 to 464.78 um), where release 1.1's placement had put them. Without it the placement put the traceback's level and pointer registers under the ACS row, about 1 mm further from the lane select of the pointer word, and the loop from ``level`` through the pointer word to ``pointer`` missed setup by 1.099 ns with ideal clocks. With the region the placement meets setup by 0.184 ns. The region is dropped with the others.
+
+Clock window
+~~~~~~~~~~~~
+
+``core_clk`` insertion must lie between 3.45 and 3.55 ns on the signed-off layout, so that half of the 0.1 ns window stays for later metal-only changes, with at most 0.6 ns of skew and the trunk above the leaf level on met3 and met4 (design review DR-36). The window is part of the block setting and is passed to the project's clock check. Releases 1.1 to 1.3 and 2.0 keep 3.5 ns within 0.1 ns. The ECO stage chooses the root delay before its own repair and routing, which move the mean arrival by up to 0.07 ns, so the respin adds a stage after it. The stage reads OpenROAD's extraction of the ECO stage's layout, chooses the root delay cell's size again (or, with none, the size of the tree's root inverter, and then tries one delay cell), and routes the clock pin's net and the changed cells' nets again. In the layout of release 1.4 the ECO stage set a ``clkbuf_2`` for 3.518 ns, its routing moved the mean arrival to 3.563 ns, and the trim stage chose a ``clkbuf_4`` (3.502 ns on the old wires, 3.515 ns on the extraction of the trimmed layout). The project's clock check on sign-off's extraction reads 3.519 ns of mean insertion (3.395 to 3.709 ns at the registers) and 0.314 ns of skew.
+
+Spare cover
+~~~~~~~~~~~
+
+Every logic cell of the final layout must have an unused spare of every kind within 150 um. The groups are those of release 1.2, placed as in the derivative (Derivative ``kidwelly_sde48``, Spare groups), with one addition. The plan also counts the row bins within 110 um of both L-shaped routes from each driver to each load farther than 110 um away, because repair after the spares are placed buffers such wires in empty rows. The first respin layout, without them, had a buffer on a wire across the empty top-left region 470 um from the nearest placed cell, 194.66 um from a clock-gate spare, and failed the spare check. With them the plan covers 118,197 row points instead of 98,647.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (eco1)
+     - ``kidwelly_sde48``, release 2.0
+     - Release 1.4
+   * - groups
+     - 133
+     - 201
+     - 243
+   * - share of the standard-cell area
+     - 5.1%
+     - 10.3%
+     - 9.44% (34,661 um2 of 366,996 um2)
+   * - farthest logic cell from a spare of its kind
+     - 149.98 um in release 1.3
+     - 144.06 um
+     - 143.57 um (``o21ai``)
+
+The farthest logic cell of each kind in release 1.4 stands at 142.94 um (``inv``), 140.46 um (``buf``), 140.81 um (``nand2``), 138.68 um (``nor2``), 140.52 um (``and2``), 141.07 um (``or2``), 142.96 um (``xor2``), 143.04 um (``mux2``), 141.51 um (``a21oi``), 143.57 um (``o21ai``), 141.73 um (``sdfxtp``), 143.17 um (``sdfrtp``), 143.41 um (``sdlclkp``) and 142.48 um (``conb``). The share is nearly twice release 1.1's, because release 1.2 placed its groups on the routed layout where every cell already stood, while the respin covers the rows around its cells and wires for the cells that later stages add.

@@ -107,7 +107,7 @@ The 64-level block ``kidwelly_sde`` and the 48-level block ``kidwelly_sde48`` ar
 * the levels swept by the ``levels`` run, its step images that must stay inside the row, and the number of disparities that it must check (every line that it sends),
 * the output latency. The bench requires the first disparity of every line to be sampled exactly ``14 + DISPARITY_LEVELS/2`` edges after the line's last pixel pair (46 at 64 levels, 38 at 48), as the specification derives in section Pipeline and latency, besides the limit of 48.
 
-The offset register keeps its range of -32 to +31 in both blocks, because it is a register field. ``REVISION`` is typed into the bench for each block, 0x0013 for the 64-level block and 0x0020 for the 48-level block, and is not taken from the package, so that a wrong constant in the RTL fails the bench. Each block runs the twelve runs of its design description, and each must pass the coverage and mutant bars alone.
+The offset register keeps its range of -32 to +31 in both blocks, because it is a register field. ``REVISION`` is typed into the bench for each block, 0x0014 for the 64-level block (0x0013 until release 1.4) and 0x0020 for the 48-level block, and is not taken from the package, so that a wrong constant in the RTL fails the bench. Each block runs the twelve runs of its design description, and each must pass the coverage and mutant bars alone.
 
 At 48 levels the ``levels`` run with the earlier images left two mutants of the sign-off draw alive in the upper lanes, each an error in the sum of a lane's side-step cost (bit 1 of the right penalty in lane 46, bit 5 of the left sum in lane 42). The lane's own choice does not use that sum, so the error only shifts the cost of the lane, and it shows at the ports only where a later choice on the traced path is close. The run therefore adds images whose disparity changes by one or two levels every 4 to 12 columns around every level, once at penalties 3 and 2 and once at 37 and 43. The first pass catches the lane 46 mutant. Whether the lane 42 mutant was caught depended on the image, and it survived the draw of the first pass (design review DR-29).
 
@@ -152,7 +152,7 @@ Four faults of the 48-level block must fail its bench. Both patch the RTL, and t
    * - Fault
      - Failing runs
      - First error
-   * - ``REVISION`` of the 48-level block left at 0x13
+   * - ``REVISION`` of the 48-level block at release 1.3's 0x13
      - ``ring``, ``resets`` and the four ``random`` runs
      - ``REVISION answered 0013, expected 0020``
    * - ``HALF_LEVELS`` of ``traceback`` left at 32
@@ -168,6 +168,21 @@ Four faults of the 48-level block must fail its bench. Both patch the RTL, and t
 ``census_align`` with the 32 pad steps of the 64-level block passed every run of the first pass at 48 levels, with the latency unchanged at 38, since the extra steps only shift stale entries. A copy of the RTL with one more register on the disparity outputs fails every run but ``ring`` on the latency (``latency 39 differs from the pipeline's 38 at 48 levels``).
 
 ``make four-state TB_DEFINES=KIDWELLY_SDE48`` runs the four-state simulation on the 48-level block. It passes on both blocks (six pointer macros are simulated at 48 levels and eight at 64), and ``make four-state-selftest`` fails the undriven copy of each.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is the main line at 64 levels, checked by the testbench of both blocks with ``REVISION`` typed as 0x0014. The fault of its configuration sets the package constant back to release 1.3's 0x13, and the bench must fail (``REVISION answered 0013, expected 0014`` in ``ring``, ``resets`` and the four ``random`` runs). The derivative's fault with 0x13 stays as it was, with its description naming release 1.3's value.
+
+The fold proof keeps the main line's function tied to release 1.3's. Its reference is the synthesis of release 1.3's patched copy with one more patch that sets ``REVISION`` to 0x14 (``eco/fold/revision_0014.patch``), and ``make fold`` proves the main line's synthesis equal to it. ``make fold-bad`` runs the same proof on a copy of the main line with bit 6 of ``REVISION`` altered as well (0x54, ``tests/cases/fold_revision_bit6.patch``) and requires the checker's report to read ``NOT-EQUIVALENT``, so an undecided proof does not count. Both run in ``make signoff``. The final netlist of the respin is proved equal to the main line's RTL with the same job, with unknowns free (``make DESIGN=kidwelly_sde_main equiv-final``).
+
+.. code-block:: text
+
+   make fold       Verdict: EQUIVALENT (exit 0)
+   make fold-bad   Verdict: NOT-EQUIVALENT (exit 1)
+                   fold proof fails the second REVISION bit: expected
+
+The hand-off of the respin compares its abstract with release 1.3's (``scripts/compare_abstract.py``) and must then fail two copies of its own abstract, each made by the same script: one with the pin ``ring_clk`` moved by one met3 track (0.68 um) along the left edge, and one with the reserved-track opening at x = 0.46 um closed by a met4 obstruction over 10 um. A copy with every antenna line removed or changed compares equal, since antenna data may differ. The clock check takes the block setting's window. Its case ``clock_tree_late``, the delayed case with 114 ps of source latency (3.580 ns), passes under the default window of 3.4 to 3.6 ns and fails under the respin's 3.45 to 3.55 ns (``clock_tree_late_window``).
 
 Own checks
 ----------
@@ -193,8 +208,8 @@ Each check prints its figures, exits non-zero when its target is missed or its i
      - no cell with six or more signal pins without a free site on each side
      - a mux4 abutting its neighbour
    * - core_clk insertion delay and skew
-     - mean 3.5 ns within 0.1 ns, skew at most 0.6 ns
-     - a clock driven by one buffer
+     - mean within 3.4 to 3.6 ns, or the block setting's window (3.45 to 3.55 ns for release 1.4), skew at most 0.6 ns
+     - a clock driven by one buffer, and a delayed clock at 3.580 ns under the window of release 1.4
    * - scan shift
      - every chain shifts a pattern through in exactly its length, and every scan flop is on a chain but spare flip-flops with a tied clock
      - a flop with its scan enable tied low, a flop on the wrong clock, a functional flop off its chain, a ``spare_`` flop with a real clock off its chain
@@ -216,6 +231,9 @@ Each check prints its figures, exits non-zero when its target is missed or its i
    * - hand-off abstract
      - no obstruction or pin in the notch, every port at the die edge on the layer and inset of the pin placement, size and outline equal to the die, supply pins on met5 and no met5 obstruction, met1 to met4 obstructed over at least 99% of the L (on met4, away from the reserved tracks)
      - an obstruction over the whole bounding box
+   * - abstract against the replaced release
+     - the macro's statements, every pin's shapes, the supply shapes and the obstructions of every layer equal as geometry, antenna lines left out
+     - the abstract with one pin moved by a track, and with one reserved opening closed over 10 um
    * - outline in the integration notes
      - every vertex within 0.01 um of the final DEF's DIEAREA, and the paragraph's bounding box, area of the L and notch equal to the DEF's
      - the upright layout's vertex table against the turned layout's DIEAREA, and the derivative's outline against the integration notes of ``kidwelly_sde``

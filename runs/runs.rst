@@ -416,3 +416,43 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 306,515
      - Release 2.0
+   * - release 1.4 respin, derivative's flow in release 1.1's outline, placed (ideal clocks)
+     - 145b378 (working tree)
+     - placement
+     - -1.099
+     - -2.161
+     - +0.289
+     - 0
+     -
+     -
+     - Release 1.4, closure of the respin
+   * - release 1.4 respin, traceback region, placed (ideal clocks)
+     - 6aa6f95
+     - placement
+     - +0.184
+     - 0
+     - +0.294
+     - 0
+     -
+     -
+     - Release 1.4, closure of the respin
+   * - release 1.4 respin, traceback region and root trim, sign-off (spare check failed)
+     - 6aa6f95
+     - GDS, sign-off
+     - +1.214
+     - 0
+     - +0.108 (ff)
+     - 0
+     - 0
+     - 395,310
+     - Release 1.4, closure of the respin
+   * - release 1.4 respin, spares along long connections, sign-off with --record
+     - c5c0270
+     - GDS, sign-off
+     - +1.310
+     - 0
+     - +0.108 (ff)
+     - 0
+     - 0
+     - 401,702
+     - Release 1.4, closure of the respin

@@ -59,3 +59,18 @@ kidwelly_sde_eco2,setup_slack_ns,1.05261
 kidwelly_sde_eco2,synth_cells,27398
 kidwelly_sde_eco2,timed_endpoints,22138
 kidwelly_sde_eco2,wire_length_um,2.83533e+06
+kidwelly_sde_main,bench_cycles_per_column,1
+kidwelly_sde_main,bench_output_latency,46
+kidwelly_sde_main,cell_area_um2,401702
+kidwelly_sde_main,core_area_um2,9.55041e+06
+kidwelly_sde_main,die_area_um2,9.68537e+06
+kidwelly_sde_main,excepted_endpoints,790
+kidwelly_sde_main,exceptions,14
+kidwelly_sde_main,hold_slack_ns,0.107789
+kidwelly_sde_main,max_delays_ns,12
+kidwelly_sde_main,period_ns,12.345
+kidwelly_sde_main,power_mw,166.601
+kidwelly_sde_main,setup_slack_ns,1.31007
+kidwelly_sde_main,synth_cells,27813
+kidwelly_sde_main,timed_endpoints,22138
+kidwelly_sde_main,wire_length_um,2.65471e+06

@@ -2,14 +2,46 @@
 
 Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adjust chip. It takes the left and right luma of a 960-column image, one pixel pair per cycle, computes a 3x3 census of each view, matches the views along each scanline by dynamic programming over 64 disparity levels, and traces the best path back to emit a signed disparity and an occlusion flag per column. It is one flat block, `kidwelly_sde`, on sky130hd at 81 MHz, with ten 512x32 SRAM macros in an L-shaped outline under extra manufacturability rules. Its derivative `kidwelly_sde48` is the same function at 48 levels with eight SRAMs and a smaller L, built from the same sources with the define `KIDWELLY_SDE48`.
 
-Two hard blocks are released:
+Two hard blocks are released. Release 1.4 of `kidwelly_sde` is a new layout of the main line that replaces release 1.3 at the chip top with no change there:
 
 | Block | Release | Commit, tag | Status |
 |---|---|---|---|
-| `kidwelly_sde48` (48 levels, 8 SRAMs) | 2.0 | a9cc52a, `release-2.0` | signed off |
-| `kidwelly_sde` (64 levels, 10 SRAMs) | 1.3 | d3cd9ad, `release-1.3` | signed off |
+| `kidwelly_sde` (64 levels, 10 SRAMs) | 1.4 | `release-1.4` | signed off, current |
+| `kidwelly_sde48` (48 levels, 8 SRAMs) | 2.0 | a9cc52a, `release-2.0` | signed off, current |
+| `kidwelly_sde` (64 levels, 10 SRAMs) | 1.3 | d3cd9ad, `release-1.3` | signed off, replaced by 1.4, still rebuilt and signed off |
 
 The release notes (doc/release_notes.rst) list what each release contains and what stays open.
+
+## kidwelly_sde, release 1.4
+
+![release 1.4 layout](doc/layout_1_4.png)
+
+**Status: signed off, release 1.4.** Release 1.4 lays out the main line at 64 levels afresh in release 1.1's outline, with release 1.3's pins, met5 straps and reserved tracks, renewed spares and a `core_clk` insertion inside a window of 3.45 to 3.55 ns (specification, Release 1.4). Its only change of function against release 1.3 is `REVISION` 0x0014. The layout of commit c5c0270 (final DEF SHA-256 `eddd47d2...`) gave `SIGNOFF PASS` in `signoff run signoff/kidwelly_sde_main.toml --record`, and all 13 own checks of release 1.3 passed on it (run record "Release 1.4, closure of the respin"). The figures below are those of the `--record` run of commit c5c0270, the own checks on its layout and the proofs.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Throughput, output latency | 1 cycle per column, at most 48 cycles | 1.000, 46 | testbench workload |
+| Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty, `func` and `shift` | no negative slack | +1.310 ns | sign-off slack |
+| Hold, ff_n40C_1v95, 50 ps uncertainty | no negative slack | +0.108 ns | sign-off slack |
+| Die area | 9,640,000 to 9,730,000 um2 | 9,685,369 um2 (box 3,930.24 x 2,464.32 um, notch 1,731.44 x 1,379.04 um, as release 1.1) | sign-off goals |
+| Starting utilization | 45% | 44.974% (final 46.286%) | own check |
+| Cells after synthesis | about 35,000 (64 levels) | 27,813 | sign-off size |
+| core_clk insertion, skew, ss | 3.45 to 3.55 ns, at most 0.6 ns | 3.519 ns, 0.314 ns | own check on sign-off's SPEF |
+| Clock trunk on met3 and met4 | at least 95%, no met1/met2 piece over 10 um | 99.55%, longest piece 2.3 um | own check |
+| SRAM input slew, ss | at most 0.3 ns | 0.132 ns | own check |
+| Block wires on reserved met4 tracks, cells missing padding | none | 0, 0 | own checks |
+| Router violations, DRC, LVS | none | 0, clean, clean | sign-off |
+| Static IR drop per rail, SRAMs at 8 mW | at most 2.5% | VDD 0.025%, VSS 0.322% of 1.80 V (0.028%, 0.362% of 1.60 V) | sign-off ir |
+| Power, typical corner | | 166.6 mW | sign-off power |
+| Unused spare of every kind within 150 um of every logic cell | at most 150 um | 143.57 um, 243 groups, 9.4% of the cell area (release 1.1: 5.1%, release 2.0: 10.3%) | own check |
+| Abstract against release 1.3 | equal | equal; the comparison fails a pin moved by one track and a reserved opening closed | hand-off comparison |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (coverage 100% of lines, 99.07% of branches) | sign-off mutants |
+| `REVISION` | 0x0014 | 0x0014, and the bench fails with 0x0013 | testbench, sign-off faults |
+| Function against release 1.3 | `REVISION` the only change | fold proof EQUIVALENT; NOT-EQUIVALENT with a second `REVISION` bit altered | equivalence check |
+| Final netlist against the main line's RTL | proved, unknowns free | EQUIVALENT | equivalence check |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/kidwelly_sde_main.toml` |
+
+Open on release 1.4: the insertion of 3.519 ns leaves 0.031 ns below the window's upper edge, the side that later metal-only changes move it towards. The traceback is held in the middle channel by a placement region that rests on this netlist's placement. The spares take 9.4% of the standard-cell area, nearly twice release 1.1's share, because they cover the rows around the placed cells and along long wires for the cells that later stages add. `pointer_valid` without its reset survives as a mutant and is shown unobservable at the ports. Every SRAM path is timed with the typical-only view plus a 10% derate.
 
 ## kidwelly_sde48, release 2.0
 
@@ -42,9 +74,7 @@ Open on release 2.0: the spares still take 10.3% of the standard-cell area, twic
 
 The RTL of release 2.0 is frozen at commit 4ae019a (specification, Derivative `kidwelly_sde48`, RTL freeze); the outline is that of the first freeze at commit 7bb7ef2.
 
-## kidwelly_sde, release 1.3
-
-![layout](doc/layout.png)
+## kidwelly_sde, release 1.3 (replaced by release 1.4)
 
 ![layout](doc/layout.png)
 
@@ -84,7 +114,7 @@ The RTL of release 1.1 is frozen at commit a419a25 with 64 disparity levels; the
 
 Every macro path is timed with the SRAM's typical-only view plus a 10% derate, so macro timing at the slow corner is an estimate.
 
-The main line (`rtl/`, `tb/`, `model/`) carries the function of release 1.3 for both blocks, and its synthesis at 64 levels is proved equivalent to that of release 1.3's patched copy (the two netlists are equal). The RTL, testbench, model and description of release 1.1 stay as a frozen tree in `release_1_1/`, which the release 1.1 configuration and both ECOs' patched copies start from, so that releases 1.1 to 1.3 keep rebuilding to their recorded checksums.
+The main line (`rtl/`, `tb/`, `model/`) carries the function of release 1.3 for both blocks and, at 64 levels, `REVISION` 0x0014 of release 1.4. Its synthesis at 64 levels is proved equivalent to that of release 1.3's patched copy with `REVISION` set to 0x14. The RTL, testbench, model and description of release 1.1 stay as a frozen tree in `release_1_1/`, which the release 1.1 configuration and both ECOs' patched copies start from, so that releases 1.1 to 1.3 keep rebuilding to their recorded checksums.
 
 ## Layout
 
@@ -93,14 +123,15 @@ The main line (`rtl/`, `tb/`, `model/`) carries the function of release 1.3 for 
 | `doc/` | specification, interface, design review, verification, integration notes, manufacturability report, release notes |
 | `rtl/` | SystemVerilog, one module per file, both blocks |
 | `release_1_1/` | the frozen RTL, testbench, model and description of release 1.1, which its layout and the ECOs start from |
-| `blocks/` | the settings that differ by block |
+| `blocks/` | the settings that differ by block and release: release 1.1 (`kidwelly_sde`), the derivative and the release 1.4 respin (`kidwelly_sde_main`) |
 | `tb/`, `model/` | self-checking testbench and reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts |
 | `eco/eco1/` | the ECO of release 1.2: RTL and bench patches, spare plan, edit and repair scripts |
 | `eco/eco2/` | the metal-only ECO of release 1.3: RTL and bench patches, plan, edit, routing, splice and timing scripts |
+| `eco/fold/` | the `REVISION` 0x14 patch of the fold proof's reference |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configurations of releases 1.1 to 1.3, of the derivative and of the main line at 64 levels, and the locked limits |
+| `signoff/` | sign-off configurations of releases 1.1 to 1.3, of release 1.4 (`kidwelly_sde_main.toml`) and of the derivative, and the locked limits |
 | `runs/` | table of runs and their records |
 | `tools/` | tool-specific make include, synthesis script, versions |
 | `tests/cases/` | inputs that the project's own checks must fail or pass |
@@ -113,13 +144,15 @@ The flow needs the installed synthesis, place-and-route, simulation and equivale
 
 | Command | Result |
 |---|---|
-| `make ci` | the landing test: function sign-off checks (lock, design, bench, coverage, mutants) of release 1.1, of each ECO's patched copy and of both blocks of the main line, four-state simulation of both blocks, the own checks on their test inputs, synthesis through placement of release 1.1 and of the derivative with the equivalence proofs, the early sign-off and the placed-design checks |
+| `make ci` | the landing test: function sign-off checks (lock, design, bench, coverage, mutants) of release 1.1, of each ECO's patched copy and of both blocks of the main line, four-state simulation of both blocks, the own checks on their test inputs, synthesis through placement of the release 1.4 respin and of the derivative with the equivalence proofs, the early sign-off and the placed-design checks |
+| `make DESIGN=kidwelly_sde_main <target>` | any flow target for release 1.4 of `kidwelly_sde`, in `build/kidwelly_sde_main` (`handoff` also compares the abstract with release 1.3's, `equiv-final` proves the final netlist) |
 | `make DESIGN=kidwelly_sde48 <target>` | any flow target for the derivative, in `build/kidwelly_sde48` |
 | `make timing` | synthesis through detailed placement and the placed timing report |
 | `make handoff` | the hand-off folders of releases 1.1, 1.2 and 1.3 (with the list of spares, and for 1.3 the mask list), with the abstract and the integration notes' outline checked (integration notes, Hand-off files) |
 | `make eco1` | the ECO eco1 on the rebuilt release 1.1 layout, after the check of its recorded checksum |
 | `make eco2` | the ECO eco2 on the rebuilt release 1.2 layout, after the check of its recorded checksum |
-| `make signoff` | every stage from a clean checkout to GDS for both blocks, both ECOs included, sign-off of the four configurations two at a time and the own checks of the four layouts |
+| `make signoff` | every stage from a clean checkout to GDS for releases 1.1 to 1.4 and 2.0, the fold proof and its bad case, the proof of release 1.4's final netlist, sign-off of the five configurations two at a time and the own checks of the five layouts |
+| `make fold`, `make fold-bad` | the main line's synthesis proved against release 1.3's patched copy with `REVISION` 0x14, and the same proof required to fail with a second `REVISION` bit altered |
 | `make spare-map` | the picture of the ECO's layout with its spares marked |
 | `make model-check` | the timing views of each corner compared with the block's own timing, port by port |
 | `make outline OUTLINE_RUN=<commit>` | the outline's paragraph and vertices written into the integration notes from the final DEF of the sign-off run of that commit |
