@@ -4,7 +4,7 @@ Release notes
 Release 1.4
 -----------
 
-Release 1.4 is a new layout of ``kidwelly_sde`` from the main line at 64 levels, a drop-in replacement for release 1.3 at the chip top. Release 1.3 stays buildable and signed off, and release 2.0 stays the release of ``kidwelly_sde48``. Release 1.4 is tagged ``release-1.4``, and its layout is that of commit c5c0270 (run records "Release 1.4, closure of the respin" and "Release 1.4").
+Release 1.4 is a new layout of ``kidwelly_sde`` from the main line at 64 levels, a drop-in replacement for release 1.3 at the chip top. Release 1.3 stays buildable and signed off, and release 2.0 stays the release of ``kidwelly_sde48``. Release 1.4 is commit 2635673 (tag ``release-1.4``), whose layout is that of commit c5c0270 (run records "Release 1.4, closure of the respin" and "Release 1.4").
 
 * Function. ``REVISION`` reads 0x0014, the only change against release 1.3. The fold proof's reference is release 1.3's patched copy with ``REVISION`` set to 0x14, and the proof must fail with a second bit altered (design review DR-35).
 * Build identity. The respin's block setting ``kidwelly_sde_main`` names the top ``kidwelly_sde``, and the fold proof moved to ``build/fold``; the release 1.1 setting is unchanged (DR-34).

@@ -456,3 +456,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 401,702
      - Release 1.4, closure of the respin
+   * - clean clone of 2635673, make signoff of the five configurations and --release of release 1.4
+     - 2635673
+     - GDS, sign-off
+     - +1.310
+     - 0
+     - +0.108 (ff)
+     - 0
+     - 0
+     - 401,702
+     - Release 1.4

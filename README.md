@@ -6,7 +6,7 @@ Two hard blocks are released. Release 1.4 of `kidwelly_sde` is a new layout of t
 
 | Block | Release | Commit, tag | Status |
 |---|---|---|---|
-| `kidwelly_sde` (64 levels, 10 SRAMs) | 1.4 | `release-1.4` | signed off, current |
+| `kidwelly_sde` (64 levels, 10 SRAMs) | 1.4 | 2635673, `release-1.4` | signed off, current |
 | `kidwelly_sde48` (48 levels, 8 SRAMs) | 2.0 | a9cc52a, `release-2.0` | signed off, current |
 | `kidwelly_sde` (64 levels, 10 SRAMs) | 1.3 | d3cd9ad, `release-1.3` | signed off, replaced by 1.4, still rebuilt and signed off |
 
@@ -16,7 +16,7 @@ The release notes (doc/release_notes.rst) list what each release contains and wh
 
 ![release 1.4 layout](doc/layout_1_4.png)
 
-**Status: signed off, release 1.4.** Release 1.4 lays out the main line at 64 levels afresh in release 1.1's outline, with release 1.3's pins, met5 straps and reserved tracks, renewed spares and a `core_clk` insertion inside a window of 3.45 to 3.55 ns (specification, Release 1.4). Its only change of function against release 1.3 is `REVISION` 0x0014. The layout of commit c5c0270 (final DEF SHA-256 `eddd47d2...`) gave `SIGNOFF PASS` in `signoff run signoff/kidwelly_sde_main.toml --record`, and all 13 own checks of release 1.3 passed on it (run record "Release 1.4, closure of the respin"). The figures below are those of the `--record` run of commit c5c0270, the own checks on its layout and the proofs.
+**Status: signed off, release 1.4.** Release 1.4 lays out the main line at 64 levels afresh in release 1.1's outline, with release 1.3's pins, met5 straps and reserved tracks, renewed spares and a `core_clk` insertion inside a window of 3.45 to 3.55 ns (specification, Release 1.4). Its only change of function against release 1.3 is `REVISION` 0x0014. The layout of commit c5c0270 (final DEF SHA-256 `eddd47d2...`) gave `SIGNOFF PASS` in `signoff run signoff/kidwelly_sde_main.toml --record`, and all 13 own checks of release 1.3 passed on it (run record "Release 1.4, closure of the respin"). A clean clone of the release commit 2635673 rebuilt all five layouts with `make signoff`, releases 1.1, 1.2, 1.3 and 2.0 to the checksums of their run records and release 1.4 to the DEF above, each of the five configurations gave `SIGNOFF PASS`, every own check of the five layouts passed, and `signoff run signoff/kidwelly_sde_main.toml --release` gave `SIGNOFF PASS` (run record "Release 1.4"). The layout of commit c5c0270 is that of 2635673, since nothing that the flow reads changed between them. The figures below are those of the `--record` run of commit c5c0270, the own checks on its layout and the proofs.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
