@@ -9,7 +9,6 @@ package kidwelly_sde_model;
   localparam bit [5:0] NODE = 6'h15;
   localparam int COST_MASK = (1 << COST_BITS) - 1;
 
-  localparam real RING_PERIOD_NS = 40.0;
   localparam real FAR_FUTURE_NS = 1.0e15;
 
   // the core must see the request low for 12 cycles before it is ready
@@ -266,8 +265,10 @@ package kidwelly_sde_model;
   class status_model;
     status_record history[$];
     real clear_until[6];
+    real ring_period_ns = 0.0;
 
-    function new();
+    function new(real ring_period_ns);
+      this.ring_period_ns = ring_period_ns;
       foreach (clear_until[b])
         clear_until[b] = -1.0;
     endfunction
@@ -290,12 +291,12 @@ package kidwelly_sde_model;
 
     function void set(int b, real time_ns);
       if (time_ns < clear_until[b]) begin
-        add(b, time_ns, time_ns + 3 * RING_PERIOD_NS, UNKNOWN);
+        add(b, time_ns, time_ns + 3 * ring_period_ns, UNKNOWN);
         return;
       end
       if (current(b) == 1)
         return;
-      add(b, time_ns, time_ns + 3 * RING_PERIOD_NS, 1);
+      add(b, time_ns, time_ns + 3 * ring_period_ns, 1);
     endfunction
 
     // an outcome that the specification leaves open
@@ -308,14 +309,14 @@ package kidwelly_sde_model;
     function void clear(int mask, real time_ns);
       for (int b = 0; b < 6; b++)
         if ((mask >> b) & 1) begin
-          add(b, time_ns, time_ns + 20 * RING_PERIOD_NS, 0);
-          clear_until[b] = time_ns + 20 * RING_PERIOD_NS;
+          add(b, time_ns, time_ns + 20 * ring_period_ns, 0);
+          clear_until[b] = time_ns + 20 * ring_period_ns;
         end
     endfunction
 
     function void core_reset(real time_ns);
       for (int b = 0; b < 6; b++) begin
-        add(b, time_ns, time_ns + 3 * RING_PERIOD_NS, 0);
+        add(b, time_ns, time_ns + 3 * ring_period_ns, 0);
         clear_until[b] = -1.0;
       end
     endfunction
@@ -346,13 +347,15 @@ package kidwelly_sde_model;
 
   class settings_link;
     real core_period_ns = 0.0;
+    real ring_period_ns = 0.0;
     settings_t ring_registers;
     settings_window windows[$];
     bit core_in_reset = 1;
     bit ring_in_reset = 1;
 
-    function new(real core_period_ns);
+    function new(real core_period_ns, real ring_period_ns);
       this.core_period_ns = core_period_ns;
+      this.ring_period_ns = ring_period_ns;
       ring_registers = default_settings();
       core_in_reset = 1;
       ring_in_reset = 1;
@@ -370,7 +373,7 @@ package kidwelly_sde_model;
       bit changed = !same_settings(registers, ring_registers);
       ring_registers = registers;
       if (changed && !core_in_reset)
-        add(time_ns, time_ns + 20 * RING_PERIOD_NS, registers);
+        add(time_ns, time_ns + 20 * ring_period_ns, registers);
     endfunction
 
     function void ring_reset_assert(real time_ns);
@@ -385,9 +388,9 @@ package kidwelly_sde_model;
       ring_in_reset = 0;
       foreach (windows[i])
         if (windows[i].end_ns == FAR_FUTURE_NS)
-          windows[i].end_ns = time_ns + 40 * RING_PERIOD_NS;
+          windows[i].end_ns = time_ns + 40 * ring_period_ns;
       if (!core_in_reset)
-        add(time_ns, time_ns + 40 * RING_PERIOD_NS, ring_registers);
+        add(time_ns, time_ns + 40 * ring_period_ns, ring_registers);
     endfunction
 
     function void core_reset_assert(real time_ns);
@@ -398,12 +401,22 @@ package kidwelly_sde_model;
       add(time_ns, time_ns, default_settings());
     endfunction
 
-    // the earliest capture after a core reset: ready after the 14th edge from the release (two in reset,
-    // 12 with the request low), then three ring edges to a request and two core edges to see it, with
-    // every handshake synchronizer taken as two flops
+    // the earliest capture after a core reset, counted in core edges from the first edge after the release (edge 1):
+    // ready rises at edge READY_CYCLES + 2 (two in the reset synchronizer, then the quiet cycles), the ring's
+    // synchronizer, its load of the transfer register and its request take four ring edges after that, and the
+    // core's synchronizer and capture three core edges after the request. Times are counted in picoseconds so
+    // that a whole number of core periods in the ring's part is not lost to rounding
+    function int first_capture_edge();
+      longint core_ps = longint'(core_period_ns * 1000.0);
+      longint ring_ps = longint'(ring_period_ns * 1000.0);
+      longint request_ps = (READY_CYCLES + 1) * core_ps + 3 * ring_ps;
+      return int'(request_ps / core_ps) + 4;
+    endfunction
+
+    // the window opens half a core period before that edge, so that rounding of the edge times cannot move it
     function void core_reset_release(real time_ns, real first_edge_ns);
-      real start_ns = first_edge_ns + (READY_CYCLES + 2) * core_period_ns + 2 * RING_PERIOD_NS;
-      real end_ns = time_ns + 40 * RING_PERIOD_NS;
+      real start_ns = first_edge_ns + (first_capture_edge() - 1.5) * core_period_ns;
+      real end_ns = time_ns + 40 * ring_period_ns;
       core_in_reset = 0;
       foreach (windows[i])
         if (windows[i].end_ns == FAR_FUTURE_NS)

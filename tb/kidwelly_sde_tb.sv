@@ -191,6 +191,7 @@ package kidwelly_sde_tb_support;
   localparam int KEEP = 0;
   localparam int ASSERT = 1;
   localparam int RELEASE = 2;
+  localparam int PULSE = 3;
 
 endpackage
 
@@ -200,7 +201,8 @@ module kidwelly_sde_tb;
   import kidwelly_sde_model::*;
   import kidwelly_sde_tb_support::*;
 
-  localparam real RING_HALF_NS = 20.0;
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real RING_DRIFT_NS = 0.037;
   localparam int MAX_LATENCY = 48;
 
   // census to row, the pad steps, and the argmin and traceback behind them (edge 46 at 64 levels)
@@ -360,6 +362,8 @@ module kidwelly_sde_tb;
 
   // run settings
   real core_period_ns = 12.345;
+  real ring_period_ns = RING_PERIOD_NS;
+  bit phase_sweep = 0;
   string test_name = "workload";
   int unsigned seed = 1;
   real watchdog_ns = 3.0e6;
@@ -420,6 +424,10 @@ module kidwelly_sde_tb;
   int lowest_level = LEVELS;
   int highest_level = -1;
   int level_errors = 0;
+  real core_rise_ns = 0.0;
+  real last_ring_rise_ns = 0.0;
+  int ring_phase_quarters[4] = '{default: 0};
+  int pulse_quarters[4] = '{default: 0};
 
   // shown errors print past the limit, so that a check's own message is not hidden behind the model's
   function automatic void error(string text, bit shown = 0);
@@ -441,12 +449,30 @@ module kidwelly_sde_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+
+    // the ring period is stretched slightly in these runs, so that its edges drift across the core period and the
+    // synchronizers meet every phase, also where 40 ns is a whole number of core periods
+    phase_sweep = test_name inside {"resets", "handshake", "random"};
+    if (phase_sweep)
+      ring_period_ns = RING_PERIOD_NS + RING_DRIFT_NS;
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
   initial begin
     #3.7;
-    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ring edges by quarter of the core period after the last core edge
+  always @(posedge core_clk)
+    core_rise_ns = $realtime;
+
+  always @(posedge ring_clk) begin
+    int quarter;
+    last_ring_rise_ns = $realtime;
+    quarter = int'($floor(($realtime - core_rise_ns) / (core_period_ns / 4.0)));
+    ring_phase_quarters[(quarter >= 0 && quarter < 4) ? quarter : 0]++;
   end
 
   // video driver, one queue item per core cycle
@@ -475,6 +501,20 @@ module kidwelly_sde_tb;
         core_rst_n = 1;
         core_release_ring_edge = ring_edge;
         link.core_reset_release($realtime, $realtime + 0.75 * core_period_ns);
+      end else if (item.reset == PULSE) begin
+        // a reset shorter than a core cycle: asserted a quarter period after this edge, released before the next
+        core_rst_n = 0;
+        core_reset_time_ns = $realtime;
+        core_reset_ring_edge = ring_edge;
+        link.core_reset_assert($realtime);
+        fork
+          begin
+            #(core_period_ns / 2.0);
+            core_rst_n = 1;
+            core_release_ring_edge = ring_edge;
+            link.core_reset_release($realtime, $realtime + 0.25 * core_period_ns);
+          end
+        join_none
       end
       vid_valid = item.valid;
       vid_frame_start = item.frame_start;
@@ -670,7 +710,7 @@ module kidwelly_sde_tb;
         check_answer(answer, {previous_ring_data, ring_out_data});
       previous_ring_data = ring_out_data;
     end
-    ring.step(ring_edge, $realtime + RING_HALF_NS, ring_rst_n && ring_since_release >= 3,
+    ring.step(ring_edge, $realtime + ring_period_ns / 2.0, ring_rst_n && ring_since_release >= 3,
               ring_in_valid, ring_in_start, int'(ring_in_data));
   end
 
@@ -1130,6 +1170,35 @@ module kidwelly_sde_tb;
       video_line(length, i == 0, gap);
   endtask
 
+  // waits for a core edge whose reset assertion, a quarter period after it, falls in the given quarter of the core
+  // period after a ring edge, then pulses the reset
+  task automatic video_core_reset_pulse(int quarter);
+    int waited = 0;
+    forever begin
+      real assertion_ns;
+      real ring_rise_ns;
+      @(posedge core_clk);
+      #(core_period_ns / 8.0);
+      assertion_ns = core_rise_ns + core_period_ns / 4.0;
+      ring_rise_ns = last_ring_rise_ns;
+      while (ring_rise_ns + ring_period_ns <= assertion_ns)
+        ring_rise_ns += ring_period_ns;
+      if (int'($floor((assertion_ns - ring_rise_ns) / (core_period_ns / 4.0))) == quarter && video_queue.size() == 0)
+        break;
+      waited++;
+      if (waited > 100000) begin
+        error($sformatf("no core edge within 100000 cycles puts a reset in quarter %0d after a ring edge", quarter), 1);
+        return;
+      end
+    end
+    begin
+      video_item_t item = video_idle_item();
+      item.reset = PULSE;
+      video_queue.push_back(item);
+    end
+    pulse_quarters[quarter]++;
+  endtask
+
   task automatic video_core_reset(int cycles);
     video_item_t item = video_idle_item();
     item.reset = ASSERT;
@@ -1275,6 +1344,12 @@ module kidwelly_sde_tb;
       error($sformatf("only %0d ring bytes seen, expected at least %0d", ring_responses, minimum_ring_bytes));
     if (unchecked_lines != 0)
       error($sformatf("%0d output lines with unknown line-buffer contents were not checked", unchecked_lines));
+    if (phase_sweep)
+      intent(ring_phase_quarters[0] > 0 && ring_phase_quarters[1] > 0 && ring_phase_quarters[2] > 0
+             && ring_phase_quarters[3] > 0, "ring edges in every quarter of the core period");
+    $display("ring period %0.3f ns, ring edges by quarter of the core period after a core edge: %0d %0d %0d %0d",
+             ring_period_ns, ring_phase_quarters[0], ring_phase_quarters[1], ring_phase_quarters[2],
+             ring_phase_quarters[3]);
     $display("test %s seed %0d: %0d lines, %0d disparities, %0d ring bytes checked, %0d core cycles, %0d errors",
              test_name, seed, checked_lines, checked_values, checked_ring_bytes, core_edge, errors);
     $display("ties on traced paths: %0d match, %0d lower and upper, %0d lines with tied end levels",
@@ -2275,9 +2350,9 @@ module kidwelly_sde_tb;
       intent(video.active.offset == delay - 6, "write survives a core reset during its transfer");
     end
 
-    // a frame start on the last edge after a core reset that the ready rule keeps on the defaults,
-    // the 21st at the functional period
-    last_default_edge = READY_CYCLES + 3 + int'($floor(2 * RING_PERIOD_NS / core_period_ns));
+    // a frame start on the last edge after a core reset that the ready rule keeps on the defaults, the one before the
+    // earliest capture of the push that follows the reset (the 25th at 12.345 ns, the 28th at 10.0 ns)
+    last_default_edge = link.first_capture_edge() - 1;
     drain();
     ring_settings(3, 50, 13, 960);
     wait_settled();
@@ -2291,6 +2366,24 @@ module kidwelly_sde_tb;
       drain();
       wait_settled();
     end
+    // core resets shorter than a core cycle, asserted at each quarter of the core period after a ring edge; ready
+    // must stay low long enough for the ring to see it in every phase and push its settings again
+    ring_settings(3, 50, 13, SHORT_LENGTH);
+    wait_settled();
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      video_wait();
+      video_core_reset_pulse(pulse % 4);
+      video_wait();
+      wait_settled();
+      video_frame(1, SHORT_LENGTH);
+      video_wait();
+      intent(video.active.penalty_left == 3 && video.active.offset == 13 && video.active.length == SHORT_LENGTH,
+             "settings pushed again after a short core reset");
+      drain();
+    end
+    intent(pulse_quarters[0] == 2 && pulse_quarters[1] == 2 && pulse_quarters[2] == 2 && pulse_quarters[3] == 2,
+           $sformatf("short core resets by quarter of the core period after a ring edge: %0d %0d %0d %0d",
+                     pulse_quarters[0], pulse_quarters[1], pulse_quarters[2], pulse_quarters[3]));
     ring_settings(10, 10, 0, SHORT_LENGTH);
     wait_settled();
 
@@ -2421,8 +2514,8 @@ module kidwelly_sde_tb;
 
   initial begin
     #0.5;
-    link = new(core_period_ns);
-    status = new();
+    link = new(core_period_ns, ring_period_ns);
+    status = new(ring_period_ns);
     video = new(link, status);
     ring = new(link, status);
     stimulus_random = new(seed);
