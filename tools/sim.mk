@@ -17,7 +17,9 @@ KIT_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CEL
 
 TB_BINARY := $(TB_BUILD)/verilator/kidwelly_sde_tb
 
-.PHONY: tb-build tb-run tb-poppy four-state four-state-selftest four-state-netlist four-state-netlist-cut
+FORCE:
+
+.PHONY: tb-build tb-run tb-poppy bench-cases four-state four-state-selftest four-state-netlist four-state-netlist-cut
 
 # a change of TB_DEFINES alone rebuilds
 $(TB_BUILD)/defines: FORCE
@@ -49,6 +51,29 @@ tb-run: $(TB_BINARY)
 	done; \
 	printf "all runs %6.2f s\n" $$(awk "BEGIN { print $$(date +%s.%N) - $$total_start }"); \
 	exit $$status
+
+# failing cases of the bench at 10.0 ns, where 40 ns is four core periods: the model's window of the push after a core
+# reset as release 1.4 opened it, and a frame start on the earliest capture of that push instead of the edge before,
+# each in a patched copy of the sources; then a ring clock of exactly 40 ns, which meets the core in one phase. Each
+# run must end BENCH FAIL with the error that names its cause
+BENCH_CASES_DIR ?= build/bench_cases
+BENCH_CASES := window_release_1_4 bound_late
+bench-cases: $(TB_BINARY)
+	@rm -rf $(BENCH_CASES_DIR) && mkdir -p $(BENCH_CASES_DIR)
+	@for case in $(BENCH_CASES); do \
+	  dir=$(BENCH_CASES_DIR)/$$case; mkdir -p $$dir; cp -r rtl model tb $$dir/ && \
+	  patch -s -d $$dir -p1 < tests/cases/bench_$$case.patch && \
+	  $(MAKE) --no-print-directory -C $$dir -f $(CURDIR)/tools/sim.mk tb-build TB_BUILD=build TB_THREADS=$(TB_THREADS) || exit 1; \
+	  $$dir/build/verilator/kidwelly_sde_tb +test=handshake +period_ns=10.0 > $$dir/handshake.log 2>&1; \
+	  grep -a -m1 "^ERROR" $$dir/handshake.log; \
+	  if [ "$$(grep -a "^BENCH " $$dir/handshake.log | tail -1)" = "BENCH FAIL" ] && grep -aq "^ERROR handshake.*expected 30" $$dir/handshake.log; \
+	  then echo "bench case $$case: fails, expected"; else echo "bench case $$case: did not fail"; exit 1; fi; \
+	done
+	@$(TB_BINARY) +test=resets +period_ns=10.0 +ring_period_ns=40.0 > $(BENCH_CASES_DIR)/one_phase.log 2>&1; \
+	  grep -a "^ERROR\|^ring period" $(BENCH_CASES_DIR)/one_phase.log | head -2; \
+	  if [ "$$(grep -a "^BENCH " $(BENCH_CASES_DIR)/one_phase.log | tail -1)" = "BENCH FAIL" ] && \
+	    grep -aq "test intent not met: ring edges in every quarter" $(BENCH_CASES_DIR)/one_phase.log; \
+	  then echo "bench case one_phase: fails, expected"; else echo "bench case one_phase: did not fail"; exit 1; fi
 
 $(TB_BUILD)/poppy/rtl.f: rtl/files.f
 	mkdir -p $(TB_BUILD)/poppy
