@@ -1,9 +1,12 @@
-# clocks
+# clocks, with a functional core period that a block's mode file can set
+if {![info exists functional_core_period]} {
+    set functional_core_period 12.345
+}
 if {$constraint_mode eq "shift"} {
     set core_period 50.0
     set ring_period 50.0
 } else {
-    set core_period 12.345
+    set core_period $functional_core_period
     set ring_period 40.0
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]

@@ -68,7 +68,7 @@ if {$::env(CHECK_SIDE) eq "block"} {
     read_db $::env(STAGE_INPUT)
     read_spef $::env(SPEF)
     set clock_tree_built 1
-    read_sdc constraints/kidwelly_sde_model.sdc
+    read_sdc $::env(MODEL_SDC)
 
     # wrapper netlist around the view, with the block's own ports
     set block [ord::get_db_block]
@@ -110,7 +110,7 @@ if {$::env(CHECK_SIDE) eq "block"} {
     read_verilog $wrapper
     link_design kidwelly_sde_wrapper
     set clock_tree_built 1
-    read_sdc constraints/kidwelly_sde_model.sdc
+    read_sdc $::env(MODEL_SDC)
     set arcs [port_arcs $compared]
 
     set file [open $block_figures]

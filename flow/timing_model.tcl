@@ -10,5 +10,5 @@ read_spef $::env(SPEF)
 
 # the chip top times the drivers of the inputs itself, so the model's constraints set none
 set clock_tree_built 1
-read_sdc constraints/kidwelly_sde_model.sdc
+read_sdc $::env(MODEL_SDC)
 write_timing_model -library_name kidwelly_sde_$::env(CORNER) -cell_name kidwelly_sde $::env(MODEL)

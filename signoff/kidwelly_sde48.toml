@@ -1,4 +1,4 @@
-include = ["signoff/kidwelly_sde48.limits.toml", "signoff/kidwelly_sde_common.toml"]
+include = ["signoff/kidwelly_sde48.limits.toml", "signoff/kidwelly_sde_common.toml", "signoff/kidwelly_sde_modes.toml"]
 design = "design48.json"
 
 [files]

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/kidwelly_sde_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kidwelly_sde_shift.sdc"]
-
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"

@@ -1,4 +1,4 @@
-include = ["signoff/kidwelly_sde.limits.toml", "signoff/kidwelly_sde_common.toml"]
+include = ["signoff/kidwelly_sde.limits.toml", "signoff/kidwelly_sde_common.toml", "signoff/kidwelly_sde_modes.toml"]
 design = "build/kidwelly_sde_eco2/design.json"
 
 [files]

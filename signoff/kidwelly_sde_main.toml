@@ -1,6 +1,6 @@
 # release 1.4 of kidwelly_sde: the main line at 64 levels, which carries the function of release 1.3 and REVISION
 # 0x14, laid out afresh in release 1.1's outline
-include = ["signoff/kidwelly_sde.limits.toml", "signoff/kidwelly_sde_common.toml"]
+include = ["signoff/kidwelly_sde.limits.toml", "signoff/kidwelly_sde_common.toml", "signoff/kidwelly_sde_modes.toml"]
 design = "design.json"
 
 [files]
