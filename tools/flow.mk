@@ -8,9 +8,11 @@ KIT_LEF := $(FLOW_BUILD)/kit/$(SRAM).lef
 KIT_LIB := $(FLOW_BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
 SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-SDC_STEM := constraints/kidwelly_sde
+# a block's own mode files and the shared files that they source; a block with its own constraints sets SDC_STEM
+SDC_STEM ?= constraints/kidwelly_sde
 FLOW_SDC := $(SDC_STEM)_flow.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+SDC_FILES := $(sort $(foreach mode,flow func shift model,$(SDC_STEM)_$(mode).sdc) \
+    constraints/kidwelly_sde_timing.sdc constraints/kidwelly_sde_exceptions.sdc)
 DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dlclkp*
 SYNTH_PARAMETERS ?=
@@ -142,8 +144,8 @@ $(FINAL).odb: $(LAST_STAGE).odb flow/final.tcl $(foreach rc,max nom min,$(LAST_S
 MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 corner_spef = $(FINAL)$(if $(filter ss_%,$(1)),,$(if $(filter tt_%,$(1)),.nom,.min)).spef
 define timing_views
-$(1)_%.lib: $(1).odb flow/timing_model.tcl $(SDC_STEM)_model.sdc $(SDC_STEM)_timing.sdc
-	THREADS=$(THREADS) CORNER=$$* STAGE_INPUT=$$< MODEL=$$@ SPEF=$(1)$$(if $$(filter ss_%,$$*),,$$(if $$(filter tt_%,$$*),.nom,.min)).spef \
+$(1)_%.lib: $(1).odb flow/timing_model.tcl $(SDC_FILES)
+	THREADS=$(THREADS) CORNER=$$* STAGE_INPUT=$$< MODEL=$$@ MODEL_SDC=$(SDC_STEM)_model.sdc SPEF=$(1)$$(if $$(filter ss_%,$$*),,$$(if $$(filter tt_%,$$*),.nom,.min)).spef \
 	  $(PNR) -exit flow/timing_model.tcl > $(2)/$$(notdir $(1))_$$*.log 2>&1 || { tail -30 $(2)/$$(notdir $(1))_$$*.log; exit 1; }
 endef
 $(eval $(call timing_views,$(FINAL),$(LOGS)))
@@ -158,10 +160,11 @@ endef
 $(eval $(call handoff_sdc,$(FINAL),$(HANDOFF),$(LOGS)))
 
 # each view against the block's own timing at its corner: first the block, then the view in a wrapper
-$(BUILD)/reports/model_check_%.rpt: $(FINAL)_%.lib flow/model_check.tcl
+$(BUILD)/reports/model_check_%.rpt: $(FINAL)_%.lib flow/model_check.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	for side in block model; do \
 	  THREADS=$(THREADS) CORNER=$* CHECK_SIDE=$$side CHECK_DIR=$(BUILD)/model_check/$* STAGE_INPUT=$(FINAL).odb \
+	    MODEL_SDC=$(SDC_STEM)_model.sdc \
 	    SPEF=$(call corner_spef,$*) MODEL=$< $(PNR) -exit flow/model_check.tcl > $(LOGS)/model_check_$*_$$side.log 2>&1 \
 	    || { tail -30 $(LOGS)/model_check_$*_$$side.log; exit 1; }; \
 	done
