@@ -14,7 +14,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing cts route eco gds handoff signoff ci-flow equiv equiv-final early floorplan-check picture spare-map eco1-function eco2-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
+.PHONY: ci synth floorplan global place timing path-classes cts route eco gds handoff signoff ci-flow equiv equiv-final early floorplan-check picture spare-map eco1-function eco2-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
 FORCE:
 
 -include tools/sim.mk
@@ -76,6 +76,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 global: $(BUILD)/3_global.odb
 place: $(BUILD)/4_place.odb
 timing: $(BUILD)/reports/placed_timing.rpt
+path-classes: $(BUILD)/reports/placed_path_classes.rpt
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_1_route.odb
 eco: $(BUILD)/6_2_eco.odb

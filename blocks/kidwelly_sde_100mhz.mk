@@ -10,3 +10,5 @@ BLOCK_ABSTRACT_REFERENCE := build/kidwelly_sde_main/handoff/kidwelly_sde.lef
 SIGNOFF_CONFIG := signoff/kidwelly_sde_100mhz.toml
 SIGNOFF_OUT := build/signoff/kidwelly_sde_100mhz
 BLOCK_CHECKS := build/checks_kidwelly_sde_100mhz
+# the traceback's level and pointer logic, lane select included, joins its registers in the middle channel
+BLOCK_TRACEBACK_CONE := 1

@@ -172,6 +172,37 @@ if {[info exists ::env(BLOCK_TRACEBACK_REGION)] && $::env(BLOCK_TRACEBACK_REGION
             incr traceback_cells
         }
     }
+
+    # with BLOCK_TRACEBACK_CONE the logic in front of the level and pointer registers joins them, lane select
+    # included, so that the loop stays inside the channel and only the pointer words cross the block once
+    if {[info exists ::env(BLOCK_TRACEBACK_CONE)] && $::env(BLOCK_TRACEBACK_CONE) eq "1"} {
+        set nets {}
+        foreach inst [$block getInsts] {
+            if {[regexp {^u_traceback\.(level|pointer)\[} [string map {\\ {}} [$inst getName]]]} {
+                lappend nets [[$inst findITerm D] getNet]
+            }
+        }
+        set visited [dict create]
+        set cone_cells 0
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+            dict set visited [$net getName] 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {![$iterm isOutputSignal] || [$master isBlock] || [$master isSequential] || [$inst getGroup] ne "NULL"} continue
+                $group addInst $inst
+                incr cone_cells
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} { lappend nets [$input getNet] }
+                }
+            }
+        }
+        puts "traceback region: $cone_cells cells of the level and pointer logic added"
+        incr traceback_cells $cone_cells
+    }
     puts [format "traceback region: %d cells in x %.2f to %.2f um, y %.2f to %.2f um" $traceback_cells \
         [expr {([$left_macro xMax] + round($macro_halo * $units)) / double($units)}] [expr {([$right_macro xMin] - round($macro_halo * $units)) / double($units)}] \
         $core_bottom [expr {$pointer_y + $turned_height / 2}]]
