@@ -19,7 +19,7 @@ SYNTH_PARAMETERS ?=
 SYNTH_GOAL ?= balanced
 SYNTH_PERIOD ?= 10.0
 PNR_ENV = THREADS=$(THREADS) DESIGN=$(TOP) FLOW_SDC=$(FLOW_SDC) BLOCK_SPARES=$(BLOCK_SPARES) BLOCK_OPEN_REGIONS=$(BLOCK_OPEN_REGIONS) \
-    BLOCK_OUTLINE="$(BLOCK_OUTLINE)" BLOCK_TRACEBACK_REGION=$(BLOCK_TRACEBACK_REGION) \
+    BLOCK_OUTLINE="$(BLOCK_OUTLINE)" BLOCK_TRACEBACK_REGION=$(BLOCK_TRACEBACK_REGION) BLOCK_TRACEBACK_CONE=$(BLOCK_TRACEBACK_CONE) \
     BLOCK_SPARE_WIRES=$(BLOCK_SPARE_WIRES)
 LOGS := $(BUILD)/logs
 
@@ -63,7 +63,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp $(KIT_LIB) $(KIT_LEF)
 # floorplan, scan flops and power grid
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/setup.tcl tools/hooks.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/pins.tcl
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(KIT_LEF) $(KIT_LIB),$(shell $(PNR) -version) $(BLOCK_OUTLINE) $(BLOCK_TRACEBACK_REGION))
+	$(call stamp,$(BUILD)/1_synth.v $(FLOORPLAN_SCRIPTS) $(KIT_LEF) $(KIT_LIB),$(shell $(PNR) -version) $(BLOCK_OUTLINE) $(BLOCK_TRACEBACK_REGION)$(if $(BLOCK_TRACEBACK_CONE), cone))
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(PNR_ENV) STAGE_INPUT=$(BUILD)/1_synth.v STAGE_OUTPUT=$@ $(PNR) -exit flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 \
 	  || { tail -30 $(LOGS)/2_floorplan.log; exit 1; }
@@ -199,6 +199,13 @@ $(BUILD)/reports/placed_timing.rpt: $(BUILD)/timing.stamp
 	cat $(@D)/placed_timing_flow.rpt $(@D)/placed_timing_func.rpt $(@D)/placed_timing_shift.rpt $(@D)/placed_congestion_summary.rpt > $@
 	cat $(@D)/placed_congestion_summary.rpt
 	grep -A3 '^placed timing' $@
+
+# the worst placed path of each class of loop and interface, functional mode, slow corner, ideal clocks
+$(BUILD)/reports/placed_path_classes.rpt: $(BUILD)/timing.stamp flow/report_path_classes.tcl
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) DESIGN=$(TOP) FLOW_SDC=$(SDC_STEM)_func.sdc STAGE_INPUT=$(BUILD)/4_place.odb REPORT_FILE=$@ \
+	  $(PNR) -exit flow/report_path_classes.tcl > $(LOGS)/5_path_classes.log 2>&1 || { tail -30 $(LOGS)/5_path_classes.log; exit 1; }
+	sed -n 1,9p $@
 
 # netlists of a stage, for equivalence and sign-off
 $(BUILD)/%.v: $(BUILD)/%.odb
