@@ -201,6 +201,8 @@ module kidwelly_sde_tb;
   import kidwelly_sde_model::*;
   import kidwelly_sde_tb_support::*;
 
+  // the ring period is stretched slightly, so that its edges drift across the core period and the synchronizers
+  // meet every phase, also where 40 ns is a whole number of core periods
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_DRIFT_NS = 0.037;
   localparam int MAX_LATENCY = 48;
@@ -362,8 +364,7 @@ module kidwelly_sde_tb;
 
   // run settings
   real core_period_ns = 12.345;
-  real ring_period_ns = RING_PERIOD_NS;
-  bit phase_sweep = 0;
+  real ring_period_ns = RING_PERIOD_NS + RING_DRIFT_NS;
   string test_name = "workload";
   int unsigned seed = 1;
   real watchdog_ns = 3.0e6;
@@ -449,12 +450,6 @@ module kidwelly_sde_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
-
-    // the ring period is stretched slightly in these runs, so that its edges drift across the core period and the
-    // synchronizers meet every phase, also where 40 ns is a whole number of core periods
-    phase_sweep = test_name inside {"resets", "handshake", "random"};
-    if (phase_sweep)
-      ring_period_ns = RING_PERIOD_NS + RING_DRIFT_NS;
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
@@ -1344,9 +1339,8 @@ module kidwelly_sde_tb;
       error($sformatf("only %0d ring bytes seen, expected at least %0d", ring_responses, minimum_ring_bytes));
     if (unchecked_lines != 0)
       error($sformatf("%0d output lines with unknown line-buffer contents were not checked", unchecked_lines));
-    if (phase_sweep)
-      intent(ring_phase_quarters[0] > 0 && ring_phase_quarters[1] > 0 && ring_phase_quarters[2] > 0
-             && ring_phase_quarters[3] > 0, "ring edges in every quarter of the core period");
+    intent(ring_phase_quarters[0] > 0 && ring_phase_quarters[1] > 0 && ring_phase_quarters[2] > 0
+           && ring_phase_quarters[3] > 0, "ring edges in every quarter of the core period");
     $display("ring period %0.3f ns, ring edges by quarter of the core period after a core edge: %0d %0d %0d %0d",
              ring_period_ns, ring_phase_quarters[0], ring_phase_quarters[1], ring_phase_quarters[2],
              ring_phase_quarters[3]);
