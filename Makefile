@@ -48,6 +48,14 @@ $(ECO2)/reports/release_check.rpt: $(ECO2_FINAL).odb runs/release_1_3.rst script
 else
 # the hand-off of the derivative and of the respin carries their spare list
 ECO_HANDOFF := $(HANDOFF)/$(TOP)_spares.csv
+
+# a released layout against the checksum of its run record
+ifneq ($(BLOCK_RELEASE_RECORD),)
+ECO_HANDOFF += $(BUILD)/reports/release_check.rpt
+$(BUILD)/reports/release_check.rpt: $(FINAL).odb $(BLOCK_RELEASE_RECORD) scripts/check_base.py
+	@mkdir -p $(@D)
+	python3 scripts/check_base.py $(FINAL).def $(BLOCK_RELEASE_RECORD) > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+endif
 $(HANDOFF)/$(TOP)_spares.csv: $(FINAL).odb scripts/list_spares.py
 	@mkdir -p $(@D)
 	python3 scripts/list_spares.py $(FINAL).def $@

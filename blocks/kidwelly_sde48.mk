@@ -13,3 +13,5 @@ BLOCK_OPEN_REGIONS := 1
 # the outline of the RTL freeze (specification, Derivative, RTL freeze): core box width and height and notch width in
 # um; the floorplan keeps it whatever the cell count, and the starting utilization follows the cells
 BLOCK_OUTLINE := 3490.94 2181.44 1702.92
+# the run record whose final DEF checksum the rebuilt layout must give
+BLOCK_RELEASE_RECORD := runs/release_2_0.rst

@@ -26,3 +26,5 @@ BLOCK_ABSTRACT_REFERENCE := build/kidwelly_sde_eco2/handoff/kidwelly_sde.lef
 BLOCK_TRACEBACK_REGION := 1
 # the spare plan also covers the rows along long connections, where repair adds buffers after the spares are placed
 BLOCK_SPARE_WIRES := 1
+# the run record whose final DEF checksum the rebuilt layout must give
+BLOCK_RELEASE_RECORD := runs/release_1_4.rst

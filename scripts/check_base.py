@@ -13,7 +13,7 @@ CHECK = "base"
 def main():
     def_path, record = sys.argv[1], sys.argv[2]
     with open(record) as file:
-        recorded = re.findall(r"SHA-256 of the final DEF is ``([0-9a-f]{64})``", file.read())
+        recorded = re.findall(r"SHA-256 of (?:the|its) final DEF is ``([0-9a-f]{64})``", file.read())
     if len(recorded) != 1:
         raise RuntimeError(f"{record} gives {len(recorded)} checksums of the final DEF")
     digest = hashlib.sha256()
