@@ -2,6 +2,7 @@
 DESIGN ?= kidwelly_sde
 DERIVATIVE := kidwelly_sde48
 RESPIN := kidwelly_sde_main
+GRADE := kidwelly_sde_100mhz
 include blocks/$(DESIGN).mk
 # the top module: the setting's name unless the setting names another (the respin's kidwelly_sde_main)
 TOP := $(or $(BLOCK_TOP),$(DESIGN))
@@ -183,8 +184,9 @@ outline:
 	$(if $(OUTLINE_RUN),,$(error OUTLINE_RUN must give the commit of the sign-off run whose layout $(OUTLINE_DEF) is))
 	python3 scripts/outline.py write $(OUTLINE_DEF) $(BLOCK_INTEGRATION) --run $(OUTLINE_RUN)
 
-# the landing test: function and sign-off's early checks, and the flow through placement with its proof and checks of
-# the two layouts that still change, the respin's and the derivative's
+# the landing test: function and sign-off's early checks, the speed grade's testbench at 10.0 ns, and the flow through
+# placement with its proof and checks of the two 64-level and 48-level layouts that still change, the speed grade's
+# and the derivative's
 CI_OUT := build/signoff/ci
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT); : > $(CI_OUT)/verdicts.txt; \
@@ -194,13 +196,14 @@ ci:
 	step eco1_function $(MAKE) --no-print-directory eco1-function; \
 	step eco2_function $(MAKE) --no-print-directory eco2-function; \
 	step main_function signoff run signoff/$(RESPIN).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/main_function; \
+	step grade_function signoff run signoff/$(GRADE).toml --only lock,design,bench --out $(CI_OUT)/grade_function; \
 	step derivative_function signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/derivative_function; \
 	step four_state $(MAKE) --no-print-directory four-state; \
 	step derivative_four_state $(MAKE) --no-print-directory four-state TB_DEFINES=KIDWELLY_SDE48; \
 	step check_cases $(MAKE) --no-print-directory checks-cases; \
-	step flow $(MAKE) --no-print-directory DESIGN=$(RESPIN) ci-flow; \
-	step early signoff run signoff/$(RESPIN).toml --early build/$(RESPIN)/placed.def --out $(CI_OUT)/early; \
-	step placed_checks $(MAKE) --no-print-directory DESIGN=$(RESPIN) checks-placed; \
+	step flow $(MAKE) --no-print-directory DESIGN=$(GRADE) ci-flow path-classes; \
+	step early signoff run signoff/$(GRADE).toml --early build/$(GRADE)/placed.def --out $(CI_OUT)/early; \
+	step placed_checks $(MAKE) --no-print-directory DESIGN=$(GRADE) checks-placed; \
 	step derivative_flow $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) ci-flow; \
 	step derivative_early signoff run signoff/$(DERIVATIVE).toml --early build/$(DERIVATIVE)/placed.def --out $(CI_OUT)/derivative_early; \
 	step derivative_placed_checks $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) checks-placed; \
@@ -215,14 +218,15 @@ eco1-function: eco1-source
 eco2-function: eco2-source
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco2_function
 
-# the whole flow from the RTL to the GDS and the hand-off views of both blocks, ECOs and respin included, the fold
-# proof with its bad case and the respin's proof of its final netlist, then sign-off of the five configurations and the own checks of the five layouts; two
-# sign-off runs at a time, since three side by side ran out of memory on a 47 GB machine
+# the whole flow from the RTL to the GDS and the hand-off views of both blocks, ECOs and respin included, with the
+# respin's and the derivative's layouts against their recorded checksums, the fold proof with its bad case, the respin's
+# proof of its final netlist and the testbench's failing cases, then sign-off of the five configurations and the own
+# checks of the five layouts; two sign-off runs at a time, since three side by side ran out of memory on a 47 GB machine
 ECO1_SIGNOFF_OUT := build/signoff/eco1
 ECO2_SIGNOFF_OUT := build/signoff/eco2
 DERIVATIVE_LOGS := build/$(DERIVATIVE)/logs
 RESPIN_LOGS := build/$(RESPIN)/logs
-signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v $(ECO2)/design.json $(ECO2)/1_synth.v fold fold-bad
+signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v $(ECO2)/design.json $(ECO2)/1_synth.v fold fold-bad bench-cases
 	$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) handoff
 	$(MAKE) --no-print-directory DESIGN=$(RESPIN) handoff equiv-final
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
