@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20, a review of the plan of release 1.3 (the metal-only ECO eco2) gave DR-21 and DR-22, a review of the plan of the derivative ``kidwelly_sde48`` gave DR-23 to DR-26, a review of the derivative's first pass by reading gave DR-27 to DR-33, and a review of the release 1.4 plan by reading gave DR-34 to DR-38. The last column names the test or run that covers each finding.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below came with a failing case, and the plan was corrected for it. A second review of the plan and requirements, made by reading only, gave the cases DR-8 to DR-10. A review of the revised floorplan with turned macros gave DR-13 to DR-15, a review of the plan of release 1.2 (the ECO eco1) gave DR-16 to DR-20, a review of the plan of release 1.3 (the metal-only ECO eco2) gave DR-21 and DR-22, a review of the plan of the derivative ``kidwelly_sde48`` gave DR-23 to DR-26, a review of the derivative's first pass by reading gave DR-27 to DR-33, a review of the release 1.4 plan by reading gave DR-34 to DR-38, and a review of the speed grade plan by reading, and a bench run at 10.0 ns, gave DR-39 to DR-43. The last column names the test or run that covers each finding.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,28 @@ The plan was reviewed before any design work, from the requirements and the plan
      - low
      - ``scripts/compare_abstract.py`` compares the macro statements, every pin shape, the supply shapes and the obstructions on every layer as geometry, and leaves out only the antenna lines. The integration notes list chain order and lengths and antenna data among the views that differ.
      - the respin's ``make handoff`` compares its abstract with release 1.3's and requires the comparison to fail on a copy with one pin moved by a track and on a copy with one reserved opening closed over 10 um
+   * - DR-39
+     - The released testbench fails its ``handshake`` run at exactly 10.0 ns: "ERROR handshake at 62360.000 ns (core edge 6236, ring edge 1558): row 0 column 959 (penalties 3/50 offset 13 length 960): seen value 10 occluded 0, expected 30 occluded 0", with 40 errors shown. The run's last frame start that must keep the defaults after a core reset (``READY_CYCLES + 3 + floor(2 x 40 / T)``, edge 23) and the model's window for the push after that reset (14 core periods and two ring periods after the first edge) meet at one instant when 80 ns is a whole number of core periods, and the model then expects the new settings. Locking the testbench first would make the grade's sign-off unreachable.
+     - high
+     - The model was wrong against the specification: its window counted ready one edge late, three ring edges to the request instead of four, and none of the core's synchronizer and capture edges, so it opened before the earliest capture, and the run's frame start had been set just before it. The model now opens the window at the earliest capture that the specification derives (Settings handshake), the 29th edge at 10.0 ns and the 26th at 12.345 ns, and the frame start is the edge before it. The block was right and was not changed.
+     - the twelve runs pass at 10.0 ns in the grade's function configuration, at 12.345 ns, at 14.2 ns (fourth random run) and at 48 levels; ``make bench-cases`` requires the handshake run to fail at 10.0 ns with release 1.4's window and with the frame start one edge later
+   * - DR-40
+     - Synthesis against 10.0 ns changes nothing, since the flow already synthesizes every block against 10.0 ns, so the same 10.09 ns loop returns. The speed goal gave 48,540 cells against 27,344, which the fixed outline cannot take: the starting utilization counts the macros, and half a point over 45% is about 35,000 um2, 9% of the standard-cell area.
+     - high
+     - The grade's setting synthesizes against 8.5 ns, within the cap (3.3% more standard-cell area, 45.138% starting utilization). Carry cells of the loops are sized after placement.
+     - the grade's starting utilization in the floorplan check; placed worst paths of the loops before and after, in the run record "Speed grade, trial placement"
+   * - DR-41
+     - The budget rests on the ACS loop, but the argmin's first stage was the worst path of releases 1.1 (+1.055 ns) and 2.0 (+1.060 ns) and stands near -1.29 ns at 10.0 ns. Skew spent on the loops gains nothing, since lane 36's cost feeds itself and the traceback's level and pointer feed themselves. Attempts judged against zero placed slack would be judged wrongly, since release 1.4 placed at +0.184 ns and signed off at +1.310 ns.
+     - medium
+     - The argmin's first stage is among the classes reported at every attempt, skew is kept for one-way paths within the 0.29 ns left under 0.6 ns, and each attempt is judged against the placed-to-sign-off offset of about 1.1 ns (a placed slack near -1.0 ns is the mark).
+     - ``make path-classes`` on each placement; run record "Speed grade, trial placement"
+   * - DR-42
+     - CI's function step runs the main line at 12.345 ns and ``--early`` runs no testbench, so a change that breaks the grade's design file or fails only at the 4:1 ratio (DR-39) lands unseen. A full function step for the grade would add about six minutes of mutants.
+     - medium
+     - CI runs the grade's ``lock``, ``design`` and ``bench`` checks. Coverage and mutants stay on the main line, whose sources are the same. CI's 64-level layout steps move from the respin to the grade, and release 1.4 is checked against its recorded checksum in ``make signoff``.
+     - ``bash .ci/run`` in a fresh clone
+   * - DR-43
+     - At 10.0 ns the testbench's clocks keep one phase: ``core_clk`` rises at 5 + 10n ns and ``ring_clk`` at 23.7 + 40k ns, so every ring edge falls 8.7 ns after a core edge, and the request synchronizer never catches a change one core cycle later. The sweep of reset times moves the reset, not the clock phase.
+     - medium
+     - Every run stretches the ring period to 40.037 ns, so its edges pass through every phase of the core period, and counts its ring edges by quarter of the core period after a core edge. A run fails if a quarter has none. The handshake run adds eight core resets shorter than a core cycle, two in each quarter of the core period after a ring edge, each followed by a frame that must use the ring's settings.
+     - the counts printed by the runs at 10.0 ns; the resets run with the ring at exactly 40 ns fails (``make bench-cases``); the grade's fault of a two-cycle quiet window fails the testbench at 10.0 ns

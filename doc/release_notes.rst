@@ -6,12 +6,15 @@ Release 1.4
 
 Release 1.4 is a new layout of ``kidwelly_sde`` from the main line at 64 levels, a drop-in replacement for release 1.3 at the chip top. Release 1.3 stays buildable and signed off, and release 2.0 stays the release of ``kidwelly_sde48``. Release 1.4 is commit 2635673 (tag ``release-1.4``), whose layout is that of commit c5c0270 (run records "Release 1.4, closure of the respin" and "Release 1.4").
 
+The layout of commit c5c0270 (final DEF SHA-256 ``eddd47d2...``) gave ``SIGNOFF PASS`` in ``signoff run signoff/kidwelly_sde_main.toml --record``, and all 13 own checks of release 1.3 passed on it. A clean clone of commit 2635673 rebuilt all five layouts with ``make signoff``, releases 1.1, 1.2, 1.3 and 2.0 to the checksums of their run records and release 1.4 to the DEF above. Each of the five configurations gave ``SIGNOFF PASS``, every own check of the five layouts passed, and ``signoff run signoff/kidwelly_sde_main.toml --release`` gave ``SIGNOFF PASS``. The layout of commit c5c0270 is that of commit 2635673, since nothing that the flow reads changed between them.
+
 * Function. ``REVISION`` reads 0x0014, the only change against release 1.3. The fold proof's reference is release 1.3's patched copy with ``REVISION`` set to 0x14, and the proof must fail with a second bit altered (design review DR-35).
 * Build identity. The respin's block setting ``kidwelly_sde_main`` names the top ``kidwelly_sde``, and the fold proof moved to ``build/fold``; the release 1.1 setting is unchanged (DR-34).
 * Layout. Release 1.1's outline, pins, pin order, met5 straps and reserved tracks, the derivative's flow, and the traceback held in the middle channel of the pointer pairs during placement. The abstract equals release 1.3's, and the comparison fails a moved pin and a closed reserved opening (DR-38).
 * Clock. ``core_clk`` insertion is judged within 3.45 to 3.55 ns, a window of the block setting, and a stage after the ECO stage trims the root delay on the extraction of the ECO's routing (DR-36).
 * Spares. 243 groups cover every logic cell within 143.57 um, with the rows along long connections counted in the plan.
 * CI. The 64-level flow through placement, ``--early`` and the placed checks run on the respin (DR-37).
+* Sources. The main line (``rtl/``, ``tb/``, ``model/``) carries the function of release 1.3 for both blocks and, at 64 levels, ``REVISION`` 0x0014. Release 1.1's RTL, testbench, model and description stay frozen in ``release_1_1/``, from which the release 1.1 configuration and both ECOs' patched copies start, so that releases 1.1 to 1.3 keep rebuilding to their recorded checksums.
 
 .. list-table::
    :header-rows: 1
@@ -44,12 +47,20 @@ Release 1.4 is a new layout of ``kidwelly_sde`` from the main line at 64 levels,
      - 0x0013
      - 0x0014
 
-Open: the insertion stands 0.031 ns below the window's upper edge. The traceback region rests on this netlist's placement. The spares take 9.4% of the standard-cell area. ``pointer_valid`` without its reset survives as a mutant. The SRAM view is typical-only.
+The die box of release 1.4 is 3,930.24 x 2,464.32 um with a notch of 1,731.44 x 1,379.04 um, as in release 1.1. In the ``--record`` run of commit c5c0270 the static IR drop is VDD 0.028% and VSS 0.362% of the slow corner's 1.60 V. Coverage is 100% of lines and 99.07% of branches. The bench fails with ``REVISION`` 0x0013, the fold proof ends NOT-EQUIVALENT with a second ``REVISION`` bit altered, and the abstract comparison fails a pin moved by one track and a reserved opening closed. The spares' share of 9.4% compares with 5.1% in release 1.1 and 10.3% in release 2.0.
+
+Open: the insertion of 3.519 ns stands 0.031 ns below the window's upper edge, the side that later metal-only changes move it towards. The traceback region rests on this netlist's placement. The spares take 9.4% of the standard-cell area, nearly twice release 1.1's share, because they cover the rows around the placed cells and along long wires for the cells that later stages add. ``pointer_valid`` without its reset survives as a mutant and is shown unobservable at the ports. Every SRAM path is timed with the typical-only view plus a 10% derate.
 
 Release 2.0
 -----------
 
 Release 2.0 is the first release of the 48-level derivative ``kidwelly_sde48``, at the outline of its RTL freeze. Release 1.3 stays the release of ``kidwelly_sde``, whose layouts of releases 1.1 to 1.3 still rebuild to their recorded checksums. Release 2.0 is commit a9cc52a (tag ``release-2.0``), whose derivative layout is that of commit 11f4e56 (run records "Derivative kidwelly_sde48, closure for release 2.0" and "Release 2.0").
+
+.. image:: layout48.png
+   :width: 400
+   :alt: layout of kidwelly_sde48, release 2.0
+
+The layout of commit 11f4e56 (final DEF SHA-256 ``2dffc579...``) gave ``SIGNOFF PASS`` in ``signoff run signoff/kidwelly_sde48.toml --record``, with the die area judged by the goal of its locked limits, and all 13 own checks of release 1.3 passed on it. Clean clones of commits 23277e5 and a9cc52a rebuilt all four layouts with ``make signoff``, releases 1.1, 1.2 and 1.3 to the checksums of their run records and release 2.0 to the DEF above. Each of the four configurations gave ``SIGNOFF PASS``, every own check of the four layouts passed, and ``signoff run signoff/kidwelly_sde48.toml --release`` gave ``SIGNOFF PASS`` in the clone of a9cc52a. The layout of commit 11f4e56 is that of commit a9cc52a, since nothing that the flow reads changed between them. The RTL of release 2.0 is frozen at commit 4ae019a, and the outline is that of the first freeze at commit 7bb7ef2 (specification, Derivative ``kidwelly_sde48``, RTL freeze).
 
 * Traceback bound. Where the 6-bit level names more lanes than the row has, a level outside the row reads the backpointer match and a backpointer that steps past an edge lane keeps the level (design review DR-27). The 64-level synthesis is unchanged and proved equal to release 1.3's patched copy. The derivative's equivalence proof takes no unknown as a don't-care.
 * Outline. The floorplan keeps the frozen core box and notch of the derivative, so the die stays 3,511.18 x 2,203.20 um (7,735,832 um2), which sign-off now judges against the locked goal.
@@ -92,7 +103,9 @@ Release 2.0 is the first release of the 48-level derivative ``kidwelly_sde48``, 
      - 28 of 30, 20 of 20
      - 28 of 30, 20 of 20
 
-Open: the spares' share, the 110 um bound of their cover resting on one layout, mutant 7 in the traceback's bound and ``pointer_valid`` without its reset (both unobservable at the ports), the pad-step check on the bench's own ``census_align`` rather than the block's instance, and SRAM timing from the typical-only view with a 10% derate.
+The die box of release 2.0 is 3,511.18 x 2,203.20 um with a notch of 1,702.92 x 1,117.92 um. In the ``--record`` run of commit 11f4e56 the static IR drop is VDD 0.028% and VSS 0.361% of 1.60 V. No met1/met2 piece of the clock trunk is over 10 um. Coverage is 100% of lines and 99.07% of branches, and the bench fails with ``REVISION`` 0x0013. The cell estimate of about 26,000 is the 35,000 of 64 levels scaled to 48 levels. Placement missed setup by 0.171 ns with ideal clocks, which repair after the clock tree recovered.
+
+Open: the spares still take 10.3% of the standard-cell area, twice the share of release 1.2, because they cover the rows around the cells for the cells that later stages add, and the 110 um bound of that cover rests on one layout. Two mutants survive at 48 levels, ``pointer_valid`` without its reset and mutant 7 in the traceback's bound, and both are unobservable at the ports. Mutant 7's arm that keeps the level is taken only on a pointer word that the row never writes (verification notes, Both blocks). The pad-step check runs on a ``census_align`` of the testbench's own, since the block's instance cannot be observed from the ports. Every SRAM path is timed with the typical-only view plus a 10% derate.
 
 Main line and derivative (no release)
 -------------------------------------
@@ -109,6 +122,10 @@ Release 1.3
 -----------
 
 Release 1.3 is the layout of release 1.2 with the metal-only ECO eco2, which adds ``STATUS`` bit 6 ``unknown_address`` and raises ``REVISION`` to 0x0013 with nine spare cells and new wires and vias. No cell is added, moved, removed or resized, and the base layers of release 1.2 are unchanged (specification, Release 1.3). Release 1.3 is commit d3cd9ad (tag ``release-1.3``). Builds from clean clones with empty build folders rebuilt releases 1.1 and 1.2, checked each against its recorded checksum, ran the ECO, and signed off the three configurations: ``SIGNOFF PASS`` for each, and every own check of the three layouts passed. ``signoff run signoff/kidwelly_sde_eco2.toml --release`` gave ``SIGNOFF PASS`` (run record Release 1.3, which also gives the first run's memory fault and its fix in ``make signoff``).
+
+.. image:: layout.png
+   :width: 400
+   :alt: layout of kidwelly_sde, release 1.3
 
 * Unknown-address bit. A request to this node for an address above 0x05, read or write, sets ``STATUS`` bit 6. A ``STATUS`` write with bit 6 set and a ring reset clear it, and a core reset leaves it (interface, Registers). The bit's register is on an ungated ring clock leaf, so that reads set it too (design review DR-21), and it is the 134th flip-flop of the ring chain.
 * Revision. ``REVISION`` reads 0x0013. Bit 0 moved from the ``LO`` to the ``HI`` output of its own tie cell.
@@ -160,8 +177,111 @@ Release 1.3 is the layout of release 1.2 with the metal-only ECO eco2, which add
      - 10 of 10 on release 1.1 and 11 of 11 on release 1.2
      - 10 of 10, 11 of 11 and 11 of 11 on release 1.3
 
+The figures of release 1.3 against its targets come from the clean-clone run of commit e917ad2, whose layouts are those of commit d3cd9ad (run record Release 1.3, which gives each run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Source
+   * - Throughput
+     - 1 cycle per column
+     - 1.000
+     - testbench workload
+   * - Output latency
+     - at most 48 cycles
+     - 46
+     - testbench workload
+   * - Setup, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty
+     - no negative slack
+     - +1.053 ns
+     - sign-off, func
+   * - Hold, ff_n40C_1v95
+     - no negative slack
+     - +0.080 ns
+     - sign-off
+   * - Starting utilization
+     - 45%
+     - 44.984% (final 46.161% with the spares)
+     - own check, floorplan
+   * - Die area
+     - 9,640,000 to 9,730,000 um2
+     - 9,685,369 um2
+     - sign-off
+   * - Cells after synthesis
+     - about 35,000 (64 levels)
+     - 27,992 (release 1.1; the RTL of release 1.3 resynthesized for the proof gives 27,398)
+     - sign-off size
+   * - core_clk insertion delay, ss
+     - 3.5 ns within 0.1 ns
+     - 3.584 ns
+     - own check on sign-off's SPEF
+   * - core_clk skew, ss
+     - at most 0.6 ns
+     - 0.483 ns
+     - own check on sign-off's SPEF
+   * - Clock nets above the leaf level: met1/met2 pieces over 10 um
+     - none
+     - 0 (longest 2.5 um)
+     - own check
+   * - Clock trunk on met3 and met4
+     - at least 95%
+     - 99.49%
+     - own check
+   * - SRAM input slew, ss, all 590 inputs
+     - at most 0.3 ns
+     - 0.133 ns
+     - own check on sign-off's SPEF and reports
+   * - Block wires on reserved met4 tracks
+     - none
+     - 0
+     - own check
+   * - Cells missing their padding
+     - none
+     - 0
+     - own check
+   * - Router violations, DRC, LVS
+     - none
+     - 0, clean, clean
+     - sign-off
+   * - Static IR drop per rail, SRAMs at 8 mW
+     - at most 2.5%
+     - 0.02% VDD, 0.32% VSS
+     - sign-off ir
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 29 of 30, 20 of 20
+     - sign-off mutants, patched copy
+   * - ``REVISION`` answer
+     - 0x0013
+     - 0x0013, and the bench fails with the constant of release 1.2
+     - testbench, sign-off faults
+   * - ``STATUS`` bit 6 on an unknown address, read or write
+     - set
+     - set, and the bench fails with the bit's register on the register gate
+     - testbench, sign-off faults
+   * - Unused spare of every kind within 150 um of every logic cell
+     - at most 150 um
+     - 149.98 um (scan flip-flop), 1,853 of 1,862 spares unused, 133 groups
+     - own check
+   * - Cells added, moved, removed, resized against release 1.2
+     - 0
+     - 0, 0, 0, 0 (27 nets rerouted, the 27 whose connections changed)
+     - sign-off frozen
+   * - Mask layers changed against release 1.2
+     - metal and vias
+     - mcon, met1, via, met2, via2, met3, via3, met4
+     - hand-off mask list
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, three configurations
+     - ``signoff run`` of ``signoff/kidwelly_sde_eco2.toml``, ``_eco1.toml`` and ``signoff/kidwelly_sde.toml``
+
 Open items of release 1.3:
 
+* The ``core_clk`` insertion of 3.584 ns lies 0.016 ns inside its limit, because the routed layout's own ECO chooses the root delay before its edits are routed (specification, Clock tree), and the ECO eco1's rerouting added 3 ps.
 * The ``core_clk`` mean insertion moved by 1 ps (3.583 to 3.584 ns) and the earliest register by 5 ps, through the coupling of the new wires to the tree's branch beside the ring. No clock wire moved. Two keep-out routings did not remove it (run record ECO eco2).
 * Mutant 29 (``pointer_valid`` without reset) still survives. Its difference lasts one clock edge inside a core reset and reaches no port, shown by 242 resets of a copy with the mutant (verification notes, Testbench).
 * The spares' reach is nearly used up: after eco2 the nor2 spares reach 149.68 um, and most single spares of some kinds could not be used without leaving a logic cell beyond 150 um.
@@ -238,6 +358,8 @@ Release 1.1
 -----------
 
 Release 1.1 keeps the RTL frozen at commit a419a25 and fixes two defects of the release 1.0 layout, with the hand-off outline of the integration notes and the record of the worst paths. Release 1.1 is commit a4c884a (tag ``release-1.1``). ``make signoff`` from a clean clone with an empty build folder gave ``SIGNOFF PASS`` (29 checks passed, both modes, ss, tt and ff, DRC and LVS clean), and all ten of the project's own checks passed. ``signoff run signoff/kidwelly_sde.toml --release`` gave ``SIGNOFF PASS`` on the same build (run record Release 1.1). The layout is byte for byte that of the sign-off run of commit 7e73d31, whose figures are below.
+
+The frozen RTL has 64 disparity levels, the most the specification allows, and synthesis gives 27,992 cells against the estimate of about 35,000. The specification (RTL freeze) states the outline that 45% starting utilization gives for it.
 
 * Clock layers. The rule now reads as the requirement gives it: every clock net above the leaf level routes on met3 and met4, and met1 and met2 serve only for pin access, with no connected piece over 10 um. Each trunk net gets the met3 to met4 range of its own in global and detailed routing and in the ECO, since detailed routing had kept no layer range for the trunk (run record Clock layers and SRAM input slew). The clock-layer check fails any longer piece by net.
 * SRAM input slew. Every SRAM data and control input is driven by a buffer beside its pin, and every SRAM input is bound at 0.3 ns at ss_100C_1v60 in the flow's copy of the macro's view (specification, Memories). Repair keeps wires under 1,000 um, and the ECO repairs slews to 95% of their limits, because sign-off's timer reads the far end of a long wire slower than the flow's. The SRAM input slew check times every SRAM input on sign-off's parasitics.

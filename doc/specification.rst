@@ -328,9 +328,13 @@ Settings handshake
 
 The ring pushes its settings to the core with a four-phase handshake. The request, acknowledge and ready signals each cross through a ``synchronizer`` of two flip-flops. The ring side holds a transfer register with the penalties, the offset, the line length and a status clear mask. It has no reset, and it is loaded only while the request is low and the synchronized acknowledge is low, one cycle before the request rises. The core captures the transfer register into its pending copy when it sees the synchronized request high, raises its acknowledge, and lowers it when the request has fallen.
 
-The core also drives a ready signal to the ring. Ready is low in core reset and stays low after it until the core has seen the synchronized request low for 12 consecutive core cycles, which is longer than three ring periods. The core accepts a request only while ready is high. While the synchronized ready is low, the ring holds its request low, abandons a push in progress and marks the settings for a new push. This removes the deadlock in which a request raised during a core reset is never seen low by the core.
+The core also drives a ready signal to the ring. Ready is low in core reset and stays low after it until the core has seen the synchronized request low for 12 consecutive core cycles (148 ns at 81 MHz, 120 ns at 100 MHz). The core accepts a request only while ready is high. While the synchronized ready is low, the ring holds its request low, abandons a push in progress and marks the settings for a new push. This removes the deadlock in which a request raised during a core reset is never seen low by the core.
 
 After its own reset the ring starts a push only once it has seen the synchronized acknowledge low for 4 consecutive ring cycles and the synchronized ready high. The ring pushes after every accepted register write and after every ring reset, and again after every core reset (once ready returns).
+
+The ring must see ready low at least once after every core reset, or it does not push again and the core keeps its defaults. Ready is low for the reset itself, the two cycles of the reset synchronizer and the 12 quiet cycles, so its low time is at least 14 core periods whatever the reset's width: 172.8 ns at 81 MHz and 140 ns at 100 MHz. It must exceed one ring period (40 ns) plus the setup time of the ring's synchronizer. At 100 MHz a quiet window of 2 cycles would leave 40 ns, which a ring edge can miss.
+
+After a core reset the push that follows is captured no earlier than a fixed edge. Counting the first core edge after the release as edge 1, ready rises at edge 14, the ring's synchronizer, its load of the transfer register and its request take four ring edges after that, and the core's synchronizer and capture take three core edges after the request. With core period T and ring period R the earliest capture is at edge floor((13 T + 3 R) / T) + 4, the 26th at 12.345 ns and the 29th at 10.0 ns, and a frame start on any earlier edge takes the defaults.
 
 Status bits are sticky in the core and cross to the ring through two-flop synchronizers, bit by bit. A ring write to the status register clears the core bits named in its data through the clear mask of the next push. The clear takes effect when the core captures that push. An event in the same cycle as the clear sets its bit again. The ``length_refused`` bit lives in the ring and is cleared by the write directly.
 
@@ -864,3 +868,93 @@ Every logic cell of the final layout must have an unused spare of every kind wit
      - 143.57 um (``o21ai``)
 
 The farthest logic cell of each kind in release 1.4 stands at 142.94 um (``inv``), 140.46 um (``buf``), 140.81 um (``nand2``), 138.68 um (``nor2``), 140.52 um (``and2``), 141.07 um (``or2``), 142.96 um (``xor2``), 143.04 um (``mux2``), 141.51 um (``a21oi``), 143.57 um (``o21ai``), 141.73 um (``sdfxtp``), 143.17 um (``sdfrtp``), 143.41 um (``sdlclkp``) and 142.48 um (``conb``). The share is nearly twice release 1.1's, because release 1.2 placed its groups on the routed layout where every cell already stood, while the respin covers the rows around its cells and wires for the cells that later stages add.
+
+Speed grade ``kidwelly_sde_100mhz``
+-----------------------------------
+
+The speed grade is release 1.4 with ``core_clk`` at 100 MHz (10.0 ns), for chips whose lines of 1,200 core cycles run faster than 67.5 kHz. At 100 MHz the block carries such lines at up to 83.3 kHz. The RTL, testbench, model, outline, pins and abstract are those of release 1.4, so the grade takes the same place at the chip top, and only its layout and timing views are new. It is numbered release 3.0, a part of its own beside release 1.4, which stays the 81 MHz part. ``REVISION`` reads 0x0014, as in release 1.4, because the function is the same, and the grade is known at the chip level, not from a register.
+
+What the chip top sees
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract must equal release 1.4's in outline, every pin's layer and shape, the met5 shapes and the met1 to met4 obstructions with their reserved openings, and the comparison of design review DR-38 runs against release 1.4's abstract with its two failing cases. The timing views, the SDC for the chip top, the spare list and map, the scan chain order and the antenna data differ. The port budgets stay in nanoseconds, because they stand for the neighbours' own delays and the wires across the chip, which do not shrink with the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or port
+     - Release 1.4
+     - Speed grade
+   * - ``core_clk``, functional
+     - 12.345 ns
+     - 10.0 ns
+   * - ``ring_clk``, functional
+     - 40 ns
+     - 40 ns
+   * - both clocks, scan shift
+     - 50 ns
+     - 50 ns
+   * - ``vid_*`` input delay
+     - 4.9 ns
+     - 4.9 ns, leaving 4.7 ns after the 0.4 ns uncertainty
+   * - ``disp_*`` output delay, 20 fF
+     - 6.2 ns
+     - 6.2 ns, leaving 3.4 ns
+   * - ``ring_*`` input and output delay
+     - 18 ns
+     - 18 ns
+   * - other ports, share of the period
+     - 40%
+     - 40%
+   * - crossing bounds (``set_max_delay -ignore_clock_latency``)
+     - 12.0 ns
+     - 9.7 ns
+   * - ``core_clk`` insertion, skew
+     - 3.45 to 3.55 ns, at most 0.6 ns
+     - the same
+
+The crossing bounds are at most one core period and keep the share of the period that 12.0 ns is of 12.345 ns. The grade has its own mode constraints, which set the functional period and the bound on the shared constraint files, so no other release's constraints, netlist or layout change.
+
+Function at 100 MHz
+~~~~~~~~~~~~~~~~~~~
+
+Throughput stays one column per cycle and the latency 46 cycles. Every count that rests on the ratio of the two clocks holds at 100 MHz against 25 MHz. The quiet window keeps 12 cycles, and ready stays low for at least 140 ns after a core reset, against the 40 ns ring period that must see it (Settings handshake). The earliest capture after a core reset is the 29th core edge, and the testbench starts a frame on the 28th to see the defaults. Because 40 ns is exactly four core periods, a testbench with a 40 ns ring clock would meet the core in a single phase, so the testbench stretches the ring period to 40.037 ns in every run, which moves its edges through every phase of the core period.
+
+Timing budget at 10.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With 0.4 ns of setup uncertainty and about 0.5 ns of setup time, a register-to-register path at the slow corner has about 9.1 ns of data path, clock-to-output included, before clock skew. Three loops and one half-period path set the grade's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 10.0 ns
+     - Note
+   * - ACS loop, a lane's cost through its add-compare-select back to its own and its neighbours' costs
+     - about 9.1 ns
+     - a loop, so clock skew cannot help it; release 1.4's data path was 10.09 ns, of which six full-adder carries took 5.7 ns
+   * - argmin first stage, the lane costs to ``u_level_argmin.first_cost``
+     - about 9.0 ns
+     - one-way, so useful skew at the capture can add up to the 0.29 ns left under the 0.6 ns skew limit
+   * - traceback step, ``level`` and ``pointer`` through the lane select of the pointer word back to themselves
+     - about 9.1 ns
+     - a loop whose select reaches the pointer words of all four pointer pairs
+   * - SRAM read, macro output after the falling edge to ``read_word``
+     - about 4.5 ns
+     - half a period less the macro's delay (5.6 ns at 12.345 ns), timed with the typical-only view and its 10% derate, so an estimate
+
+Cell area of the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is release 1.1's, and the starting utilization counts the macros, so half a point of utilization is about 35,800 um2 of the 7,162,685 um2 L-shaped core. The floorplan check holds the starting utilization within half a point of 45%, so the standard cells can grow by about 9% over release 1.4's before the outline is full. The grade is synthesized against 8.5 ns for its loops, where every other block is synthesized against 10.0 ns. That gives 29,743 cells with the ten SRAMs (release 1.4: 27,823) and 284,934 um2 of standard cells (release 1.4: 275,891 um2, 3.3% more), for a starting utilization of 45.138% (45.10% in the floorplan check).
+
+Traceback region of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade holds in the traceback region, beside the traceback's registers, the logic in front of its ``level`` and ``pointer`` registers, back to the registers that feed it (201 cells). The lane select of the pointer word then stays in the middle channel, and the traceback step no longer crosses the block; only the pointer words, which are registers, travel from the four pointer pairs to the channel, with a whole period to do so. Without it the placement spread the select over the four pointer pairs, and the step at 10.0 ns ran about 3 mm of wire for a data path of 11.3 ns.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power rises with the clock, from 166.6 mW in release 1.4 to an estimated 206 mW. For the IR-drop limit each SRAM is taken at 9.9 mW, the specification's 8 mW scaled from 81 to 100 MHz, and the static drop must stay within 2.5% on each rail.

@@ -28,11 +28,13 @@ The testbench drives the video and ring ports as the interface description state
    * - ``review``
      - the design review cases DR-5 to DR-7 and DR-9 to DR-10
    * - ``handshake``
-     - the ring released before the core, a core reset between request and acknowledge, a ring reset during a transfer (DR-8), a frame start on the 21st edge after a core reset
+     - the ring released before the core, a core reset between request and acknowledge, a ring reset during a transfer (DR-8), a frame start on the last edge after a core reset that keeps the defaults, eight core resets shorter than a core cycle
    * - ``random``
      - random traffic, settings and resets
 
-The push that follows a core reset cannot reach the pending copy early. Ready rises at the earliest on the 14th rising edge after the release (two edges in reset and 12 with the request low). The ring then needs three of its edges to see ready and raise its request, and the core two edges to see the request, so no capture comes before 14 core periods and two ring periods after the first edge that follows the release. A frame start sampled on the 21st edge after the release therefore takes the defaults, which the ``handshake`` run checks at twelve phases of the ring clock against ring registers that differ from the defaults. The bound takes every synchronizer of the handshake as two flops, like those of the status bits.
+The push that follows a core reset cannot reach the pending copy before the edge that the specification derives (Settings handshake), the 26th after the release at 12.345 ns and the 29th at 10.0 ns. The model opens its window for that push half a core period before that edge, and the ``handshake`` run starts a frame on the edge before it, against ring registers that differ from the defaults, at twelve delays of the reset. The bound takes every synchronizer of the handshake as two flops, like those of the status bits. Until the speed grade the model opened the window 14 core periods and two ring periods after the first edge, and the run started its frame on edge 15 + floor(80 / T), the 21st at 12.345 ns. At 10.0 ns both fell on the 23rd edge, where the block still shows the defaults, and the run failed (design review DR-39).
+
+The ring clock runs at 40.037 ns in every run, so that its edges drift through the core period, and each run prints how many of its ring edges fell in each quarter of the core period after a core edge and fails if a quarter has none (design review DR-43). The ``handshake`` run also pulses the core reset for half a core period, twice in each quarter of the core period after a ring edge, and then requires a frame with the ring's settings, which shows that the ring saw ready low and pushed again.
 
 The fourth ``random`` run sets the core clock to 14.2 ns. The settings handshake does not depend on the ratio of the two clocks, but at the functional period the core always captures a push within one ring period of the request. Only a core period above a third of the ring period shows whether the transfer register holds still while the request is high.
 
@@ -183,6 +185,15 @@ The fold proof keeps the main line's function tied to release 1.3's. Its referen
                    fold proof fails the second REVISION bit: expected
 
 The hand-off of the respin compares its abstract with release 1.3's (``scripts/compare_abstract.py``) and must then fail two copies of its own abstract, each made by the same script: one with the pin ``ring_clk`` moved by one met3 track (0.68 um) along the left edge, and one with the reserved-track opening at x = 0.46 um closed by a met4 obstruction over 10 um. A copy with every antenna line removed or changed compares equal, since antenna data may differ. The clock check takes the block setting's window. Its case ``clock_tree_late``, the delayed case with 114 ps of source latency (3.580 ns), passes under the default window of 3.4 to 3.6 ns and fails under the respin's 3.45 to 3.55 ns (``clock_tree_late_window``).
+
+Speed grade
+~~~~~~~~~~~
+
+The speed grade runs the same twelve runs at 10.0 ns, where 40 ns is four core periods. Its function configuration, ``signoff/kidwelly_sde_100mhz.toml``, takes the design description ``design_100mhz.json``, so sign-off's bench check runs at 10.0 ns, and the fourth ``random`` run keeps its own 14.2 ns. At 10.0 ns the runs count ring edges in each quarter of the core period after a core edge, for example 2,580, 2,566, 2,566 and 2,599 in ``handshake``, 328, 329, 330 and 339 in ``resets`` and 723, 724, 724 and 691 in the first ``random`` run.
+
+``make bench-cases`` keeps three failing cases of the testbench at 10.0 ns. With the model's window as release 1.4 opened it (``tests/cases/bench_window_release_1_4.patch``) and with the frame start one edge later, on the earliest capture (``tests/cases/bench_bound_late.patch``), the ``handshake`` run fails with ``seen value 10 occluded 0, expected 30 occluded 0`` at column 959 of the frame. With the ring clock at exactly 40 ns the ``resets`` run fails on its test intent (``ring edges in every quarter of the core period``, all 1,327 ring edges in the last quarter). Release 1.4's window with release 1.4's frame start is the release 1.4 testbench, which fails the ``handshake`` run at 10.0 ns as design review DR-39 quotes. The corrected model with release 1.4's frame start passes, since that edge lies before the earliest capture.
+
+The fault of the grade's configuration cuts the quiet window to two cycles (``tests/faults/grade_quiet_window.patch``), which at 10.0 ns leaves ready low for about 37.5 ns after a reset pulse of half a core period. The bench fails on it in the ``handshake`` run. The frame start on the last edge that keeps the defaults then sees the ring's settings (``seen value 30 occluded 0, expected 10 occluded 0``), and in a copy of the bench with that case left out, the reset pulses in the first quarter after a ring edge leave the block on its defaults (``row 0 (length 64, ...): no output within 48 cycles``, twice).
 
 Own checks
 ----------

@@ -466,3 +466,53 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 401,702
      - Release 1.4
+   * - speed grade, release 1.4 netlist at 10.0 ns (attempt A)
+     - 64d75d0
+     - placement
+     - -1.429
+     - -252.691
+     - +0.309
+     - 0
+     -
+     - 3,302,152
+     - Speed grade, trial placement
+   * - speed grade, synthesis at 8.5 ns (attempt B)
+     - 64d75d0
+     - placement
+     - -2.029
+     - -103.251
+     - +0.314
+     - 0
+     -
+     - 3,308,694
+     - Speed grade, trial placement
+   * - speed grade, traceback cone in its region (attempt C)
+     - e5a3cec
+     - placement
+     - -0.698
+     - -49.825
+     - +0.351
+     - 0
+     -
+     - 3,310,037
+     - Speed grade, trial placement
+   * - speed grade, attempt C at 8.0 ns synthesis (attempt D)
+     - e5a3cec
+     - placement
+     - -0.861
+     - -33.241
+     - +0.326
+     -
+     -
+     - 3,309,044
+     - Speed grade, trial placement
+   * - speed grade, attempt C through the clock tree (probe)
+     - e5a3cec
+     - clock tree
+     - +0.318
+     - 0
+     - +0.100
+     -
+     -
+     -
+     - Speed grade, trial placement
