@@ -130,3 +130,5 @@ Not checked
 -----------
 
 The SRAM read paths rest on the typical-only view with its 10% derate. The congestion of attempt D was not reported. The figures of attempts A and B were taken before the traceback cone existed, from the setting of commit 64d75d0, and were read again with ``flow/report_path_classes.tcl`` of commit e5a3cec on their saved databases.
+
+CI (``bash .ci/run`` in a fresh clone of commit ad9526f, empty HOME and build folder) passed 15 of 15 steps in 14 min 59 s, with the speed grade's ``lock``, ``design`` and ``bench`` checks at 10.0 ns and its flow through placement, ``--early`` and placed checks. Its placed DEF was the same file as that of the working tree, and its path classes gave the figures of attempt C.
