@@ -207,6 +207,20 @@ $(BUILD)/reports/placed_path_classes.rpt: $(BUILD)/timing.stamp flow/report_path
 	  $(PNR) -exit flow/report_path_classes.tcl > $(LOGS)/5_path_classes.log 2>&1 || { tail -30 $(LOGS)/5_path_classes.log; exit 1; }
 	sed -n 1,9p $@
 
+# the same classes after the clock tree, with its estimate of the wires, and on the final layout with the extracted
+# parasitics of the slow corner, both with propagated clocks
+$(BUILD)/reports/cts_path_classes.rpt: $(BUILD)/5_cts.odb flow/report_path_classes.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) DESIGN=$(TOP) FLOW_SDC=$(SDC_STEM)_func.sdc STAGE_INPUT=$< STAGE_LABEL="after the clock tree" REPORT_FILE=$@ \
+	  $(PNR) -exit flow/report_path_classes.tcl > $(LOGS)/5_cts_path_classes.log 2>&1 || { tail -30 $(LOGS)/5_cts_path_classes.log; exit 1; }
+	sed -n 1,9p $@
+$(BUILD)/reports/final_path_classes.rpt: $(FINAL).odb flow/report_path_classes.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) DESIGN=$(TOP) FLOW_SDC=$(SDC_STEM)_func.sdc STAGE_INPUT=$< STAGE_LABEL="final layout, extracted" \
+	  STAGE_SPEF=$(FINAL).spef REPORT_FILE=$@ \
+	  $(PNR) -exit flow/report_path_classes.tcl > $(LOGS)/6_final_path_classes.log 2>&1 || { tail -30 $(LOGS)/6_final_path_classes.log; exit 1; }
+	sed -n 1,9p $@
+
 # netlists of a stage, for equivalence and sign-off
 $(BUILD)/%.v: $(BUILD)/%.odb
 	$(PNR_ENV) STAGE_INPUT=$< NETLIST=$@ $(PNR) -exit flow/write_netlist.tcl > $(LOGS)/$*_netlist.log 2>&1 \
