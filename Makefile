@@ -15,7 +15,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing path-classes cts route eco gds handoff signoff ci-flow equiv equiv-final early floorplan-check picture spare-map eco1-function eco2-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
+.PHONY: ci synth floorplan global place timing path-classes stage-path-classes cts route eco gds handoff signoff ci-flow equiv equiv-final early floorplan-check picture spare-map eco1-function eco2-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
 FORCE:
 
 -include tools/sim.mk
@@ -61,6 +61,15 @@ $(HANDOFF)/$(TOP)_spares.csv: $(FINAL).odb scripts/list_spares.py
 	@mkdir -p $(@D)
 	python3 scripts/list_spares.py $(FINAL).def $@
 
+# the scan chain order, from the delivered netlist, written only once every chain has shifted a pattern through it
+ifneq ($(BLOCK_SCAN_ORDER),)
+ECO_HANDOFF += $(HANDOFF)/$(TOP)_scan_chains.csv
+$(HANDOFF)/$(TOP)_scan_chains.csv: $(HANDOFF)/$(TOP).v scripts/check_scan_shift.py scripts/check_common.py
+	@mkdir -p $(@D)
+	python3 scripts/check_scan_shift.py $< --work $(BUILD)/scan_order --order $@ > $(LOGS)/handoff_scan_order.log 2>&1; \
+	  status=$$?; grep -E '^(FIGURE (scan_order_rows|scan_chains)|CHECK)' $(LOGS)/handoff_scan_order.log; [ $$status -eq 0 ] && test -s $@
+endif
+
 # a drop-in replacement's abstract against that of the release it replaces, which must be built first; the comparison
 # must fail on the new abstract with one pin moved by a track and with one reserved opening closed
 ifneq ($(BLOCK_ABSTRACT_REFERENCE),)
@@ -86,6 +95,7 @@ global: $(BUILD)/3_global.odb
 place: $(BUILD)/4_place.odb
 timing: $(BUILD)/reports/placed_timing.rpt
 path-classes: $(BUILD)/reports/placed_path_classes.rpt
+stage-path-classes: $(BUILD)/reports/cts_path_classes.rpt $(BUILD)/reports/final_path_classes.rpt
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_1_route.odb
 eco: $(BUILD)/6_2_eco.odb
@@ -218,17 +228,20 @@ eco1-function: eco1-source
 eco2-function: eco2-source
 	signoff run signoff/$(DESIGN)_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco2_function
 
-# the whole flow from the RTL to the GDS and the hand-off views of both blocks, ECOs and respin included, with the
-# respin's and the derivative's layouts against their recorded checksums, the fold proof with its bad case, the respin's
-# proof of its final netlist and the testbench's failing cases, then sign-off of the five configurations and the own
-# checks of the five layouts; two sign-off runs at a time, since three side by side ran out of memory on a 47 GB machine
+# the whole flow from the RTL to the GDS and the hand-off views of both blocks, ECOs, respin and speed grade included,
+# with the released layouts against their recorded checksums, the fold proof with its bad case, the respin's and the
+# grade's proofs of their final netlists and the testbench's failing cases, then sign-off of the six configurations and
+# the own checks of the six layouts; two sign-off runs at a time, since three side by side ran out of memory on a 47 GB
+# machine
 ECO1_SIGNOFF_OUT := build/signoff/eco1
 ECO2_SIGNOFF_OUT := build/signoff/eco2
 DERIVATIVE_LOGS := build/$(DERIVATIVE)/logs
 RESPIN_LOGS := build/$(RESPIN)/logs
+GRADE_LOGS := build/$(GRADE)/logs
 signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v $(ECO2)/design.json $(ECO2)/1_synth.v fold fold-bad bench-cases
 	$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) handoff
 	$(MAKE) --no-print-directory DESIGN=$(RESPIN) handoff equiv-final
+	$(MAKE) --no-print-directory DESIGN=$(GRADE) handoff equiv-final
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1 & base=$$!; \
 	  signoff run signoff/$(DESIGN)_eco1.toml --out $(ECO1_SIGNOFF_OUT) > $(ECO1_LOGS)/signoff.log 2>&1 & eco1=$$!; \
 	  wait $$base; status=$$?; \
@@ -237,14 +250,17 @@ signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v $(ECO2)/design.json $(ECO
 	  signoff run signoff/$(DERIVATIVE).toml --out build/signoff/$(DERIVATIVE) > $(DERIVATIVE_LOGS)/signoff.log 2>&1 & derivative=$$!; \
 	  wait $$eco2 || status=1; \
 	  signoff run signoff/$(RESPIN).toml --out build/signoff/$(RESPIN) > $(RESPIN_LOGS)/signoff.log 2>&1 & respin=$$!; \
-	  wait $$derivative || status=1; wait $$respin || status=1; \
+	  wait $$derivative || status=1; \
+	  signoff run signoff/$(GRADE).toml --out build/signoff/$(GRADE) > $(GRADE_LOGS)/signoff.log 2>&1 & grade=$$!; \
+	  wait $$respin || status=1; wait $$grade || status=1; \
 	  tail -3 $(LOGS)/signoff.log $(ECO1_LOGS)/signoff.log $(ECO2_LOGS)/signoff.log $(DERIVATIVE_LOGS)/signoff.log \
-	    $(RESPIN_LOGS)/signoff.log; \
+	    $(RESPIN_LOGS)/signoff.log $(GRADE_LOGS)/signoff.log; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  $(MAKE) --no-print-directory checks-eco1 || status=1; \
 	  $(MAKE) --no-print-directory checks-eco2 || status=1; \
 	  $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) checks || status=1; \
-	  $(MAKE) --no-print-directory DESIGN=$(RESPIN) checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory DESIGN=$(RESPIN) checks || status=1; \
+	  $(MAKE) --no-print-directory DESIGN=$(GRADE) checks || status=1; exit $$status
 
 # excerpts of sign-off's timing reports for the run records; RUN_COMMIT names the commit that SIGNOFF_OUT was signed off at
 WORST_PATHS := runs/worst_paths_excerpts.rst

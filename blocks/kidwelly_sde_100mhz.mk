@@ -14,3 +14,6 @@ SIGNOFF_OUT := build/signoff/kidwelly_sde_100mhz
 BLOCK_CHECKS := build/checks_kidwelly_sde_100mhz
 # the traceback's level and pointer logic, lane select included, joins its registers in the middle channel
 BLOCK_TRACEBACK_CONE := 1
+# the grade's own integration notes, and the scan chain order among its hand-off files
+BLOCK_INTEGRATION := doc/integration_100mhz.rst
+BLOCK_SCAN_ORDER := 1

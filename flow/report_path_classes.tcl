@@ -1,5 +1,18 @@
+# a stage after the clock tree is read with its propagated clocks, and a routed one with the extracted parasitics of
+# the slow corner (STAGE_LABEL and STAGE_SPEF)
+if {[info exists ::env(STAGE_LABEL)]} { set clock_tree_built 1 }
 source flow/setup.tcl
-estimate_parasitics -placement
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+    read_spef $::env(STAGE_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+if {[info exists ::env(STAGE_LABEL)]} {
+    set_propagated_clock [all_clocks]
+    set stage_text "$::env(STAGE_LABEL), propagated clocks"
+} else {
+    set stage_text "placed, ideal clocks"
+}
 set report [open $::env(REPORT_FILE) w]
 
 set lane_costs [get_cells {u_acs_array.g_lane*.u_lane.cost*}]
@@ -19,7 +32,7 @@ set classes [list \
     "disparity outputs" [list -to [get_ports disp_*]]]
 
 # one line per class, then each class's worst path
-puts $report "placed worst path by class, [file tail $::env(FLOW_SDC)], ss_100C_1v60, ideal clocks"
+puts $report "worst path by class, [file tail $::env(FLOW_SDC)], ss_100C_1v60, $stage_text"
 set details {}
 foreach {label options} $classes {
     set path [lindex [find_timing_paths -path_delay max {*}$options] 0]

@@ -243,11 +243,27 @@ def sram_model(kit_model, directory):
     return path
 
 
+def write_order(path, order, clock_of, netlist):
+    # position 1 is the flip-flop next to scan_in, so a pattern shifted in leaves in the reverse order
+    temporary = f"{path}.new"
+    with open(temporary, "w") as file:
+        file.write(f"# scan chain order of {os.path.basename(netlist)}, written by scripts/check_scan_shift.py "
+                   f"after every chain shifted a pattern in simulation\n")
+        file.write("chain,clock,position,instance\n")
+        for chain, flops in enumerate(order):
+            for position, name in enumerate(flops, start=1):
+                file.write(f"{chain},{clock_of[chain]},{position},{name.lstrip(chr(92))}\n")
+    os.replace(temporary, path)
+    figure("scan_order_rows", sum(len(flops) for flops in order))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--work", required=True)
     parser.add_argument("--chains", help="chains per clock, as core_clk=8,ring_clk=1; default from the flow's settings")
+    parser.add_argument("--order", help="writes each chain's flip-flops from scan_in to scan_out to this CSV file, "
+                                        "only once every chain has shifted its pattern")
     arguments = parser.parse_args()
     work = os.path.abspath(arguments.work)
     netlist = os.path.abspath(arguments.netlist)
@@ -271,8 +287,10 @@ def main():
     failures = []
     lengths = []
     chained = set()
+    order = []
     for chain in range(len(clock_of)):
         flops, inversions = trace_chain(nets, chain)
+        order.append(flops)
         figure(f"chain_length_{clock_of[chain]}_{chain}", len(flops))
         lengths.append(len(flops))
         chained.update(flops)
@@ -345,6 +363,8 @@ def main():
     figure("scan_chains", len(clock_of))
     figure("scan_flops_chained", len(chained))
     figure("scan_flops_unchained", len(unchained))
+    if arguments.order and not failures:
+        write_order(arguments.order, order, clock_of, netlist)
     verdict(CHECK, failures)
 
 

@@ -106,6 +106,13 @@ checks-cases:
 	$(call run_case,scan_chain_off_chain,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_off_chain.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_off_chain)
 	$(call run_case,scan_chain_spare_clocked,fail,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_spare_clocked.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_spare_clocked)
 	$(call run_case,scan_chain_spare,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_spare.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_spare)
+	@# the scan order of the hand-off is written only for chains that shift: none for a netlist with a flop off its chain
+	$(call run_case,scan_order_off_chain,fail,sh -c 'rm -f $(CASES_DIR)/scan_order_off_chain.csv; \
+	  python3 scripts/check_scan_shift.py $(CASES)/scan_chain_off_chain.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_order_off \
+	  --order $(CASES_DIR)/scan_order_off_chain.csv; status=$$?; \
+	  if [ -e $(CASES_DIR)/scan_order_off_chain.csv ]; then echo "CHECK scan_order FAIL: order written for a failing chain"; exit 3; fi; exit $$status')
+	$(call run_case,scan_order_good,pass,sh -c 'python3 scripts/check_scan_shift.py $(CASES)/scan_chain_good.v --chains core_clk=2$(comma)ring_clk=1 \
+	  --work $(CASES_DIR)/scan_order_good --order $(CASES_DIR)/scan_order_good.csv && test $$(grep -c "^[0-9]" $(CASES_DIR)/scan_order_good.csv) -gt 0')
 	$(call run_case,scan_chain_spare_chained,pass,python3 scripts/check_scan_shift.py $(CASES)/scan_chain_spare_chained.v --chains core_clk=2$(comma)ring_clk=1 --work $(CASES_DIR)/scan_spare_chained)
 	$(call run_case,abstract_full_box,fail,python3 scripts/check_abstract.py $(CASES)/abstract_full_box.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
 	$(call run_case,abstract_good,pass,python3 scripts/check_abstract.py $(CASES)/abstract_good.lef $(CASES)/abstract_die.def $(CASES)/abstract_ports.v)
