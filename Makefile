@@ -266,4 +266,4 @@ signoff: handoff $(ECO1)/design.json $(ECO1)/1_synth.v $(ECO2)/design.json $(ECO
 WORST_PATHS := runs/worst_paths_excerpts.rst
 worst-paths:
 	@test -n "$(RUN_COMMIT)" || { echo "RUN_COMMIT must name the commit of the sign-off run in $(SIGNOFF_OUT)"; exit 1; }
-	python3 scripts/worst_paths.py $(SIGNOFF_OUT) $(RUN_COMMIT) --output $(WORST_PATHS)
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT) $(RUN_COMMIT) --output $(WORST_PATHS) $(if $(WORST_PATHS_TITLE),--title "$(WORST_PATHS_TITLE)")

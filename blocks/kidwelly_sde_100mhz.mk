@@ -7,8 +7,8 @@ SDC_STEM := constraints/kidwelly_sde_100mhz
 SYNTH_PERIOD := 8.5
 # the abstract of release 1.4, which this one must equal, so that the grade drops into the same place at the chip top
 BLOCK_ABSTRACT_REFERENCE := build/kidwelly_sde_main/handoff/kidwelly_sde.lef
-# no released layout yet
-BLOCK_RELEASE_RECORD :=
+# the run record whose final DEF checksum the rebuilt layout must give
+BLOCK_RELEASE_RECORD := runs/release_3_0.rst
 SIGNOFF_CONFIG := signoff/kidwelly_sde_100mhz.toml
 SIGNOFF_OUT := build/signoff/kidwelly_sde_100mhz
 BLOCK_CHECKS := build/checks_kidwelly_sde_100mhz

@@ -211,12 +211,12 @@ The plan was reviewed before any design work, from the requirements and the plan
      - Synthesis against 10.0 ns changes nothing, since the flow already synthesizes every block against 10.0 ns, so the same 10.09 ns loop returns. The speed goal gave 48,540 cells against 27,344, which the fixed outline cannot take: the starting utilization counts the macros, and half a point over 45% is about 35,000 um2, 9% of the standard-cell area.
      - high
      - The grade's setting synthesizes against 8.5 ns, within the cap (3.3% more standard-cell area, 45.138% starting utilization). Carry cells of the loops are sized after placement.
-     - the grade's starting utilization in the floorplan check; placed worst paths of the loops before and after, in the run record "Speed grade, trial placement"
+     - the grade's starting utilization in the floorplan check; placed worst paths of the loops before and after, in the run record "Speed grade, trial placement"; the loops' worst paths after the clock tree and on the final layout, and sign-off at +0.412 ns, in the run record "Speed grade, closure"
    * - DR-41
      - The budget rests on the ACS loop, but the argmin's first stage was the worst path of releases 1.1 (+1.055 ns) and 2.0 (+1.060 ns) and stands near -1.29 ns at 10.0 ns. Skew spent on the loops gains nothing, since lane 36's cost feeds itself and the traceback's level and pointer feed themselves. Attempts judged against zero placed slack would be judged wrongly, since release 1.4 placed at +0.184 ns and signed off at +1.310 ns.
      - medium
      - The argmin's first stage is among the classes reported at every attempt, skew is kept for one-way paths within the 0.29 ns left under 0.6 ns, and each attempt is judged against the placed-to-sign-off offset of about 1.1 ns (a placed slack near -1.0 ns is the mark).
-     - ``make path-classes`` on each placement; run record "Speed grade, trial placement"
+     - ``make path-classes`` on each placement; run record "Speed grade, trial placement"; ``make stage-path-classes`` after the clock tree (argmin's first stage +0.380 ns) and on the final layout (+0.560 ns), so the skew was not spent, in the run record "Speed grade, closure"
    * - DR-42
      - CI's function step runs the main line at 12.345 ns and ``--early`` runs no testbench, so a change that breaks the grade's design file or fails only at the 4:1 ratio (DR-39) lands unseen. A full function step for the grade would add about six minutes of mutants.
      - medium

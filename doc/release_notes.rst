@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is the speed grade ``kidwelly_sde_100mhz``: release 1.4 of ``kidwelly_sde`` with ``core_clk`` at 10.0 ns (100 MHz), a drop-in replacement for release 1.4 at the chip top for chips whose lines of 1,200 core cycles run faster than 67.5 kHz. Release 1.4 stays the 81 MHz part, and release 2.0 the release of ``kidwelly_sde48``. Its layout is that of commit b9a17fa (run records "Speed grade, trial placement", "Speed grade, closure" and "Release 3.0").
+
+The layout of commit b9a17fa (final DEF SHA-256 ``77f70c73...``) gave ``SIGNOFF PASS`` in ``signoff run signoff/kidwelly_sde_100mhz.toml --record`` with the lock compared, and all 13 own checks of release 1.4 passed on it.
+
+* Function. The RTL, testbench and model of release 1.4, with the testbench corrected at the 4:1 clock ratio before it was locked (design review DR-39 and DR-43): the model's window after a core reset opens at the earliest capture, and every run stretches the ring period to 40.037 ns. ``REVISION`` reads 0x0014.
+* Constraints. ``core_clk`` at 10.0 ns in ``func``, crossing bounds of 9.7 ns, the port budgets of release 1.4 in nanoseconds, set by the grade's block setting alone.
+* Synthesis and placement. Synthesis against 8.5 ns (3.3% more standard-cell area, 45.100% starting utilization), and the traceback region holds the fan-in cone of the traceback's ``level`` and ``pointer`` registers (DR-40, DR-41).
+* Closure. Release 1.4's steps, unchanged: the loops, at -0.698 ns placed with ideal clocks, closed by repair after the clock tree; no useful skew was spent.
+* Hand-off. Timing views at 10.0 ns with their model check, the SDC for the chip top, the spare list and map, the scan chain order (new: ``kidwelly_sde_scan_chains.csv``), the antenna data and the grade's own integration notes. The abstract equals release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 3.0
+   * - ``core_clk`` period
+     - 12.345 ns
+     - 10.0 ns
+   * - final DEF
+     - ``eddd47d2...``
+     - ``77f70c73...``
+   * - setup slack, ss_100C_1v60, ``func``
+     - +1.310 ns
+     - +0.412 ns
+   * - hold slack, ff_n40C_1v95
+     - +0.108 ns
+     - +0.100 ns
+   * - cells after synthesis
+     - 27,813
+     - 29,733
+   * - starting and final utilization
+     - 44.974%, 46.286%
+     - 45.100%, 46.573%
+   * - ``core_clk`` insertion and skew on sign-off's SPEF
+     - 3.519 ns, 0.314 ns
+     - 3.532 ns, 0.264 ns
+   * - spare groups, share, farthest logic cell
+     - 243, 9.4%, 143.57 um
+     - 227, 8.3%, 145.89 um
+   * - power, tt_025C_1v80
+     - 166.6 mW
+     - 208.8 mW
+   * - static IR drop, VDD and VSS, of 1.80 V
+     - 0.025%, 0.322%
+     - 0.031%, 0.398%
+
 Release 1.4
 -----------
 

@@ -958,3 +958,10 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Power rises with the clock, from 166.6 mW in release 1.4 to an estimated 206 mW. For the IR-drop limit each SRAM is taken at 9.9 mW, the specification's 8 mW scaled from 81 to 100 MHz, and the static drop must stay within 2.5% on each rail.
+
+Closure of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's layout is release 1.4's flow on the grade's placement: the clock tree with repair on its estimate, global routing with repair, antenna repair and detailed routing, the ECO stage on the extracted routing with the root delay and hold repair at 50 ps, and the trim of the root delay, each stage saved as a database at eight threads. The loops closed by repair after the clock tree: the sizing there took the ACS loop from -0.698 ns with ideal clocks to +0.318 ns with the tree, and the argmin's first stage from -0.665 ns to +0.380 ns, so no useful skew was spent and no lane group was held tighter. Sign-off of the layout of commit b9a17fa gave +0.412 ns of setup at ss_100C_1v60 in ``func`` and +2.162 ns in ``shift``, +0.100 ns of hold at ff_n40C_1v95, a ``core_clk`` insertion of 3.532 ns with 0.264 ns of skew, 208.8 mW, and static drops of 0.031% on VDD and 0.398% on VSS with each SRAM at 9.9 mW (run record "Speed grade, closure").
+
+The grade's hand-off has its own timing views at 10.0 ns, constraints for the chip top, spare list and map, scan chain order and integration notes (Kidwelly-SDE speed grade integration notes). Its abstract equals release 1.4's.

@@ -195,6 +195,8 @@ The speed grade runs the same twelve runs at 10.0 ns, where 40 ns is four core p
 
 The fault of the grade's configuration cuts the quiet window to two cycles (``tests/faults/grade_quiet_window.patch``), which at 10.0 ns leaves ready low for about 37.5 ns after a reset pulse of half a core period. The bench fails on it in the ``handshake`` run. The frame start on the last edge that keeps the defaults then sees the ring's settings (``seen value 30 occluded 0, expected 10 occluded 0``), and in a copy of the bench with that case left out, the reset pulses in the first quarter after a ring edge leave the block on its defaults (``row 0 (length 64, ...): no output within 48 cycles``, twice).
 
+The testbench, the four-state bench and the model were then locked as released, and the grade's layout was closed against them unchanged. Sign-off of the grade's final layout at commit b9a17fa ran the sixteen bench items at 10.0 ns (all passed), coverage at 100% of lines (592 of 592) and 99.07% of branches (212 of 214), mutants 29 of 30 with ``pointer_valid`` without its reset surviving as in release 1.4, control mutants 20 of 20, the quiet-window fault, and gate-level simulation of the final netlist (24 of 24). The project's four-state run of that netlist and its scan shift passed among the own checks (run record "Speed grade, closure").
+
 Own checks
 ----------
 

@@ -516,3 +516,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      -
      -
      - Speed grade, trial placement
+   * - speed grade, attempt C routed with release 1.4's steps, sign-off with --record
+     - b9a17fa
+     - GDS, sign-off
+     - +0.412
+     - 0
+     - +0.100 (ff)
+     - 0
+     - 0
+     - 422,290
+     - Speed grade, closure

@@ -29,6 +29,21 @@ kidwelly_sde48,setup_slack_ns,1.05956
 kidwelly_sde48,synth_cells,21451
 kidwelly_sde48,timed_endpoints,17660
 kidwelly_sde48,wire_length_um,2.05893e+06
+kidwelly_sde_100mhz,bench_cycles_per_column,1
+kidwelly_sde_100mhz,bench_output_latency,46
+kidwelly_sde_100mhz,cell_area_um2,422290
+kidwelly_sde_100mhz,core_area_um2,9.55041e+06
+kidwelly_sde_100mhz,die_area_um2,9.68537e+06
+kidwelly_sde_100mhz,excepted_endpoints,790
+kidwelly_sde_100mhz,exceptions,14
+kidwelly_sde_100mhz,hold_slack_ns,0.100147
+kidwelly_sde_100mhz,max_delays_ns,9.7
+kidwelly_sde_100mhz,period_ns,10
+kidwelly_sde_100mhz,power_mw,208.787
+kidwelly_sde_100mhz,setup_slack_ns,0.412059
+kidwelly_sde_100mhz,synth_cells,29733
+kidwelly_sde_100mhz,timed_endpoints,22138
+kidwelly_sde_100mhz,wire_length_um,2.79892e+06
 kidwelly_sde_eco1,bench_cycles_per_column,1
 kidwelly_sde_eco1,bench_output_latency,46
 kidwelly_sde_eco1,cell_area_um2,392740

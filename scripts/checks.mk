@@ -127,6 +127,7 @@ checks-cases:
 	$(call run_case,base_changed_release_1_3,fail,python3 scripts/check_base.py $(CASES)/padding_kept.def runs/release_1_3.rst)
 	$(call run_case,base_changed_release_1_4,fail,python3 scripts/check_base.py $(CASES)/padding_kept.def runs/release_1_4.rst)
 	$(call run_case,base_changed_release_2_0,fail,python3 scripts/check_base.py $(CASES)/padding_kept.def runs/release_2_0.rst)
+	$(call run_case,base_changed_release_3_0,fail,python3 scripts/check_base.py $(CASES)/padding_kept.def runs/release_3_0.rst)
 	$(call run_case,manufacturability_unrouted,fail,python3 scripts/manufacturability_report.py --start $(CASES)/utilization_good.def \
 	  --final $(CASES)/padding_kept.def --output $(CASES_DIR)/manufacturability.rst --logs $(CASES_DIR)/report --verdicts $(CASES_DIR)/report_verdicts.txt)
 	@passed=$$(grep -c ' PASS$$' $(CASES_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CASES_VERDICTS)); \
