@@ -526,3 +526,23 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 422,290
      - Speed grade, closure
+   * - speed grade, sign-off with --release (working tree)
+     - 6c3e711
+     - GDS, sign-off
+     - +0.412
+     - 0
+     - +0.100 (ff)
+     - 0
+     - 0
+     - 422,290
+     - Release 3.0
+   * - clean clone of 6c3e711, make signoff: six layouts rebuilt to their checksums, release 1.1 signed off, the other five runs stopped on a full disk
+     - 6c3e711
+     - GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 3.0

@@ -62,6 +62,7 @@ Release 2.0 (commit a9cc52a, tag `release-2.0`) is the first release of the deri
 
 ## Open items
 
+- Release 3.0 is signed off in the working tree (`--record` and `--release`, SIGNOFF PASS). A clean clone of commit 6c3e711 rebuilt all six layouts to their recorded checksums, but its sign-off of the six configurations stopped on a full disk after release 1.1's passed, so it is to be repeated, and the tag `release-3.0` is not set (run record "Release 3.0").
 - The `core_clk` insertion of release 1.4 is 0.031 ns below the window's upper edge, the side that metal-only changes move it towards; release 3.0's is 0.018 ns below it.
 - Release 3.0's worst setup path (+0.412 ns) is a census-to-Hamming stage in a gated lane group; a faster grade was not tried.
 - Release 1.4's traceback region, release 3.0's traceback cone and release 2.0's 110 um spare cover each rest on one placement. The spares take 9.4%, 8.3% and 10.3% of the cell area.
