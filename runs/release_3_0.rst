@@ -49,3 +49,5 @@ A clone of commit 6c3e711 with an empty build folder ran ``make signoff`` at eig
      - ``77f70c731084333a...``, equal to this record
 
 The fold proof gave EQUIVALENT and its bad case NOT-EQUIVALENT, the abstract comparisons of releases 1.4 and 3.0 passed and failed both of their cases, and the proofs of the final netlists of releases 1.4 and 3.0 gave EQUIVALENT. Of the six sign-off runs, release 1.1's configuration ended ``SIGNOFF PASS`` (29 passed; not applicable: lock, frozen, rebuilt, levels, faults). Then the machine's disk filled, with older clones' build folders taking most of it: release 1.2's run ended in an error of its ``drc`` check, release 1.3's in errors from its first checks, the three others ended without a verdict, and every own check stopped at its first folder ("No space left on device"). The older folders were removed. A second start of ``make signoff`` in the same clone was stopped after a minute, because the session had to end, so the clean clone has no sign-off verdict for five of the six configurations, and the tag ``release-3.0`` is not set. This stays open.
+
+CI (``bash .ci/run`` in a fresh clone of commit 45733e4, empty HOME and build folder) passed 15 of 15 steps in 16 min 13 s.
