@@ -6,7 +6,7 @@ Release 3.0
 
 Release 3.0 is the speed grade ``kidwelly_sde_100mhz``: release 1.4 of ``kidwelly_sde`` with ``core_clk`` at 10.0 ns (100 MHz), a drop-in replacement for release 1.4 at the chip top for chips whose lines of 1,200 core cycles run faster than 67.5 kHz. Release 1.4 stays the 81 MHz part, and release 2.0 the release of ``kidwelly_sde48``. Its layout is that of commit b9a17fa (run records "Speed grade, trial placement", "Speed grade, closure" and "Release 3.0").
 
-The layout of commit b9a17fa (final DEF SHA-256 ``77f70c73...``) gave ``SIGNOFF PASS`` in ``signoff run signoff/kidwelly_sde_100mhz.toml --record`` with the lock compared, and all 13 own checks of release 1.4 passed on it. ``signoff run signoff/kidwelly_sde_100mhz.toml --release`` in the working tree of commit 6c3e711 gave ``SIGNOFF PASS``. A clean clone of commit 6c3e711 rebuilt releases 1.1, 1.2, 1.3, 2.0 and 1.4 to their recorded checksums and the grade to the DEF above; its sign-off of the six configurations stopped on a full disk after release 1.1's passed and is still to be repeated, so the release has no tag yet.
+The layout of commit b9a17fa (final DEF SHA-256 ``77f70c73...``) gave ``SIGNOFF PASS`` in ``signoff run signoff/kidwelly_sde_100mhz.toml --record`` with the lock compared, and all 13 own checks of release 1.4 passed on it. ``signoff run signoff/kidwelly_sde_100mhz.toml --release`` in the working tree of commit 6c3e711 gave ``SIGNOFF PASS``. Release 3.0 is commit b854da5 (tag ``release-3.0``). A clean clone of it with an empty build folder rebuilt releases 1.1, 1.2, 1.3, 2.0 and 1.4 to their recorded checksums and the grade to the DEF above with ``make signoff``; each of the six configurations gave ``SIGNOFF PASS``, every own check of the six layouts passed, and ``signoff run signoff/kidwelly_sde_100mhz.toml --release`` in the clone gave ``SIGNOFF PASS`` (30 passed, the record compared). The clone's final DEF of the grade equals that of commit b9a17fa.
 
 * Function. The RTL, testbench and model of release 1.4, with the testbench corrected at the 4:1 clock ratio before it was locked (design review DR-39 and DR-43): the model's window after a core reset opens at the earliest capture, and every run stretches the ring period to 40.037 ns. ``REVISION`` reads 0x0014.
 * Constraints. ``core_clk`` at 10.0 ns in ``func``, crossing bounds of 9.7 ns, the port budgets of release 1.4 in nanoseconds, set by the grade's block setting alone.

@@ -18,10 +18,10 @@ Sign-off of the release bars
    PASS  record       17 of 17 items passed
    SIGNOFF PASS kidwelly_sde_100mhz: 31 passed; not applicable: frozen, rebuilt, levels
 
-Clean clone, commit 6c3e711
+Clean clone, commit b854da5
 ---------------------------
 
-A clone of commit 6c3e711 with an empty build folder ran ``make signoff`` at eight threads. It rebuilt every layout, and each final DEF equals its record:
+A clone of commit b854da5 with an empty build folder ran ``make signoff`` at eight threads on 2026-12-24 from 15:19 to 17:25 UTC (2 h 6 min; the layouts, proofs and hand-off views took about 34 min, to the last proof at 15:53, the six sign-off runs, two at a time, about 78 min, to 17:12, and the own checks 13 min, the last 6 of them beside the ``--release`` run below). It rebuilt every layout, and each final DEF equals its record:
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +48,65 @@ A clone of commit 6c3e711 with an empty build folder ran ``make signoff`` at eig
      - ``signoff/kidwelly_sde_100mhz.toml``
      - ``77f70c731084333a...``, equal to this record
 
-The fold proof gave EQUIVALENT and its bad case NOT-EQUIVALENT, the abstract comparisons of releases 1.4 and 3.0 passed and failed both of their cases, and the proofs of the final netlists of releases 1.4 and 3.0 gave EQUIVALENT. Of the six sign-off runs, release 1.1's configuration ended ``SIGNOFF PASS`` (29 passed; not applicable: lock, frozen, rebuilt, levels, faults). Then the machine's disk filled, with older clones' build folders taking most of it: release 1.2's run ended in an error of its ``drc`` check, release 1.3's in errors from its first checks, the three others ended without a verdict, and every own check stopped at its first folder ("No space left on device"). The older folders were removed. A second start of ``make signoff`` in the same clone was stopped after a minute, because the session had to end, so the clean clone has no sign-off verdict for five of the six configurations, and the tag ``release-3.0`` is not set. This stays open.
+The fold proof gave EQUIVALENT and its bad case NOT-EQUIVALENT, the abstract comparisons of releases 1.4 and 3.0 passed and failed both of their cases, the grade's scan chains shifted before its chain order was written, and the proofs of the final netlists of releases 1.4 and 3.0 gave EQUIVALENT. Sign-off of the six configurations (in a clone, with no lock to compare, ``lock`` is not applicable; the working-tree ``--record`` run compared it):
+
+.. code-block:: text
+
+   SIGNOFF PASS kidwelly_sde: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS kidwelly_sde_eco1: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS kidwelly_sde_eco2: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS kidwelly_sde48: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS kidwelly_sde_main: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS kidwelly_sde_100mhz: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+.. list-table:: Sign-off figures in the clone
+   :header-rows: 1
+
+   * - Configuration
+     - Setup (ns)
+     - Hold (ns)
+     - Power (mW)
+   * - ``kidwelly_sde``
+     - +1.055
+     - +0.081
+     - 168.0
+   * - ``kidwelly_sde_eco1``
+     - +1.053
+     - +0.080
+     - 168.0
+   * - ``kidwelly_sde_eco2``
+     - +1.053
+     - +0.080
+     - 168.0
+   * - ``kidwelly_sde48``
+     - +1.060
+     - +0.128
+     - 131.9
+   * - ``kidwelly_sde_main``
+     - +1.310
+     - +0.108
+     - 166.6
+   * - ``kidwelly_sde_100mhz``
+     - +0.412
+     - +0.100
+     - 208.8
+
+The own checks passed on all six layouts: 12 of 12 for release 1.1 and 13 of 13 for each of the five others. For the grade they read ``core_clk`` insertion 3.532 ns and skew 0.264 ns, ``ring_clk`` 1.793 ns and 0.197 ns, 227 spare groups of 3,178 cells (8.306% of the cell area) with the farthest logic cell 145.89 um from an unused ``sdfrtp``, as in the working tree.
+
+``signoff run signoff/kidwelly_sde_100mhz.toml --release`` in the same clone, with its own output folder (17:19 to 17:50 UTC), gave the lines below (excerpt). With no lock in the clone, ``lock`` was not applicable; the working-tree ``--release`` run above compared it.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS kidwelly_sde_100mhz: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The tag ``release-3.0`` is set on commit b854da5.
+
+An earlier clean clone, of commit 6c3e711, rebuilt the same six checksums, but its sign-off stopped on a full disk after release 1.1's run had passed (older clones' build folders filled it; release 1.2's run ended in an error of its ``drc`` check and the other runs and own checks without a verdict). Those folders were removed before the clone of commit b854da5.
+
+A second clean clone of commit b854da5, on a replaced machine of the same kind (15 cores, 47 GB), ran ``make signoff`` from 18:51 UTC the same day. It rebuilt the same six checksums; the fold proof gave EQUIVALENT and its bad case NOT-EQUIVALENT, and the proofs of the final netlists of releases 1.4 and 3.0 gave EQUIVALENT, with the build part done at about 19:55 (62 min, slower than the first clone's 34 min). Its sign-off gave ``SIGNOFF PASS`` for ``kidwelly_sde`` (29 passed), ``kidwelly_sde_eco1`` (31) and ``kidwelly_sde48`` (30), each run taking 40 to 50 minutes; the machine was then shut down with the runs of ``kidwelly_sde_eco2``, ``kidwelly_sde_main`` and ``kidwelly_sde_100mhz`` unfinished, so this second clone has no verdict for those three. The verdicts it reached equal the first clone's.
 
 CI (``bash .ci/run`` in a fresh clone of commit 45733e4, empty HOME and build folder) passed 15 of 15 steps in 16 min 13 s.

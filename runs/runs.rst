@@ -546,3 +546,23 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      -
      -
      - Release 3.0
+   * - clean clone of b854da5, make signoff: six layouts rebuilt to their checksums, six configurations SIGNOFF PASS, own checks passed (the grade's figures)
+     - b854da5
+     - GDS, sign-off
+     - +0.412
+     - 0
+     - +0.100 (ff)
+     - 0
+     - 0
+     - 422,290
+     - Release 3.0
+   * - speed grade, sign-off with --release (clean clone)
+     - b854da5
+     - GDS, sign-off
+     - +0.412
+     - 0
+     - +0.100 (ff)
+     - 0
+     - 0
+     - 422,290
+     - Release 3.0

@@ -8,7 +8,7 @@ Releases 1.0 to 1.3, with their figures and pictures, are described in the [rele
 
 ## kidwelly_sde_100mhz, release 3.0
 
-Release 3.0 is the RTL, testbench, outline, pins and abstract of release 1.4 with `core_clk` at 10.0 ns, laid out afresh; it drops into release 1.4's place at the chip top. Its layout is that of commit b9a17fa (final DEF `77f70c73...`). The figures are from `signoff run signoff/kidwelly_sde_100mhz.toml --record` at that commit, the own checks on its layout and the proofs (run records "Speed grade, closure" and "Release 3.0").
+Release 3.0 (commit b854da5, tag `release-3.0`) is the RTL, testbench, outline, pins and abstract of release 1.4 with `core_clk` at 10.0 ns, laid out afresh; it drops into release 1.4's place at the chip top. Its layout is that of commit b9a17fa (final DEF `77f70c73...`), rebuilt and signed off with the five earlier configurations from a clean clone of the release commit. The figures are from `signoff run signoff/kidwelly_sde_100mhz.toml --record` at that commit, the own checks on its layout and the proofs (run records "Speed grade, closure" and "Release 3.0").
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -62,7 +62,6 @@ Release 2.0 (commit a9cc52a, tag `release-2.0`) is the first release of the deri
 
 ## Open items
 
-- Release 3.0 is signed off in the working tree (`--record` and `--release`, SIGNOFF PASS). A clean clone of commit 6c3e711 rebuilt all six layouts to their recorded checksums, but its sign-off of the six configurations stopped on a full disk after release 1.1's passed, so it is to be repeated, and the tag `release-3.0` is not set (run record "Release 3.0").
 - The `core_clk` insertion of release 1.4 is 0.031 ns below the window's upper edge, the side that metal-only changes move it towards; release 3.0's is 0.018 ns below it.
 - Release 3.0's worst setup path (+0.412 ns) is a census-to-Hamming stage in a gated lane group; a faster grade was not tried.
 - Release 1.4's traceback region, release 3.0's traceback cone and release 2.0's 110 um spare cover each rest on one placement. The spares take 9.4%, 8.3% and 10.3% of the cell area.
