@@ -109,4 +109,4 @@ An earlier clean clone, of commit 6c3e711, rebuilt the same six checksums, but i
 
 A second clean clone of commit b854da5, on a replaced machine of the same kind (15 cores, 47 GB), ran ``make signoff`` from 18:51 UTC the same day. It rebuilt the same six checksums; the fold proof gave EQUIVALENT and its bad case NOT-EQUIVALENT, and the proofs of the final netlists of releases 1.4 and 3.0 gave EQUIVALENT, with the build part done at about 19:55 (62 min, slower than the first clone's 34 min). Its sign-off gave ``SIGNOFF PASS`` for ``kidwelly_sde`` (29 passed), ``kidwelly_sde_eco1`` (31) and ``kidwelly_sde48`` (30), each run taking 40 to 50 minutes; the machine was then shut down with the runs of ``kidwelly_sde_eco2``, ``kidwelly_sde_main`` and ``kidwelly_sde_100mhz`` unfinished, so this second clone has no verdict for those three. The verdicts it reached equal the first clone's.
 
-CI (``bash .ci/run`` in a fresh clone of commit 45733e4, empty HOME and build folder) passed 15 of 15 steps in 16 min 13 s.
+CI (``bash .ci/run`` in a fresh clone of commit 45733e4, empty HOME and build folder) passed 15 of 15 steps in 16 min 13 s. In a fresh clone of commit c50ce50, the same way, on the replaced machine, it passed 15 of 15 steps in 19 min 39 s (1,179 s).
