@@ -167,7 +167,7 @@ The insertion figures are those of the project's clock tree check on sign-off's 
 Resets
 ------
 
-Each domain has its own active-low reset port. The top can assert either reset alone, with the outcomes given in the specification (Resets of one domain).
+Each domain has its own active-low reset port. The top can assert either reset alone, with the outcomes given in the specification (Resets of one domain). A two-state simulation must assert each reset after time zero, because the traceback's output registers rely on their asynchronous reset.
 
 .. list-table::
    :header-rows: 1

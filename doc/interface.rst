@@ -177,7 +177,7 @@ A packet is four bytes on four consecutive cycles with ``ring_in_valid`` high, a
    * - 3
      - data, bits 7:0
 
-Every byte (with its valid and start bits) leaves on ``ring_out_*`` exactly 4 ring cycles after it arrived. A packet whose response bit is 0 and whose node is ``RING_NODE`` (6'h15) is a request to this node. It is answered in place: the header leaves with the response bit set and the same write bit and node, the address unchanged, and the two data bytes replaced by the register's value after the request (after the write, for a write). Every other packet, a response to any node, and any byte sequence that is not a well-formed packet leave unchanged.
+Every byte (with its valid and start bits) leaves on ``ring_out_*`` exactly 4 ring cycles after it arrived. A byte sampled at ring edge n is sampled by the next node at edge n+4. A packet whose response bit is 0 and whose node is ``RING_NODE`` (6'h15) is a request to this node. It is answered in place: the header leaves with the response bit set and the same write bit and node, the address unchanged, and the two data bytes replaced by the register's value after the request (after the write, for a write). Every other packet, a response to any node, and any byte sequence that is not a well-formed packet leave unchanged.
 
 Registers
 ~~~~~~~~~
@@ -255,7 +255,7 @@ A write to ``REVISION`` changes nothing, starts no settings push and is answered
      - Set when
    * - 0
      - ``short_line``
-     - a line start came before the line in progress was complete
+     - a line start came before the line in progress was complete; a line dropped at its line start is not in progress
    * - 1
      - ``long_line``
      - a pixel pair came after a complete line with no line start
@@ -301,8 +301,8 @@ Order where requests meet
      - the new values wait for the next frame start
    * - two ring writes before one push
      - the push carries the register values at its start, a later write starts another push
-   * - a status event and a clear of the same bit in one core cycle
-     - the bit stays set
+   * - a status event whose pair is sampled on the capture edge of a clear of its bit, or on one of the two edges before it
+     - the bit stays set, because the core registers an event two edges after the edge that samples its pair
    * - a line-buffer read and write
      - never on one word in one cycle (the read is one word ahead)
    * - a pointer-store read and write
@@ -337,4 +337,4 @@ A reset port is synchronized in its own domain. The logic stays in reset for the
    * - ``core_rst_n``
      - ``disp_valid`` is low and the other ``disp_*`` outputs are 0. Video pairs are ignored during the reset and after it until the first accepted frame start. The output resumes with the traceback of the first complete line after that. The ring continues, and its next push follows once the core is ready (within 40 ring cycles of the release).
    * - ``ring_rst_n``
-     - ``ring_out_valid`` is low and ring bytes are ignored, packets in flight are lost. The registers return to their defaults. The video path runs on with its active settings. The defaults reach the core's pending copy after the release and become active at the next frame start.
+     - ``ring_out_valid`` is low and ring bytes are ignored, packets in flight are lost. The registers return to their defaults. The video path runs on with its active settings. The defaults reach the core's pending copy within 20 ring cycles of the release, while the core is out of reset, and become active at the next frame start. A ring reset before the core captures the push of a ``STATUS`` write drops its clear.

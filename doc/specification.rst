@@ -47,7 +47,7 @@ A complete line is processed and traced back, and gives one output line of ``lin
 Census transform
 ~~~~~~~~~~~~~~~~
 
-The census window of input row ``y`` covers rows ``y-2`` (top), ``y-1`` (centre) and ``y`` (bottom), and columns ``x-1`` to ``x+1``. Its centre pixel is row ``y-1``, column ``x``. Rows above the first row of a frame repeat the first row, and columns outside the line repeat the edge column: column -1 reads as column 0 and column ``line_length`` as column ``line_length - 1``.
+The census window of input row ``y`` covers rows ``y-2`` (top), ``y-1`` (centre) and ``y`` (bottom), and columns ``x-1`` to ``x+1``. Its centre pixel is row ``y-1``, column ``x``. Rows above the first row of a frame repeat the first row when it is kept. After a dropped row 0 the next line reads the line buffer as the dropped line left it. Columns outside the line repeat the edge column: column -1 reads as column 0 and column ``line_length`` as column ``line_length - 1``.
 
 The census value is 8 bits. Bit ``i`` is 1 when neighbour ``i`` is strictly less than the centre pixel. The neighbours are numbered in raster order:
 
@@ -328,7 +328,7 @@ Settings handshake
 
 The ring pushes its settings to the core with a four-phase handshake. The request, acknowledge and ready signals each cross through a ``synchronizer`` of two flip-flops. The ring side holds a transfer register with the penalties, the offset, the line length and a status clear mask. It has no reset, and it is loaded only while the request is low and the synchronized acknowledge is low, one cycle before the request rises. The core captures the transfer register into its pending copy when it sees the synchronized request high, raises its acknowledge, and lowers it when the request has fallen.
 
-The core also drives a ready signal to the ring. Ready is low in core reset and stays low after it until the core has seen the synchronized request low for 12 consecutive core cycles (148 ns at 81 MHz, 120 ns at 100 MHz). The core accepts a request only while ready is high. While the synchronized ready is low, the ring holds its request low, abandons a push in progress and marks the settings for a new push. This removes the deadlock in which a request raised during a core reset is never seen low by the core.
+The core also drives a ready signal to the ring. Ready is low in core reset and stays low after it until the core has seen the synchronized request low for 12 consecutive core cycles (148 ns at 81 MHz, 120 ns at 100 MHz). The core accepts a request only while ready is high. While the synchronized ready is low, the ring holds its request low, abandons a push in progress and marks the settings for a new push. A push that a core reset abandons drops its clear mask. A ``STATUS`` write while the ring sees ready low clears through the first push after the reset, so it also erases events that the core registers before that capture. This removes the deadlock in which a request raised during a core reset is never seen low by the core.
 
 After its own reset the ring starts a push only once it has seen the synchronized acknowledge low for 4 consecutive ring cycles and the synchronized ready high. The ring pushes after every accepted register write and after every ring reset, and again after every core reset (once ready returns).
 
@@ -336,7 +336,7 @@ The ring must see ready low at least once after every core reset, or it does not
 
 After a core reset the push that follows is captured no earlier than a fixed edge. Counting the first core edge after the release as edge 1, ready rises at edge 14, the ring's synchronizer, its load of the transfer register and its request take four ring edges after that, and the core's synchronizer and capture take three core edges after the request. With core period T and ring period R the earliest capture is at edge floor((13 T + 3 R) / T) + 4, the 26th at 12.345 ns and the 29th at 10.0 ns, and a frame start on any earlier edge takes the defaults.
 
-Status bits are sticky in the core and cross to the ring through two-flop synchronizers, bit by bit. A ring write to the status register clears the core bits named in its data through the clear mask of the next push. The clear takes effect when the core captures that push. An event in the same cycle as the clear sets its bit again. The ``length_refused`` bit lives in the ring and is cleared by the write directly.
+Status bits are sticky in the core and cross to the ring through two-flop synchronizers, bit by bit. A ring write to the status register clears the core bits named in its data through the clear mask of the next push. The clear takes effect when the core captures that push. An event sampled on the capture edge or on one of the two edges before it sets its bit again. The ``length_refused`` bit lives in the ring and is cleared by the write directly.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -358,7 +358,7 @@ Scan and clock gating
 
 Scan is full, with nine chains: eight on ``core_clk`` and one on ``ring_clk``, stitched by location after the first global placement, each of at most 700 flip-flops, and none ending on the first stage of a synchronizer. The scan ports stand in the RTL with the outputs tied low until the chains are stitched. In shift mode ``test_mode`` and ``scan_en`` are both 1.
 
-Every clock gate is a ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_1`` with its test enable on ``scan_en``. Each group of eight lanes has two gates: the shift and Hamming registers run on a gate opened by ``step``, and the cost and pointer registers on a gate opened by ``step`` one cycle later, because the recursion of a column follows its Hamming cost by one cycle and no step follows the last pad step. The left delay line of ``census_align`` has its own gate. There is one gate for each census stream, one for the pointer write staging, one for the traceback and one for the ring registers. A gate whose registers carry a reset is also opened during that reset, so that the reset acts even when it starts before the first clock edge. Datapath registers have no reset, so that they map to ``sdfxtp`` and need no padding.
+Every clock gate is a ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_1`` with its test enable on ``scan_en``. Each group of eight lanes has two gates: the shift and Hamming registers run on a gate opened by ``step``, and the cost and pointer registers on a gate opened by ``step`` one cycle later, because the recursion of a column follows its Hamming cost by one cycle and no step follows the last pad step. The left delay line of ``census_align`` has its own gate. There is one gate for each census stream, one for the pointer write staging, one for the traceback and one for the ring registers. The gates of the ring registers and of the left delay line are also opened during their domain's reset, so that the reset acts even when it starts before the first clock edge. Datapath registers have no reset, so that they map to ``sdfxtp`` and need no padding.
 
 Floorplan
 ---------
