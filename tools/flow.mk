@@ -145,7 +145,7 @@ MODEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 corner_spef = $(FINAL)$(if $(filter ss_%,$(1)),,$(if $(filter tt_%,$(1)),.nom,.min)).spef
 define timing_views
 $(1)_%.lib: $(1).odb flow/timing_model.tcl $(SDC_FILES)
-	THREADS=$(THREADS) CORNER=$$* STAGE_INPUT=$$< MODEL=$$@ MODEL_SDC=$(SDC_STEM)_model.sdc SPEF=$(1)$$(if $$(filter ss_%,$$*),,$$(if $$(filter tt_%,$$*),.nom,.min)).spef \
+	THREADS=$(THREADS) DESIGN=$(TOP) CORNER=$$* STAGE_INPUT=$$< MODEL=$$@ MODEL_SDC=$(SDC_STEM)_model.sdc SPEF=$(1)$$(if $$(filter ss_%,$$*),,$$(if $$(filter tt_%,$$*),.nom,.min)).spef \
 	  $(PNR) -exit flow/timing_model.tcl > $(2)/$$(notdir $(1))_$$*.log 2>&1 || { tail -30 $(2)/$$(notdir $(1))_$$*.log; exit 1; }
 endef
 $(eval $(call timing_views,$(FINAL),$(LOGS)))
@@ -159,17 +159,30 @@ $(2)/$(TOP)_%.sdc: $(SDC_STEM)_%.sdc $(1).odb flow/write_sdc.tcl $(SDC_FILES)
 endef
 $(eval $(call handoff_sdc,$(FINAL),$(HANDOFF),$(LOGS)))
 
-# each view against the block's own timing at its corner: first the block, then the view in a wrapper
+# each view against the block's own timing at its corner: first the block, then the view in a wrapper of the block's top
+model_check = THREADS=$(THREADS) DESIGN=$(TOP) CORNER=$(1) CHECK_SIDE=$(2) CHECK_DIR=$(BUILD)/model_check/$(1) \
+    STAGE_INPUT=$(FINAL).odb MODEL_SDC=$(SDC_STEM)_model.sdc SPEF=$(call corner_spef,$(1)) MODEL=$(3) \
+    $(PNR) -exit flow/model_check.tcl > $(4) 2>&1
 $(BUILD)/reports/model_check_%.rpt: $(FINAL)_%.lib flow/model_check.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	for side in block model; do \
-	  THREADS=$(THREADS) CORNER=$* CHECK_SIDE=$$side CHECK_DIR=$(BUILD)/model_check/$* STAGE_INPUT=$(FINAL).odb \
-	    MODEL_SDC=$(SDC_STEM)_model.sdc \
-	    SPEF=$(call corner_spef,$*) MODEL=$< $(PNR) -exit flow/model_check.tcl > $(LOGS)/model_check_$*_$$side.log 2>&1 \
-	    || { tail -30 $(LOGS)/model_check_$*_$$side.log; exit 1; }; \
+	  $(call model_check,$*,$$side,$<,$(LOGS)/model_check_$*_$$side.log) || { tail -30 $(LOGS)/model_check_$*_$$side.log; exit 1; }; \
 	done
 	sed -n '/^arc at/,$$p' $(LOGS)/model_check_$*_model.log > $@
 	cat $@
+
+# the model check must fail on the slow view with its cell named after the other block, the view that a step typing
+# one block's name as a constant writes for the other
+MODEL_CASE_CELL := $(if $(filter kidwelly_sde,$(TOP)),kidwelly_sde48,kidwelly_sde)
+MODEL_CASE_VIEW := $(BUILD)/model_check/cell_case.lib
+model-check-case: $(BUILD)/reports/model_check_ss_100C_1v60.rpt
+	sed -E 's/^(\s*cell\s*\(\s*"?)[^"[:space:])]+/\1$(MODEL_CASE_CELL)/' $(FINAL)_ss_100C_1v60.lib > $(MODEL_CASE_VIEW)
+	test $$(grep -cE '^\s*cell\s*\(\s*"?$(MODEL_CASE_CELL)"?\s*\)' $(MODEL_CASE_VIEW)) -eq 1
+	@$(call model_check,ss_100C_1v60,model,$(MODEL_CASE_VIEW),$(LOGS)/model_check_cell_case.log); status=$$?; \
+	  grep '^CHECK' $(LOGS)/model_check_cell_case.log; \
+	  if [ $$status -eq 1 ] && grep -q '^CHECK model_check FAIL' $(LOGS)/model_check_cell_case.log; \
+	  then echo "CHECK model_check_cell_case PASS: the model check of $(TOP) fails a view of cell $(MODEL_CASE_CELL)"; \
+	  else echo "CHECK model_check_cell_case FAIL: the model check of $(TOP) did not fail a view of cell $(MODEL_CASE_CELL) (exit $$status)"; exit 1; fi
 
 # the GDS: KLayout puts the kit's cell layouts and the macro's in place of their abstracts
 CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(SRAM_VIEWS)/gds/$(SRAM).gds
