@@ -15,7 +15,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
-.PHONY: ci synth floorplan global place timing path-classes stage-path-classes cts route eco gds handoff signoff ci-flow equiv equiv-final early floorplan-check picture spare-map eco1-function eco2-function macro-edge-trial abstract-trial model-check outline worst-paths FORCE
+.PHONY: ci synth floorplan global place timing path-classes stage-path-classes cts route eco gds handoff signoff ci-flow equiv equiv-final early floorplan-check picture spare-map eco1-function eco2-function macro-edge-trial abstract-trial model-check model-check-case outline worst-paths FORCE
 FORCE:
 
 -include tools/sim.mk

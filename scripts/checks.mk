@@ -12,6 +12,9 @@ CHECK_REPORTS ?= $(BUILD)/reports
 # set for a layout that carries spare groups, and the list of the spares that an ECO has used
 CHECK_SPARES ?= $(BLOCK_SPARES)
 CHECK_SPARES_USED ?=
+# set where the checked layout is the block's final layout, whose timing views the model check compares; the ECOs'
+# checks leave it empty
+CHECK_MODEL ?= 1
 # the block setting's core_clk insertion window, if narrower than the 3.4 to 3.6 ns of releases 1.1 to 1.3 and 2.0
 CHECK_CLOCK_WINDOW ?= $(BLOCK_CLOCK_WINDOW)
 CHECKS_VERDICTS := $(CHECKS_DIR)/verdicts.txt
@@ -45,6 +48,9 @@ checks:
 	@# sign-off lists only the SRAM inputs over the Liberty's limits, so every input is timed here against the flow's bound
 	$(call run_check,sram_slew,$(CHECKS_OPENROAD) scripts/check_sram_slew.py $(SIGNOFF_OUT)/timing/func/ss_100C_1v60/max_slew.rpt \
 	  $(SIGNOFF_OUT)/timing/shift/ss_100C_1v60/max_slew.rpt --layout $(CHECK_FINAL_DEF) --spef $(CHECK_SPEF))
+	@# the timing views against the block's own timing, and the check's own bad case: a view of the other block's cell
+	$(if $(CHECK_MODEL),$(call run_check,model_check,$(MAKE) --no-print-directory model-check))
+	$(if $(CHECK_MODEL),$(call run_check,model_check_cell_case,$(MAKE) --no-print-directory model-check-case))
 	$(if $(CHECK_SPARES),$(call run_check,spares,$(CHECKS_OPENROAD) scripts/check_spares.py $(CHECK_FINAL_DEF)$(if $(CHECK_SPARES_USED), --used $(CHECK_SPARES_USED))))
 	@cat $(CHECKS_VERDICTS)
 	@passed=$$(grep -c ' PASS$$' $(CHECKS_VERDICTS)); failed=$$(grep -c ' FAIL$$' $(CHECKS_VERDICTS)); \
@@ -54,13 +60,13 @@ checks:
 checks-eco1:
 	@$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks_eco1 CHECK_FINAL_DEF=$(ECO1_FINAL).def \
 	  CHECK_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) \
-	  CHECK_REPORTS=$(ECO1)/reports CHECK_SPARES=1
+	  CHECK_REPORTS=$(ECO1)/reports CHECK_SPARES=1 CHECK_MODEL=
 
 # the metal-only ECO, whose spare check reads the list of the spares it used
 checks-eco2:
 	@$(MAKE) --no-print-directory checks CHECKS_DIR=build/checks_eco2 CHECK_FINAL_DEF=$(ECO2_FINAL).def \
 	  CHECK_SPEF=$(ECO2_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef SIGNOFF_OUT=$(ECO2_SIGNOFF_OUT) \
-	  CHECK_REPORTS=$(ECO2)/reports CHECK_SPARES=1 CHECK_SPARES_USED=$(ECO2)/reports/used_spares.csv
+	  CHECK_REPORTS=$(ECO2)/reports CHECK_SPARES=1 CHECK_SPARES_USED=$(ECO2)/reports/used_spares.csv CHECK_MODEL=
 
 # each check once on a bad input of its own, which it must fail, and on a good one where there is one
 CASES := tests/cases
