@@ -3,6 +3,8 @@ set_thread_count $::env(THREADS)
 read_liberty $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$::env(CORNER).lib
 read_liberty $sram_lib
 
+# the block's top, which the wrapper instantiates and the view must define
+set top $::env(DESIGN)
 set work $::env(CHECK_DIR)
 file mkdir $work
 set wrapper $work/wrapper.v
@@ -72,6 +74,10 @@ if {$::env(CHECK_SIDE) eq "block"} {
 
     # wrapper netlist around the view, with the block's own ports
     set block [ord::get_db_block]
+    if {[$block getName] ne $top} {
+        puts "CHECK model_check FAIL: the layout's top is [$block getName], not $top"
+        exit 1
+    }
     set directions {}
     set bits {}
     foreach bterm [$block getBTerms] {
@@ -95,9 +101,9 @@ if {$::env(CHECK_SIDE) eq "block"} {
         lappend connections "    .$bus\($bus\)"
     }
     set file [open $wrapper w]
-    puts $file "module kidwelly_sde_wrapper ([join $names {, }]);"
+    puts $file "module ${top}_wrapper ([join $names {, }]);"
     puts $file [join $declarations \n]
-    puts $file "  kidwelly_sde u_block (\n[join $connections ,\n]\n  );"
+    puts $file "  $top u_block (\n[join $connections ,\n]\n  );"
     puts $file "endmodule"
     close $file
 
@@ -106,9 +112,26 @@ if {$::env(CHECK_SIDE) eq "block"} {
     puts $file $arcs
     close $file
 } else {
+    # the view must define the block's top and no other cell, or the wrapper would link a black box
+    set file [open $::env(MODEL)]
+    set view_cells {}
+    foreach {line name} [regexp -all -inline -line {^\s*cell\s*\(\s*"?([^"\s)]+)"?\s*\)} [read $file]] {
+        lappend view_cells $name
+    }
+    close $file
+    if {$view_cells ne [list $top]} {
+        puts "CHECK model_check FAIL: the view defines the cells {$view_cells}, not $top"
+        exit 1
+    }
     read_liberty $::env(MODEL)
     read_verilog $wrapper
-    link_design kidwelly_sde_wrapper
+    link_design ${top}_wrapper
+    set instance [get_cells u_block]
+    set linked [get_lib_cells -quiet -of_objects $instance]
+    if {[llength $linked] != 1 || [get_name $linked] ne $top} {
+        puts "CHECK model_check FAIL: u_block is not linked to the view's cell $top"
+        exit 1
+    }
     set clock_tree_built 1
     read_sdc $::env(MODEL_SDC)
     set arcs [port_arcs $compared]
@@ -125,4 +148,5 @@ if {$::env(CHECK_SIDE) eq "block"} {
         puts [format "%-36s %9.3f %9.3f %+9.3f" $arc $view $measured $difference]
     }
     puts [format "largest difference %.3f ns" $largest]
+    puts [format "FIGURE model_check_largest_difference %s %.3f ns, view of cell %s" $::env(CORNER) $largest $top]
 }
