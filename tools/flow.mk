@@ -175,8 +175,8 @@ $(BUILD)/reports/model_check_%.rpt: $(FINAL)_%.lib flow/model_check.tcl $(SDC_FI
 # one block's name as a constant writes for the other
 MODEL_CASE_CELL := $(if $(filter kidwelly_sde,$(TOP)),kidwelly_sde48,kidwelly_sde)
 MODEL_CASE_VIEW := $(BUILD)/model_check/cell_case.lib
-model-check-case: $(BUILD)/reports/model_check_ss_100C_1v60.rpt
-	sed -E 's/^(\s*cell\s*\(\s*"?)[^"[:space:])]+/\1$(MODEL_CASE_CELL)/' $(FINAL)_ss_100C_1v60.lib > $(MODEL_CASE_VIEW)
+model-check-case: $(FINAL)_ss_100C_1v60.lib $(BUILD)/reports/model_check_ss_100C_1v60.rpt
+	sed -E 's/^(\s*cell\s*\(\s*"?)[^"[:space:])]+/\1$(MODEL_CASE_CELL)/' $< > $(MODEL_CASE_VIEW)
 	test $$(grep -cE '^\s*cell\s*\(\s*"?$(MODEL_CASE_CELL)"?\s*\)' $(MODEL_CASE_VIEW)) -eq 1
 	@$(call model_check,ss_100C_1v60,model,$(MODEL_CASE_VIEW),$(LOGS)/model_check_cell_case.log); status=$$?; \
 	  grep '^CHECK' $(LOGS)/model_check_cell_case.log; \
