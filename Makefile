@@ -186,6 +186,7 @@ macro-edge-trial: $(FLOW_BUILD)/macro_edge_trial/result.txt
 abstract-trial: $(FLOW_BUILD)/abstract_trial/result.txt
 
 model-check: $(foreach corner,$(MODEL_CORNERS),$(BUILD)/reports/model_check_$(corner).rpt)
+	@grep -h '^FIGURE' $^
 
 # the outline's paragraph and vertices in the integration notes, from the final DEF of a signed-off layout
 # without a prerequisite on the final stage, so that a finished build folder is read and never rebuilt
