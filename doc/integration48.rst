@@ -3,7 +3,7 @@ Kidwelly-SDE48 integration notes
 
 ``kidwelly_sde48`` is the 48-level derivative of ``kidwelly_sde``, delivered as a hard block of its own for a chip whose depth range is narrower. It has the ports, clocks, modes, register map, port budgets and resets of ``kidwelly_sde``, eight SRAM macros in place of ten and a smaller L-shaped outline. ``make DESIGN=kidwelly_sde48 handoff`` writes the routed layout (GDS), its LEF abstract, a Liberty timing view for each corner, the final netlist, its parasitics (SPEF), the constraints of both modes, the pin order and the spare list into ``build/kidwelly_sde48/handoff``. The layout described here is that of release 2.0, signed off at commit 11f4e56.
 
-The sections Clocks, Resets, Modes, Port budgets and loads, Timing views, Memory views and Routing layers and reserved tracks of the Kidwelly-SDE integration notes hold for this block as written there, with ``kidwelly_sde48`` as the cell name of every view. The figures they give are those of ``kidwelly_sde``. This document gives what differs.
+The sections Clocks, Resets, Modes, Port budgets and loads, Timing views, Memory views and Routing layers and reserved tracks of the Kidwelly-SDE integration notes hold for this block as written there, with ``kidwelly_sde48`` as the cell name of every view. Each timing view of release 2.0.1's hand-off defines ``cell ("kidwelly_sde48")`` in the library ``kidwelly_sde48_CORNER`` (release notes, Release 2.0.1). The figures they give are those of ``kidwelly_sde``. This document gives what differs.
 
 Outline and pins
 ----------------

@@ -235,6 +235,9 @@ Each check prints its figures, exits non-zero when its target is missed or its i
    * - SRAM input slew
      - every SRAM input pin within the bound of the flow settings (0.3 ns) at ss_100C_1v60, in sign-off's reports of both modes and timed on the final layout
      - the release 1.0 report, with ``addr0[5]`` of ``u_pointer_store.g_column_3.u_bank_a_3.u_macro`` at 0.995 ns
+   * - timing views against the block
+     - each view of a final layout defines one cell, named after the block's top, links in a wrapper netlist of that top, and times both ends of each compared port; its arcs are printed against the block's own timing at its corner, with no bound on the difference
+     - the slow view with its cell named after the other block (``kidwelly_sde`` for ``kidwelly_sde48``, ``kidwelly_sde48`` for the others), which every final layout's checks run as ``model_check_cell_case``
    * - spare groups (from release 1.2)
      - an unused spare of every kind within 150 um of every logic cell, every unused spare input on its group's tie net, no load on an unused spare output, no unused spare on a chain, padding kept; from release 1.3 every spare in the ECO's list of used spares off its tie net, with driven inputs and a loaded output
      - a logic cell 150 um from every spare of one kind, a spare input on a logic net, a spare output driving a gate, a spare flip-flop abutting its neighbour, a listed spare with an input still tied, a listed spare with no load, an unlisted spare with a load

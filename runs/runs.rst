@@ -566,3 +566,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 422,290
      - Release 3.0
+   * - release 2.0's layout rebuilt from an empty build folder, sign-off and own checks with the corrected timing views
+     - 2c57cd0
+     - GDS, sign-off
+     - +1.060
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 306,515
+     - Release 2.0.1

@@ -1,6 +1,6 @@
 # Kidwelly-SDE
 
-Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adjust chip. It matches the left and right luma of a 960-column image along each scanline by dynamic programming over 64 disparity levels, one pixel pair per cycle, and emits a signed disparity and an occlusion flag per column. The block `kidwelly_sde` is one flat level on sky130hd with ten 512x32 SRAMs in an L-shaped outline. `core_clk` runs at 12.345 ns (81 MHz), the register ring's `ring_clk` at 40 ns and scan shift at 50 ns. The derivative `kidwelly_sde48` is the same function at 48 levels with eight SRAMs in a smaller L, built with the define `KIDWELLY_SDE48`. The current releases are release 1.4 of `kidwelly_sde` (81 MHz), release 3.0, its speed grade `kidwelly_sde_100mhz` with `core_clk` at 10.0 ns (100 MHz), and release 2.0 of `kidwelly_sde48`, all signed off.
+Kidwelly-SDE is the scanline stereo disparity estimator of a stereo TV depth-adjust chip. It matches the left and right luma of a 960-column image along each scanline by dynamic programming over 64 disparity levels, one pixel pair per cycle, and emits a signed disparity and an occlusion flag per column. The block `kidwelly_sde` is one flat level on sky130hd with ten 512x32 SRAMs in an L-shaped outline. `core_clk` runs at 12.345 ns (81 MHz), the register ring's `ring_clk` at 40 ns and scan shift at 50 ns. The derivative `kidwelly_sde48` is the same function at 48 levels with eight SRAMs in a smaller L, built with the define `KIDWELLY_SDE48`. The current releases are release 1.4 of `kidwelly_sde` (81 MHz), release 3.0, its speed grade `kidwelly_sde_100mhz` with `core_clk` at 10.0 ns (100 MHz), and release 2.0.1 of `kidwelly_sde48`, release 2.0's layout with corrected timing views, all signed off.
 
 <img src="doc/layout_3_0.png" alt="layout of release 3.0" width="400">
 
@@ -44,9 +44,11 @@ Release 1.4 (commit 2635673, tag `release-1.4`), the 81 MHz part, replaces relea
 | Final netlist against the RTL | proved, unknowns free | EQUIVALENT | equivalence |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
-## kidwelly_sde48, release 2.0
+## kidwelly_sde48, releases 2.0 and 2.0.1
 
 Release 2.0 (commit a9cc52a, tag `release-2.0`) is the first release of the derivative. Its layout is that of commit 11f4e56 (final DEF `2dffc579...`). The figures are from `signoff run signoff/kidwelly_sde48.toml --record` at that commit and the own checks on its layout (run records "Derivative kidwelly_sde48, closure for release 2.0" and "Release 2.0").
+
+Release 2.0.1 (tag `release-2.0.1`) hands off the same layout with timing views that define the cell `kidwelly_sde48`. Release 2.0's views define `kidwelly_sde`, so a chip top that instantiates `kidwelly_sde48` links a black box with them and leaves the block untimed: use release 2.0.1's hand-off. The layout rebuilt to `2dffc579...` gave SIGNOFF PASS again at commit 2c57cd0 with the figures below, and its 15 own checks passed, the model check and its bad case among them (run record "Release 2.0.1").
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -58,6 +60,7 @@ Release 2.0 (commit a9cc52a, tag `release-2.0`) is the first release of the deri
 | Static IR drop per rail, SRAMs at 8 mW | at most 2.5% | VDD 0.025%, VSS 0.320% of 1.80 V | sign-off |
 | Unused spare of every kind near each logic cell | at most 150 um | 144.06 um, 201 groups, 10.3% of the cell area | own check |
 | Placed netlist against the RTL | proved | EQUIVALENT, unknowns free | equivalence |
+| Timing views (release 2.0.1) | cell `kidwelly_sde48`, linked at a top | `kidwelly_sde48` at ss, tt and ff, within 0.003 ns of the block | own check |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 
 ## Open items
@@ -67,6 +70,7 @@ Release 2.0 (commit a9cc52a, tag `release-2.0`) is the first release of the deri
 - Release 1.4's traceback region, release 3.0's traceback cone and release 2.0's 110 um spare cover each rest on one placement. The spares take 9.4%, 8.3% and 10.3% of the cell area.
 - `pointer_valid` without its reset survives as a mutant, and at 48 levels so does mutant 7 in the traceback's bound. Both are unobservable at the ports.
 - SRAM paths are timed with the typical-only view plus a 10% derate. The 0.3 ns bound on SRAM input slew is judged by the own check alone.
+- The model check prints each view's arcs against the block's own timing with no bound on the difference; it fails only on a misnamed or unlinked view or an untimed port.
 - The abstract's one-track reserved openings cannot be used by OpenROAD's own global router. The block carries no metal fill.
 
 ## Tools
@@ -81,7 +85,7 @@ The test command is `make ci`, which `bash .ci/run` calls. It runs the function 
 |---|---|
 | `make signoff` | every layout from RTL to GDS, releases 1.1 to 1.4, 2.0 and 3.0 against their recorded checksums, the proofs, the testbench's failing cases, sign-off of the six configurations and the own checks |
 | `make DESIGN=kidwelly_sde_main <target>` | a flow target of release 1.4 (`synth`, `place`, `timing`, `route`, `gds`, `handoff`) |
-| `make DESIGN=kidwelly_sde48 <target>` | a flow target of release 2.0 |
+| `make DESIGN=kidwelly_sde48 <target>` | a flow target of releases 2.0 and 2.0.1 |
 | `make DESIGN=kidwelly_sde_100mhz <target>` | a flow target of release 3.0, `path-classes` and `stage-path-classes` for its worst path of each class |
 | `make bench-cases` | the testbench's failing cases at 10.0 ns |
 | `make eco1`, `make eco2` | the ECOs of releases 1.2 and 1.3 |
