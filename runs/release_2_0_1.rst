@@ -1,7 +1,7 @@
 Release 2.0.1
 =============
 
-Release 2.0.1 is the hand-off of release 2.0's layout of ``kidwelly_sde48`` with timing views that define the cell ``kidwelly_sde48``. The layout, and with it the GDS, abstract, netlist and parasitics, is release 2.0's: the SHA-256 of its final DEF is ``2dffc579c182a0cba51f09cd2de24cb7a11f2123219c7bf12c0ee0724d01cd80`` (run record "Release 2.0"). ``REVISION`` reads 0x0020, as in release 2.0, since the silicon is the same.
+Release 2.0.1 is commit 32a6faf (tag ``release-2.0.1``), the hand-off of release 2.0's layout of ``kidwelly_sde48`` with timing views that define the cell ``kidwelly_sde48``. The layout, and with it the GDS, abstract, netlist and parasitics, is release 2.0's: the SHA-256 of its final DEF is ``2dffc579c182a0cba51f09cd2de24cb7a11f2123219c7bf12c0ee0724d01cd80`` (run record "Release 2.0"). ``REVISION`` reads 0x0020, as in release 2.0, since the silicon is the same.
 
 The fault in release 2.0's views
 --------------------------------
@@ -89,3 +89,20 @@ A worktree of tag ``release-2.0`` (commit a9cc52a), started from a copy of this 
      - equal as a layout (KLayout's ``LayoutDiff``, 354 cells on each side); the bytes differ in the structures' time stamps
    * - the three Liberty views
      - equal once ``kidwelly_sde48`` is written as ``kidwelly_sde`` in release 2.0.1's, so only the library and cell names changed
+
+Release bars and CI, commit 32a6faf
+-----------------------------------
+
+``signoff run signoff/kidwelly_sde48.toml --release`` in the working tree of the release commit, on the same layout and with the lock compared:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1392 s
+   PASS  faults       4 of 4 items passed, 88 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kidwelly_sde48: 31 passed; not applicable: frozen, rebuilt, levels
+
+CI (``bash .ci/run`` in a fresh clone of commit 32a6faf with an empty HOME and an empty build folder, beside the run above) passed its 15 steps in 20 min 24 s (1,224 s).
+
+Not run for this release: a clean clone's ``make signoff`` of all six configurations. Releases 1.4 and 3.0 were rebuilt here to their recorded DEF files for the model check; release 1.1's layout and the ECOs' were not rebuilt.

@@ -576,3 +576,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 306,515
      - Release 2.0.1
+   * - release 2.0.1, sign-off with --release (working tree)
+     - 32a6faf
+     - GDS, sign-off
+     - +1.060
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 306,515
+     - Release 2.0.1
