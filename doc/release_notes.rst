@@ -7,7 +7,7 @@ Release 2.0.1
 Release 2.0.1 is the hand-off of release 2.0's layout of ``kidwelly_sde48`` with corrected timing views, and replaces release 2.0's hand-off at the chip top. Release 2.0's three Liberty views define the cell ``kidwelly_sde``, in libraries ``kidwelly_sde_CORNER``, so a chip netlist that instantiates ``kidwelly_sde48`` links a black box with them, with only a warning, and every path into and out of the block goes untimed. Release 2.0.1's views define ``cell ("kidwelly_sde48")`` in libraries ``kidwelly_sde48_ss_100C_1v60``, ``kidwelly_sde48_tt_025C_1v80`` and ``kidwelly_sde48_ff_n40C_1v95``. The layout, and with it the GDS, abstract, netlist, parasitics and ``REVISION`` 0x0020, is release 2.0's (final DEF SHA-256 ``2dffc579...``); no layout was changed (run record "Release 2.0.1").
 
 * Hand-off. The view step and the model check take the block's top from the build. The model check fails a view that does not define exactly the top's cell or does not link in a wrapper of that top, and a bad case, a view of the other block's cell, runs among the own checks of every final layout (``model_check`` and ``model_check_cell_case``). The views of ``kidwelly_sde`` (releases 1.1 to 1.4 and 3.0) are unchanged.
-* Sign-off. The layout rebuilt to its recorded DEF gave ``SIGNOFF PASS`` (31 passed, lock compared) at commit 2c57cd0, with release 2.0's figures, and its 15 own checks passed. Release 2.0.1 is commit 32a6faf (tag ``release-2.0.1``), where ``signoff run signoff/kidwelly_sde48.toml --release`` gave ``SIGNOFF PASS``. The views agree with the block's own timing within 0.003 ns (ss), 0.001 ns (tt) and 0.002 ns (ff).
+* Sign-off. The layout rebuilt to its recorded DEF gave ``SIGNOFF PASS`` (31 passed, lock compared) at commit 2c57cd0, with release 2.0's figures, and its 15 own checks passed. Release 2.0.1 is commit 32a6faf (tag ``release-2.0.1``), where ``signoff run signoff/kidwelly_sde48.toml --release`` gave ``SIGNOFF PASS``. A clean clone of the run record's commit after it rebuilt all six layouts to their recorded checksums with ``make signoff``; each configuration gave ``SIGNOFF PASS`` and every own check passed, the model check and its bad case on the four final layouts among them. The views agree with the block's own timing within 0.003 ns (ss), 0.001 ns (tt) and 0.002 ns (ff).
 
 Release 3.0
 -----------

@@ -105,4 +105,18 @@ Release bars and CI, commit 32a6faf
 
 CI (``bash .ci/run`` in a fresh clone of commit 32a6faf with an empty HOME and an empty build folder, beside the run above) passed its 15 steps in 20 min 24 s (1,224 s).
 
-Not run for this release: a clean clone's ``make signoff`` of all six configurations. Releases 1.4 and 3.0 were rebuilt here to their recorded DEF files for the model check; release 1.1's layout and the ECOs' were not rebuilt.
+Clean clone, commit febde51
+---------------------------
+
+A clone of commit febde51, the run record after the release commit with nothing that the flow reads changed, with an empty build folder and an empty HOME, ran ``make signoff`` at eight threads on 2026-12-25 from 05:40 to 07:56 UTC (135 min). Every layout was rebuilt to the final DEF of its run record (1.1 ``f89a452f...``, 1.2 ``e68fe2d3...``, 1.3 ``fd8173a5...``, 2.0 ``2dffc579...``, 1.4 ``eddd47d2...``, 3.0 ``77f70c73...``), the fold proof gave EQUIVALENT and its bad case NOT-EQUIVALENT, and the final netlists of releases 1.4 and 3.0 EQUIVALENT. The three views of ``kidwelly_sde48`` have the SHA-256 figures of the table above.
+
+.. code-block:: text
+
+   SIGNOFF PASS kidwelly_sde: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS kidwelly_sde_eco1: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS kidwelly_sde_eco2: 31 passed; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS kidwelly_sde48: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS kidwelly_sde_main: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   SIGNOFF PASS kidwelly_sde_100mhz: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The own checks passed 14 of 14 for release 1.1, 13 of 13 for each ECO and 15 of 15 for releases 2.0, 1.4 and 3.0. The model check's largest differences (ss, tt, ff) were 0.005, 0.001 and 0.002 ns for release 1.1, 0.003, 0.001 and 0.002 ns for ``kidwelly_sde48``, 0.006, 0.003 and 0.001 ns for release 1.4 and 0.004, 0.003 and 0.001 ns for release 3.0, and its bad case failed the model check on each of the four. The lock was not applicable in the clone; the working-tree runs above compared it.

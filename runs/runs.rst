@@ -586,3 +586,13 @@ One row per run that decided something. Timing is at ss_100C_1v60 with 5% OCV an
      - 0
      - 306,515
      - Release 2.0.1
+   * - clean clone of febde51, make signoff: six layouts rebuilt to their checksums, six configurations SIGNOFF PASS, own checks passed with the model check (the derivative's figures)
+     - febde51
+     - GDS, sign-off
+     - +1.060
+     - 0
+     - +0.128 (ff)
+     - 0
+     - 0
+     - 306,515
+     - Release 2.0.1

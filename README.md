@@ -48,7 +48,7 @@ Release 1.4 (commit 2635673, tag `release-1.4`), the 81 MHz part, replaces relea
 
 Release 2.0 (commit a9cc52a, tag `release-2.0`) is the first release of the derivative. Its layout is that of commit 11f4e56 (final DEF `2dffc579...`). The figures are from `signoff run signoff/kidwelly_sde48.toml --record` at that commit and the own checks on its layout (run records "Derivative kidwelly_sde48, closure for release 2.0" and "Release 2.0").
 
-Release 2.0.1 (commit 32a6faf, tag `release-2.0.1`) hands off the same layout with timing views that define the cell `kidwelly_sde48`. Release 2.0's views define `kidwelly_sde`, so a chip top that instantiates `kidwelly_sde48` links a black box with them and leaves the block untimed: use release 2.0.1's hand-off. The layout rebuilt to `2dffc579...` gave SIGNOFF PASS again at commit 2c57cd0 with the figures below and `--release` SIGNOFF PASS at the release commit, and its 15 own checks passed, the model check and its bad case among them (run record "Release 2.0.1").
+Release 2.0.1 (commit 32a6faf, tag `release-2.0.1`) hands off the same layout with timing views that define the cell `kidwelly_sde48`. Release 2.0's views define `kidwelly_sde`, so a chip top that instantiates `kidwelly_sde48` links a black box with them and leaves the block untimed: use release 2.0.1's hand-off. The layout rebuilt to `2dffc579...` gave SIGNOFF PASS again at commit 2c57cd0 with the figures below and `--release` SIGNOFF PASS at the release commit, and its 15 own checks passed, the model check and its bad case among them; a clean clone of commit febde51 rebuilt all six layouts to their checksums and signed off the six configurations (run record "Release 2.0.1").
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
